@@ -1,0 +1,18 @@
+include = "signoff/oriole_qm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/oriole_qm/base/1_synth.v"
+odb = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/oriole_qm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/oriole_qm_shift.sdc"]
