@@ -1,0 +1,41 @@
+# ORIOLE-QM build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG = signoff/oriole_qm.toml
+SIGNOFF_THREADS ?= 8
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+include flow/flow.mk
+include model/model.mk
+
+.PHONY: help lint bench mutants coverage ci signoff clean
+
+help:
+	@echo "make lint       Verilator lint of the RTL"
+	@echo "make bench      the testbench on the RTL, through signoff"
+	@echo "make mutants    bench, coverage and mutants, through signoff"
+	@echo "make model      the Murphi models (rumur, outside CI)"
+	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
+	@echo "make ci         what CI runs"
+
+# Lint the RTL with the kit's SRAM model
+lint:
+	verilator --lint-only -Wall -DFUNCTIONAL --top-module oriole_qm tb/lint.vlt \
+	    $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	    $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	    tb/lint_cells.v $(RTL_FILES)
+
+# Run the bench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+ci: bench flow-place flow-check flow-early
+
+clean:
+	rm -rf build/signoff build/model
