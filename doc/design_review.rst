@@ -1,0 +1,223 @@
+=======================
+ORIOLE-QM design review
+=======================
+
+The plan of ORIOLE-QM was reviewed before design work by working concrete cases through it step by step.
+Every row below is a fault that was shown with a failing case, together with the change that fixed it and the test or run that covers it.
+Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a second review of the plan.
+The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
+
+The status column uses four values:
+
+* fixed in the plan, where the plan was changed before design work
+* fixed in the RTL, where the RTL carries the scheme that the fix names
+* fixed in the specification, where the rule is specified and a passing run on the RTL must still show it
+* open, where the outcome is still to be settled at integration
+
+
+Bench runs
+==========
+
+The testbench runs are named here once, and the review table refers to them.
+
+.. |workload| replace:: ``test=workload``
+.. |throughput| replace:: ``test=throughput``
+.. |stop_restart| replace:: ``test=stop_restart``
+.. |resets| replace:: ``test=resets``
+.. |drain| replace:: ``test=drain``
+.. |pages| replace:: ``test=pages``
+.. |errors| replace:: ``test=errors``
+.. |registers| replace:: ``test=registers``
+.. |review| replace:: ``test=review``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Holds
+   * - |workload|
+     - sustained line-rate traffic over many queues with ``lan_tx_ready`` throttled in part of it, and the dequeue latency over every accepted request
+   * - |throughput|
+     - line and LAN clocks faster than the core, back-to-back requests to one queue and to different queues, one-word packets, and the words moved per 1,000 core cycles
+   * - |stop_restart|
+     - at least 20 random stops and restarts of each of the line, LAN and core clocks under traffic
+   * - |resets|
+     - each reset alone in mid-traffic, at its minimum length alone and together, in each cycle of a transfer between clocks, and while each partner's clock is stopped
+   * - |drain|
+     - a header in each cycle around a drain, a rollback after a queue was read out
+   * - |pages|
+     - one-word packets before a packet that crosses a page, page-exact packets, same-queue writes across a page boundary, thresholds at 0 and at the maximum, a full buffer
+   * - |errors|
+     - malformed headers, unused bytes, stray words, empty requests, wrong request lengths
+   * - |registers|
+     - reset values, the register map and counters, a threshold write against traffic, an APB read while the core clock is stopped
+   * - |review|
+     - one directed test for each case of the second review, and an APB reset during an access with the core clock stopped
+
+Every run ends by draining and checking that FREE_PAGES reads 128, and the page-ownership assertions in ``qm_free_stack`` hold in every run.
+
+
+Review table
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - A packet fills page 9 of queue 5 exactly.
+       The reader pushes page 9 when it leaves it, and the drain pushes it again, so 129 pages are free while the writer still holds page 9 as its tail.
+       In a second case the reader frees page 9 one edge after a new packet for queue 5 was admitted into it.
+     - high
+     - ``qm_enqueue`` holds the only copy of each tail and the held flag.
+       The reader never pushes its queue's tail page and sends a drain notice instead.
+       The tail update releases the last page only when head equals tail and no packet for the queue is admitted or in progress.
+       A link is followed only when the next word is committed.
+     - |drain|, |pages|, the assertions, the pipeline model of ``make model``
+     - fixed in the plan
+   * - D2
+     - Queue 5 holds a one-word packet at page 9 row 14 and a second packet from row 15 into page 12.
+       Reads issued ahead of the header cross into page 12 and push page 9, which still holds the second packet's header.
+     - high
+     - No reads ahead of the header.
+       The request carries the packet's length, and the head and the page pushes advance only over the packet's own words.
+     - |pages|, the assertions
+     - fixed in the plan
+   * - D3
+     - Requests for queue 1 (256 words) and queue 2 are accepted one edge apart, and queue 2's first word enters the egress FIFO at edge 262.
+       With a full egress FIFO the first word of an idle reader's packet enters at edge 10.
+     - high
+     - ``sch_req_ready`` is high only when the new packet's first read can be registered at the next edge, with one egress entry reserved and the core and LAN domains out of reset.
+       Latency counts from the accepting edge.
+     - |workload| (latency figure, at most 7)
+     - fixed in the plan
+   * - D4
+     - One-word packets arrive every 25.7 ns, but the reader learns each length from the header four to five cycles after reading it.
+       It serves 0.2 to 0.25 words per cycle, falls behind and drops packets.
+     - high
+     - ``sch_req_length`` carries the head packet's length, which the scheduler has from ``sch_enq_length``.
+       The head is written back at the edge of the last read, so back-to-back requests run at one word per cycle.
+     - |throughput|, |errors|
+     - fixed in the plan
+   * - D5
+     - The egress FIFO is empty with both pointers at 12 when ``lan_clk`` stops and ``core_rst_n`` pulses.
+       The LAN side never sees the reset and sends 20 stale words when its clock returns.
+       The line FIFO fails the same way.
+     - high
+     - Each crossing carries a flush request that the reset sets and that stays set until the other side acknowledges it (R1).
+       A stopped partner only delays the acknowledge.
+     - |resets|, |stop_restart|
+     - fixed in the plan, scheme of R1
+   * - D6
+     - The core raises the acknowledge for write W1, ``core_clk`` stops and ``apb_rst_n`` pulses.
+       The bridge starts W2, samples the frozen acknowledge and completes W2 without effect or error.
+     - high
+     - The APB reset flushes the core half of the crossing, and after a reset the bridge starts an access only once it has sampled the acknowledge low.
+     - |review|
+     - fixed in the plan, scheme of R1
+   * - D7
+     - Queue 3 holds packet A on page P and packet B from P row 10 into page Q.
+       A is read out and B is cut, so the free walker returns Q, but P stays held although the queue is empty, and drain ends at 127 free pages.
+     - medium
+     - A rollback sends a drain notice, and the tail update releases the last page as in D1.
+     - |drain|, FREE_PAGES check in every run
+     - fixed in the plan
+   * - D8
+     - The centre region was about 868 um by 866 um (0.75 mm2) for about 0.73 mm2 of control logic, 97% before the clock tree, while the ends held almost nothing.
+     - high
+     - Regions are sized from their own cells: a west end of about 100 um, only the halo at the east end, and a centre of about 1,500 um whose logic may spread into the band beside banks 1 and 2 under a density of about 65%.
+     - density map and layout picture in the first placement run's record, floorplan check in CI
+     - fixed in the plan
+   * - D9
+     - An outline sized from the synthesized cells at 53% ends near 57% once the clock tree, repair and about 860 hold cells at the macro inputs are placed.
+     - medium
+     - Utilization is that of the routed design, and the outline is derived at RTL freeze from the first routed run.
+     - utilization script on the routed design, README target table
+     - fixed in the plan
+   * - D10
+     - ``scan_en`` was held constant in both modes, which breaks the rule for inserted enables and leaves the change from shift to capture untimed.
+     - medium
+     - In ``shift`` only ``test_mode`` is held, and ``scan_en`` is an input with a delay on the 40 ns clock.
+     - sign-off timing in ``shift``, scan shift simulation through every chain
+     - fixed in the plan
+   * - R1
+     - ``line_rst_n`` falls at a random phase while the writer takes words from the line FIFO.
+       The AND of the raw resets clears the FIFO's core half at once, just before a ``core_clk`` edge, while the free stack and the tail and link tables sample it.
+       A page can be popped and lost, or another queue's tail corrupted.
+       An APB reset can half-write a threshold in the same way.
+     - high
+     - A raw reset reaches only its own domain's reset synchronizer.
+       Each crossing has a flush request and acknowledge in both directions, and each half is flushed synchronously on its own clock.
+     - |resets|, |review|
+     - fixed in the RTL
+   * - R2
+     - Queue 5 holds packets A and B of 60 bytes (8 words), and a request for A carries length 28.
+       The reader reads 4 words and the head stays inside A, so every later packet of the queue is misframed and B's last page is never returned.
+     - high
+     - The stored header's length decides the packet's end.
+       On a mismatch the reader cancels younger reads of the queue, sets the head to the true end and reissues them, and pushes no page before the header check.
+       Only the mismatched packet carries the error.
+     - |errors|, |review|
+     - open
+   * - R3
+     - P1's last word and P2's first word, both for queue 5, have their tail updates at edges 0 and 1, and P2's abort at edge 2, before P1 commits.
+       A rollback to the last committed position frees P1's space while P1 is announced, and the next packet overwrites it.
+     - high
+     - The writer saves the queue's tail, offset and held flag at each packet's first tail update and rolls back to that saved state.
+     - |review|
+     - fixed in the specification
+   * - R4
+     - The reader has just issued a packet's last read when ``core_clk`` stops, and ``lan_rst_n`` pulses while it is stopped.
+       When the clock returns, the words still in the read pipeline enter the flushed egress FIFO and leave as a packet without a header.
+     - high
+     - The egress crossing's flush clears the valid bit of every read-pipeline stage up to the FIFO write, with the credits, and the reader walks the rest of the cut packet.
+     - |resets|, |review|
+     - fixed in the RTL
+   * - R5
+     - A packet's last read and a rollback of the same queue fall on one edge.
+       Each side compares against the other's old position and sends no drain notice, so the last page stays held and drain ends at 127 free pages.
+     - medium
+     - A drain notice is sent after every last read and every rollback without a condition, and the tail update compares the registered head and tail one cycle later.
+     - |review|
+     - fixed in the specification
+   * - R6
+     - With registered request ports, keeping ``sch_req_ready`` high breaks the 7-cycle bound behind a 256-word packet, and dropping it after each request halves the rate of one-word packets to 500 words per 1,000 cycles.
+       A throughput run with long packets alone still passes.
+     - high
+     - ``sch_req_ready``'s next value uses the unregistered ``sch_req_valid`` and a one-word decode of ``sch_req_length``, which fits the 4.1 ns left after the input delay.
+       The throughput run includes one-word packets.
+     - |throughput|, |review|, |workload|
+     - fixed in the RTL
+
+
+Found by the protocol models
+============================
+
+The protocol models found one more fault while they were being built.
+It is kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - P1 fills page A exactly and is read, and P2's first read pushes A while the queue table's head still names the end of A.
+       P3 of the same queue pops A again and fills it, and a cut P4 restores the tail to the end of A.
+       Its drain notice sees head equal to tail and releases A, which holds the announced P3.
+     - high
+     - The tail update releases a queue's last page only while no packet of that queue is being read or requested.
+     - the pipeline model of ``make model``
+     - fixed in the specification

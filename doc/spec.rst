@@ -1,0 +1,1053 @@
+=======================
+ORIOLE-QM specification
+=======================
+
+ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip.
+The PON framer delivers packets as 32-bit words on the recovered line clock.
+The block stores each packet in a 16 KB paged buffer, on a linked list of 128-byte pages that belongs to the packet's queue, and sends it to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler asks for it.
+It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, about 30,000 standard cells and eight two-port 512x32 SRAM macros.
+
+This document describes how the block works inside and how it is laid out.
+What you see at the ports and registers, including the outcome of every collision that is visible from outside, is given in the ORIOLE-QM interface description.
+Where this document and the interface description seem to differ on a port, the interface description applies.
+
+
+Data flow
+=========
+
+A packet enters on the line port, is packed into 64-bit words and crosses into the core domain through the line FIFO.
+Admission checks its header and either passes it to the enqueue writer or drains it.
+The writer appends its words to the queue's page list in the packet buffer.
+The packet is announced to the scheduler once its last word is stored.
+When the scheduler requests it, the dequeue reader reads its words from the buffer and writes them into the egress FIFO, and the LAN side sends them as 32-bit transfers.
+
+The writer and the reader each move one 64-bit word per core cycle, at the same time and to any queues.
+This holds for back-to-back writes to one queue across a page boundary and for back-to-back requests to one queue.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Domain
+     - Job
+   * - ``qm_line_rx``
+     - line
+     - Registers the ingress port, frames packets by ``line_rx_sop`` and the header's length, packs 32-bit words into 64-bit words and writes the line FIFO.
+       It cuts a packet that meets a full FIFO and drops whole a packet that finds the FIFO full at its header.
+   * - ``qm_line_fifo``
+     - line, core
+     - Asynchronous FIFO of 16 entries with Gray pointers, flop storage and a core-side output register.
+   * - ``qm_admission``
+     - core
+     - Checks each header against the admission rule and drains rejected and malformed packets.
+   * - ``qm_enqueue``
+     - core
+     - Holds the only copy of every queue's tail page, write offset and held flag.
+       Performs the one-cycle tail update, the rollback of a cut packet, the release of an empty queue's last page, and the free walker.
+   * - ``qm_free_stack``
+     - core
+     - Holds the free pages as one bit per page, with a registered top that is the next page to pop.
+       One pop and up to two pushes per cycle.
+   * - ``qm_link_table``
+     - core
+     - Holds the next-page link of each of the 128 pages.
+   * - ``qm_queue_table``
+     - core
+     - Holds each queue's head page and offset, its committed words not yet requested, and its threshold, and computes each queue's occupancy.
+   * - ``qm_dequeue``
+     - core
+     - Accepts scheduler requests, reads each requested packet word by word, follows the links, returns the pages it leaves, and checks the header against the request.
+   * - ``qm_bank`` (four)
+     - core
+     - Two macros as one 64-bit bank, with the write register, the read-address register and the read-data capture register beside the macros' pins.
+   * - ``qm_read_mux``
+     - core
+     - Selects the captured word of the bank that was read, in one register stage.
+   * - ``qm_egress_fifo``
+     - core, LAN
+     - Asynchronous FIFO of 16 entries with Gray pointers.
+   * - ``qm_lan_tx``
+     - LAN
+     - Splits each 64-bit word into 32-bit transfers and drives the egress port from registers.
+   * - ``qm_apb_bridge``
+     - APB, core
+     - APB3 slave that carries each access into the core domain with a four-phase handshake.
+   * - ``qm_regfile``
+     - core
+     - Register map, counters and the performance counter snapshot.
+   * - ``qm_sram_512x32``, ``qm_clock_gate``, ``qm_sync``, ``qm_reset_sync``
+     -
+     - Wrappers for the SRAM macro, the clock-gate cell ``sg13g2_slgcp_1``, two-flop synchronizers and reset synchronizers.
+
+The number of queues is the parameter ``NUM_QUEUES`` on ``oriole_qm``, planned at 64 and allowed from 48 to 96.
+It changes area and nothing else, so it is set after the first synthesis to the value whose placed cell count comes nearest 30,000.
+If you change it, check the core scan chains (section Modes), because the queue table grows with it.
+The chosen value and both cell counts are recorded in the run records.
+
+.. list-table:: Size of the design
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Packet buffer
+     - 16 KB, 128 pages of 16 words of 64 bits
+   * - Synthesized standard cells
+     - to be filled from the first synthesis
+   * - Placed standard cells (without fill, decap and tap)
+     - to be filled from the first placement
+   * - ``NUM_QUEUES`` chosen
+     - to be filled from the first placement
+
+
+Storage formats
+===============
+
+The header and line-port framing are given in the interface description.
+A packet of ``length`` payload bytes is stored as ``W = ceil((4 + length) / 8)`` words of 64 bits, from 1 to 256 words.
+Every packet starts on a word boundary.
+
+.. list-table:: Stored words of one packet
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Word
+     - Bits 31:0
+     - Bits 63:32
+   * - 0
+     - header
+     - payload word 0
+   * - ``j`` (1 to ``W - 1``)
+     - payload word ``2j - 1``
+     - payload word ``2j``
+
+The unused bytes of the last payload word and an unused high half are zero.
+
+A page ``p`` (0 to 127) holds 16 consecutive words.
+It lives in bank ``p[1:0]`` at SRAM rows ``{p[6:2], offset[3:0]}``, so four consecutive pages fall in four different banks.
+Bank ``b`` is a column of two macros that share their address.
+The low macro holds bits 31:0 and is placed in the north row, and the high macro holds bits 63:32 and is placed in the south row.
+
+.. list-table:: FIFO entries (67 bits each)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - FIFO
+     - Fields
+   * - Line FIFO
+     - ``data[63:0]``, ``sop`` (first word of a packet), ``eop`` (last word), ``abort``.
+       A one-word packet has ``sop`` and ``eop`` in one entry.
+       An abort entry has ``abort`` set, ``sop`` and ``eop`` clear and zero data, and ends the packet in progress.
+   * - Egress FIFO
+     - ``data[63:0]``, ``last`` (last word of the packet), ``half`` (the last word carries only bits 31:0), ``error`` (set on the last entry of a packet whose header disagreed with its request).
+
+The egress entry carries ``half`` and ``error`` in addition to the end flag of the plan because the LAN side must know whether the last word gives one or two transfers, and the error must reach the last transfer.
+
+
+Admission
+=========
+
+Admission takes one header per cycle from the line FIFO's output register.
+A well-formed packet for queue ``q`` with ``W`` words is admitted when both of these hold:
+
+* ``occupancy[q] + W <= threshold[q]``, with occupancy counted in 64-bit words
+* ``ceil(W / 16)`` pages are free and not reserved by packets already admitted
+
+``ceil(W / 16)`` is the most pages that the packet can pop wherever its queue's tail stands.
+The packet's pages are reserved at the edge it is admitted, and at its end the reservation that was not used is returned.
+
+A queue's occupancy is not stored.
+It is the queue's committed words not yet requested plus the words of its admitted packets that are not yet committed.
+There are at most four such packets, one in the admission register, one in the writer and two in the commit pipeline, so the sum is a small adder tree.
+A packet therefore counts from the edge it is admitted, so the next header, also for the same queue, sees it.
+A rollback removes it and its reservation at once, and a request removes the packet's words at the edge after the reader starts it.
+Because every page that the writer pops was reserved first, the free stack is never popped empty.
+
+A header that fails the checks of the interface description is malformed.
+A rejected packet is drained from the FIFO at one entry per cycle and counted once, in the first class that applies: malformed, then threshold, then pages.
+A threshold written over APB is used from the cycle after the register file applies it, and a check in that cycle still uses the old value.
+If you lower a threshold below a queue's occupancy, the packets already admitted stay, and new packets for the queue are dropped until they fit under the new value again.
+
+
+Write path
+==========
+
+The write path is a chain of stages that stalls only on an empty line FIFO, and for an abort entry that arrives while the previous rollback is still being finished.
+The tail update takes one cycle: it selects the queue's tail page and offset, advances them, pops a free page when the word is the first of a new page, links that page behind the old tail, and writes the tail back.
+The next word, for the same queue or another, uses the written-back tail at the next edge, so same-queue writes never stall, even across a page boundary.
+
+.. list-table:: Write path, edges relative to the tail update T
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Stage
+     - Registered at the edge
+   * - T - 2
+     - line FIFO output
+     - entry with ``sop``, ``eop`` and ``abort``
+   * - T - 1
+     - admission
+     - entry with the admit or drain decision of its packet
+   * - T
+     - tail update
+     - tail page, offset and held flag written back, link written, page popped, word and its bank and row in the central write register
+   * - T + 1
+     - bank write register
+     - word and row beside the bank's macros
+   * - T + 2
+     - macro
+     - the macros store the word, the packet commits if this is its last word, and ``sch_enq_valid`` is set with the packet's queue and length
+
+The first word written to a queue that holds no page pops a page and sets both head and tail to it.
+A packet is committed, and becomes visible to the reader and the scheduler, at the edge its last word is stored.
+``sch_enq_valid`` is set at the same edge, so it is high in the cycle after the commit, once for every committed packet and in commit order.
+
+Rollback
+--------
+
+A packet that is cut on the line side ends with an abort entry instead of its last word.
+At each packet's first tail update the writer saves the queue's tail page, offset and held flag, together with the first page the packet popped.
+The abort entry's tail update restores the saved state in one cycle and counts the cut.
+The free walker then follows the links from the packet's first popped page and returns the pages it popped, one per cycle, on the writer's push port.
+
+The rollback must restore the saved state and never the queue's last committed position.
+A complete packet commits two edges after its last tail update, so the abort of the next packet can arrive before that packet has committed.
+Rolling back to the committed position would then free the complete packet's space while it is still announced to the scheduler.
+Only one packet is ever in progress in the writer because the line FIFO is serial, so one saved state is enough.
+
+Words of the cut packet that are still in the write registers are written into the macros anyway.
+They land behind the restored tail or in pages that the free walker returns, and the last of them reaches the macro at most one edge after the rollback.
+A returned page is pushed one edge after the rollback at the earliest and popped one edge later, and its new word reaches the macro two edges after that, so the stale word always lands first.
+
+
+Page ownership
+==============
+
+Every one of the 128 pages is in exactly one place at every edge: on the free stack, in exactly one queue's list (from its head page to its tail page through the link table), or with the free walker.
+Reservations are counts and hold no pages.
+
+.. list-table:: Page movements
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Movement
+     - By
+     - When
+   * - Pop
+     - tail update
+     - a word is the first of a new page, or the first word of a queue that holds no page
+   * - Push after reading
+     - reader
+     - its read offset leaves a page for the next page
+   * - Push of the last page
+     - tail update (release)
+     - a queue is empty, as below
+   * - Push of a cut packet's pages
+     - free walker
+     - after a rollback, one page per cycle while the link table's shared read port and the push port are free
+   * - Push of a cut read's pages
+     - reader (walk)
+     - after a LAN flush, as it walks the rest of the cut packet
+
+The free stack takes one pop and up to two pushes in one cycle.
+The pop returns the registered top, so a page pushed in a cycle can be popped at the earliest in the next cycle.
+Which free page is popped is not part of the protocol, and the stack hands out the lowest-numbered free page after its top.
+The reader has one push port and the writer side has the other, shared by the release and the free walker, with the release first.
+``qm_free_stack`` holds assertions that the free count never exceeds 128, that no page is pushed while it is on the stack, and that the stack is never popped empty.
+
+Releasing the last page
+-----------------------
+
+The reader never pushes the page that holds its queue's tail, so a queue that has been read out still holds one page.
+That page is given back by the tail update, so that all 128 pages are free after drain:
+
+#. The reader sends a drain notice for the queue after every packet's last read, one cycle after it has written the head back.
+   The writer sends one after every rollback.
+   Both are sent without a condition.
+#. Notices that meet in one cycle wait, and the tail update checks one per cycle, so no notice is lost before it has been checked.
+   A rollback notice waits for a cycle without a reader notice, and a further abort entry waits until it has been checked.
+#. The tail update compares the queue's registered head with its registered tail.
+   It releases the page and clears the held flag only when all of these hold:
+
+   * the queue holds a page and head equals tail
+   * no packet of the queue is in the admission register or open in the tail update
+   * no packet of the queue is being read, so the reader's current packet and its accepted request are for other queues
+
+   Otherwise the notice is dropped, which is safe because the packet that blocked it will cause another notice.
+
+The release is decided in the tail update because that is the one place that sees the tail, the head and the packets being admitted and written in the same cycle.
+The reader reads only committed words, so a packet that has written a word keeps the tail ahead of the head.
+A packet that is still in the line FIFO when the page is released finds the queue without a page and pops a new one.
+A conditional notice would lose the release when a packet's last read and a rollback of the same queue fall on one edge, because each side would compare against the other's old position.
+
+The condition on the reader is needed because the queue table's head is written back only at a packet's last read.
+While a packet of the queue is being read, the registered head can still name a page that the reader has already pushed.
+The writer can pop that page again for the same queue and fill it exactly, and a rollback behind it then makes head and tail match while the page holds a stored packet (counterexample C under Protocol models).
+
+A packet that ends exactly at the end of a page leaves the head at that page's end.
+If the next packet of the queue is already committed, the head write-back moves the head into the linked page and pushes the old one.
+Otherwise the page stays the queue's tail page, and the reader pushes it when it follows the link for the next packet, which costs that packet one cycle (see Read path).
+
+Links and reuse
+---------------
+
+The reader follows a page's link only when the next word of its queue is committed.
+A link written for a packet that was later rolled back is therefore never followed.
+A page pushed by the reader reaches the stack at the earliest one edge after its last read was issued.
+The writer can pop it at the next edge and store into it two edges later, which is two edges after the last read reached the macro.
+The writer and the reader therefore never access one word at one edge.
+
+
+Scheduler contract
+==================
+
+The block and the LAN switch's scheduler keep the same view of each queue's packets through the two halves of the scheduler port.
+
+#. For every packet that commits, the block pulses ``sch_enq_valid`` once, with the packet's queue and its header's length.
+#. The scheduler keeps each queue's lengths in order, as a length-aware scheduler does in any case.
+#. When it chooses a queue, it requests that queue's head packet and returns the packet's length on ``sch_req_length``.
+#. The block reads exactly the packet's ``W`` words, so it knows where the packet ends before the header has been read back (the architecture review, finding D4).
+
+The queue table counts each queue's committed words that are not yet requested.
+A commit adds the packet's words and a request takes its own, so while the lengths agree a queue's count is zero exactly when it has no committed packet that is not yet requested.
+A request that finds the count at zero, or names a queue at or above ``NUM_QUEUES``, is an empty request.
+It is accepted, reads nothing and is counted.
+What the scheduler must hold stable and what it sees on each port are given in the interface description, section Scheduler port.
+
+
+Read path
+=========
+
+A request is accepted at the edge that samples ``sch_req_valid`` and ``sch_req_ready`` both high, called edge 0.
+The reader reads exactly the packet's ``W`` words, one per cycle, from the queue's head.
+
+.. list-table:: Read path and latency, edges after the accepting edge
+   :header-rows: 1
+   :widths: 12 34 54
+
+   * - Edge
+     - Stage
+     - Registered at the edge
+   * - 0
+     - scheduler port
+     - ``sch_req_queue`` and ``sch_req_length`` in the port registers
+   * - 1
+     - head lookup
+     - first read command (bank, row) and an egress credit taken
+   * - 2
+     - bank read-address register
+     - row beside the bank's macros
+   * - 3
+     - macro
+     - the macros sample the row
+   * - 4
+     - capture register
+     - the bank's 64-bit word, straight from the macros' outputs
+   * - 5
+     - read mux register
+     - the word of the bank that was read
+   * - 6
+     - egress FIFO
+     - the entry is written
+   * - 7
+     - limit
+     - one cycle in reserve
+
+Word ``k`` of the packet (from 0) follows the same table ``k`` edges later, unless the reader waits for an egress credit.
+The new head is registered at the edge that issues a packet's last read and is written into the queue table one edge later.
+A request for the same queue accepted at the edge of the last read takes the head from that register, so back-to-back requests to one queue, also of one-word packets, move one word per cycle.
+
+A packet whose first word lies in the next page, because the packet before it ended exactly at a page end and left the head there (section Page ownership), starts by following the link without a read.
+Its first read is registered at edge 2 and its first word enters the egress FIFO at edge 7, which uses the cycle in reserve.
+
+``sch_req_ready``
+-----------------
+
+The latency bound holds because ``sch_req_ready`` is high only when the reader can register a new packet's first read at the next edge.
+That needs all of these:
+
+* the packet being read has at most one read left to issue
+* one egress FIFO entry is free for the new packet's first word, counting the reads in flight
+* the core and LAN domains are out of reset and the egress crossing is not being flushed
+
+``sch_req_ready`` is a register.
+Its next value uses the unregistered ``sch_req_valid`` and a decode of ``sch_req_length <= 4``, which means a one-word packet.
+A one-word packet accepted at an edge leaves no read for the next edge, so ready can stay high, and one-word packets are accepted in every cycle.
+A longer packet drops ready until its last read is due.
+
+Egress credits
+--------------
+
+The egress FIFO's core half reports ``used``, the core's write pointer minus the synchronized read pointer.
+The reader issues a read only if ``used + reads in flight + 1 <= 16``, where a read is in flight from its issue until its entry is written.
+The FIFO therefore never overflows, and a full FIFO stalls the reader instead of losing a word.
+
+Header check
+------------
+
+The read mux compares the header's length with the request's as it selects the header, and registers the result at edge 5.
+The stored header's length decides where the packet ends, so only the mismatched packet suffers.
+On a mismatch the reader cancels the reads it issued past the packet's true end, sets the head to the true end, corrects the queue's committed-word count, and reissues any younger reads.
+No page is pushed for a word before its packet's header has been checked.
+The packet is counted and ends with ``lan_tx_error`` on its last transfer.
+Its transfers are the first words of the stored packet, at least as many as the shorter of the two lengths gives, and never a word of another packet.
+Whether the RTL meets this rule is an open item of the review table (R2).
+
+
+Timing budgets
+==============
+
+The figures of the SRAM macro below are the kit model's figures, read from the Liberty of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -55 C).
+The figures of the standard cells come from the kit's ``sg13g2_stdcell`` Liberty at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+They are table values at the stated slews and loads, and the timing runs recorded in the run records replace them.
+Note that the macro's fast model is at -55 C and the cells' at -40 C, so the fast-corner hold of the macro inputs mixes two temperatures.
+
+.. list-table:: SRAM macro figures, kit model (ns)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Arc, at 0.107 ns slew on clock and pin
+     - Slow
+     - Fast
+     - Slow, table range
+   * - ``B_CLK`` to ``B_DOUT``, rise, 10 fF
+     - 6.620
+     - 2.411
+     - 6.555 to 6.864
+   * - ``B_CLK`` to ``B_DOUT``, fall, 10 fF
+     - 6.505
+     - 2.375
+     - 6.446 to 6.726
+   * - ``B_ADDR`` setup (rise, fall)
+     - -0.733, -0.597
+     - -0.233, -0.179
+     - -1.268 to -0.073
+   * - ``B_ADDR`` hold (rise, fall)
+     - 0.849, 0.700
+     - 0.337, 0.279
+     - 0.173 to 1.380
+   * - ``A_DIN`` setup (rise, fall)
+     - -0.860, -0.801
+     - -0.249, -0.226
+     - -1.084 to -0.340
+   * - ``A_DIN`` hold (rise, fall)
+     - 0.976, 0.906
+     - 0.355, 0.327
+     - 0.445 to 1.201
+   * - ``A_WEN``, ``A_MEN``, ``B_REN``, ``B_MEN`` setup (worst)
+     - 0.447
+     - 0.208
+     - up to 0.974
+   * - same pins, hold (worst)
+     - 0.407
+     - 0.185
+     - up to 0.939
+   * - Clock minimum pulse width
+     - 0.400
+     - 0.120
+     -
+
+SRAM read path
+--------------
+
+The read from the macro to its capture register is the binding path of the design.
+
+.. list-table:: Read-path budget at the slow corner (ns)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - ``core_clk`` period
+     - 8.695
+   * - Setup uncertainty (3%)
+     - -0.261
+   * - ``B_CLK`` to ``B_DOUT`` with 5% late derate (6.620 x 1.05)
+     - -6.951
+   * - Capture flop setup (``sg13g2_sdfrbpq_1``, 0.08 ns data slew)
+     - -0.36
+   * - Left for the wire, clock skew and clock derate
+     - 1.12
+   * - Gained by clocking the macros 0.3 ns early
+     - +0.30
+
+About 1.1 ns remains, so the read data must go straight into a capture register beside the macros' pins with no logic between.
+The clock slew at the macro must stay near 0.1 ns, because the clock-to-output grows to 6.864 ns (7.207 ns derated) at the table's largest slew and load.
+The macros' clock pins may be clocked up to 0.3 ns ahead of the bank registers, which also helps the input hold below, and the skew limit of 0.6 ns still holds.
+
+Macro inputs
+------------
+
+The address and write-data inputs have negative setup, so they can be driven from registers far along the band.
+Their hold times are long, and at the slow corner they are longer than a flop's clock-to-output.
+
+.. list-table:: Hold at ``A_DIN`` without delay cells, aligned clocks and no wire (ns)
+   :header-rows: 1
+   :widths: 55 22 23
+
+   * - Item
+     - Slow
+     - Fast
+   * - Flop clock-to-output (``sg13g2_sdfrbpq_1``, 23 fF)
+     - 0.435
+     - 0.198
+   * - ``A_DIN`` hold (rise)
+     - -0.976
+     - -0.355
+   * - Hold uncertainty
+     - -0.050
+     - -0.050
+   * - Slack
+     - -0.591
+     - -0.207
+
+Every driven macro input therefore needs hold delay, and the slow corner sets the amount.
+Each macro has 54 driven inputs (``A_ADDR``, ``A_DIN``, ``A_WEN``, ``A_MEN``, ``B_ADDR``, ``B_REN``, ``B_MEN``), 432 in all, and about 0.6 ns is one or two ``sg13g2_dlygate4sd3_1`` cells (0.58 to 0.71 ns each at slow).
+The bit masks are tied to one and ``A_DLY`` and ``B_DLY`` to one, so they need none.
+
+Scheduler port
+--------------
+
+``sch_req_ready``'s next value depends on ``sch_req_valid`` and ``sch_req_length`` before their port registers.
+After the 4.3 ns input delay and the setup uncertainty, 4.13 ns remains for the wire from the south pins, a 12-bit compare, the ready logic and the flop's setup.
+The ready flop is therefore placed beside the scheduler pins.
+
+Latency
+-------
+
+The first stage of the read path is one lookup of the queue's head, a 64:1 selection of 11 bits, and fits one cycle.
+Every later stage is a plain register move, so the latency of the read path table holds for every request that is accepted.
+Time that a request waits with ``sch_req_ready`` low is not counted, because the bound starts at the accepting edge.
+
+
+FIFO depths
+===========
+
+Both FIFOs have 16 entries.
+
+Egress FIFO
+-----------
+
+A credit returns to the reader through a loop that crosses both ways:
+
+.. list-table:: Egress credit loop
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - Read issued to entry written (edges 1 to 6)
+     - 5 core cycles
+   * - Write pointer synchronized and registered in the LAN half
+     - 3 LAN cycles and up to 1 of phase
+   * - Entry loaded into the LAN half's output register, which frees it
+     - 1 LAN cycle
+   * - Read pointer synchronized and registered in the core half, giving ``used``
+     - 3 core cycles and up to 1 of phase
+
+With the LAN clock 2.2 times the core clock (0.455 core cycles per LAN cycle) the loop is at most 5 + 5 x 0.455 + 4, about 11.3 core cycles.
+At the nominal clocks (0.92 core cycles per LAN cycle) it is about 13.6 core cycles.
+Sixteen entries cover the loop with room for the entry reserved for a new packet's first word, so the credit loop itself never holds the reader back.
+
+At the nominal clocks the LAN port sends one 64-bit word per two LAN cycles, 62.5 million words per second, against the reader's 115 million.
+The LAN port and ``lan_tx_ready`` therefore limit the output rate in normal operation, and the egress FIFO stays full while the reader has work.
+
+Line FIFO
+---------
+
+The line port delivers 77.76 million 32-bit words per second (2.488 Gbit/s), so the line half writes one entry every 25.72 ns.
+The core half can take one entry per core cycle, 2.96 times the line rate, and the write path does not stall, so at nominal clocks the FIFO holds only the few entries in its crossing.
+The depth matters when the line clock runs faster than the core clock.
+The loop for a free entry is the write pointer's synchronization and register in the core half (3 core cycles and up to 1 of phase), the load into the output register (1 core cycle), and the read pointer's return to the line half (3 line cycles and up to 1 of phase).
+With the line clock 2.2 times the core clock that is 5 x 8.695 ns + 4 x 3.95 ns = 59 ns, or about 7.5 entries at one entry per two line cycles, so sixteen entries sustain one entry per core cycle.
+
+When the core clock stops, sixteen entries fill in 16 x 25.72 ns = 412 ns of line traffic (about 47 core cycles).
+After that the line side cuts or drops packets as the interface description states.
+
+
+Clocks and crossings
+====================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 20 25 40
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Source
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - 0.261 ns
+     - chip clock pad, gated by the power manager
+   * - ``line_clk``
+     - 12.860 ns (77.76 MHz)
+     - 0.386 ns
+     - PON transceiver, stops on loss of signal
+   * - ``lan_clk``
+     - 8.000 ns (125 MHz)
+     - 0.240 ns
+     - LAN switch, stops while the switch sleeps
+   * - ``apb_clk``
+     - 20.000 ns (50 MHz)
+     - 0.600 ns
+     - host bus
+
+The four clocks are mutually asynchronous and every clock can stop.
+Hold uncertainty is 0.05 ns on every clock.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 25 17 58
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Line FIFO write pointer
+     - line to core
+     - Gray code through ``qm_sync``
+   * - Line FIFO read pointer
+     - core to line
+     - Gray code through ``qm_sync``
+   * - Line FIFO entries
+     - line to core
+     - held data, read only where the synchronized write pointer shows them written
+   * - Line drop count
+     - line to core
+     - 16-bit Gray count through ``qm_sync``, converted to binary in the core
+   * - Egress FIFO write and read pointers
+     - both
+     - Gray code through ``qm_sync``
+   * - Egress FIFO entries
+     - core to LAN
+     - held data, read only where the synchronized write pointer shows them written
+   * - APB access request and acknowledge
+     - both
+     - four-phase handshake, each level through ``qm_sync``
+   * - APB address, write data and read data
+     - both
+     - held data, stable while the synchronized request or acknowledge says so
+   * - Flush request and acknowledge of each crossing
+     - both
+     - levels through ``qm_sync``, described below
+   * - Reset ports
+     - into each domain
+     - ``qm_reset_sync``, asserted asynchronously, released by two edges of the domain's clock
+
+Every crossing path is bounded by ``set_max_delay`` of at most 8.0 ns with ``set_false_path -hold``.
+The bound is no longer than the shortest period (``lan_clk``), so the bits of a Gray pointer always reach the synchronizer within one period of each other.
+
+Flush handshake
+---------------
+
+Every crossing has a flush handshake between its two halves, in both directions.
+It replaces the plan's reset of both halves by the AND of the two raw resets, which cleared flops that a running domain was sampling (the second review, case 1).
+For a reset of domain X, with Y the other side of a crossing:
+
+#. X's reset sets X's flush request ``req_X``, which is an X flop, and holds X's half flushed.
+#. Y synchronizes ``req_X``.
+   While it reads one, Y flushes its own half synchronously (pointers and valid bits to empty, a packet in progress ended as stated under Resets) and drives ``ack_Y`` high.
+#. After X's reset is released, X synchronizes ``ack_Y`` and, on seeing it high, clears ``req_X``.
+#. Y sees ``req_X`` low and clears ``ack_Y``.
+#. X's half stays flushed until it has seen ``ack_Y`` rise and fall.
+
+Both halves therefore restart from empty, and each half is cleared only by its own domain's reset and by synchronous logic on its own clock.
+A flushed reading half holds its output empty but keeps the entries that the writing half writes after its own flush ends.
+The writing half can start again as soon as it sees the request fall, before the reading half has seen the acknowledge fall, and discarding those entries would lose the start of a packet.
+A stopped clock on either side only delays the handshake, because ``req_X`` is a level that is held until it is acknowledged.
+FIFO storage and the bridge's held address and data have no reset, and pointers, valid bits and control flops have.
+
+
+Resets
+======
+
+Each domain has its own active-low reset port (``core_rst_n``, ``line_rst_n``, ``lan_rst_n``, ``apb_rst_n``).
+It is asserted asynchronously, also while the domain's clock is stopped, and released by a ``qm_reset_sync`` after two edges of the domain's own clock.
+The raw port reaches only the two flops of its reset synchronizer.
+Every other flop of the domain is reset by the synchronized reset and by nothing else.
+In ``shift`` mode ``test_mode`` bypasses the two flops, so the port drives the domain's reset tree directly.
+
+A reset of one domain alone does the following.
+
+.. list-table:: Effect of a reset of one domain alone
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Reset
+     - Effect
+   * - Line
+     - The line FIFO is flushed.
+       If a packet was in progress on the core side, the line FIFO's core half delivers one abort entry as its flush starts, so the writer rolls the packet back and its pages are returned.
+       Packets whose last word had left the FIFO are kept.
+       The line drop count restarts from zero.
+   * - LAN
+     - The egress FIFO is flushed, and the reader drops every word in its read pipeline with its credit.
+       It then walks the rest of the packet being read without reading data and returns the pages.
+       Every packet with a word in the read pipeline, the egress FIFO or ``qm_lan_tx`` is cut.
+       ``sch_req_ready`` is low while the LAN domain is in reset and while the egress crossing is flushed.
+   * - Core
+     - All queues are emptied and all 128 pages are free.
+       Thresholds return to their reset value and every counter except DROP_LINE_FULL returns to zero.
+       The line side drops every packet until the handshake ends.
+       The LAN side ends a packet in progress with one transfer with ``lan_tx_last`` and ``lan_tx_error`` set and zero data.
+       APB accesses complete with ``apb_pslverr`` and have no effect.
+   * - APB
+     - The bridge and the core half of its crossing are flushed.
+       Thresholds and counters keep their values.
+       After the reset the bridge starts an access only once it has sampled the acknowledge low.
+
+The read pipeline must be cleared on the core side by the flush and not by the reset of the LAN domain.
+If the LAN reset comes and goes while ``core_clk`` is stopped, words still in the read pipeline would otherwise enter the flushed FIFO when the clock returns and leave as a packet without a header (the second review, case 4).
+
+Minimum reset length
+--------------------
+
+The minimum length of each of the four resets is 5 ns.
+It is derived from what each pulse must clear:
+
+* The raw reset reaches only the two flops of its synchronizer.
+  Their reset pulse width in the kit's Liberty (``sg13g2_dfrbp_1``, ``RESET_B``, slow) is 0.17 ns at a sharp edge and 0.85 ns at 0.52 ns slew.
+* The synchronizer's output is asserted asynchronously and stays asserted until two edges of the domain's clock after the raw release.
+  Every flop of the domain is therefore held in reset for at least the raw pulse plus one clock period, and indefinitely while the clock is stopped.
+* Every pipeline stage of the domain, including its half of each crossing, is cleared asynchronously by that reset, so no clock edge is needed during the pulse.
+* The other side of each crossing learns of the reset from ``req_X``, a flop that the reset sets and that stays set until acknowledged.
+  The partner therefore needs neither its clock nor any pulse length.
+  The two clock edges of the plan's scheme are not needed.
+* The core read pipeline behind the egress FIFO is cleared by the core's flush, which follows the request and not the pulse.
+* In ``shift`` mode the pulse drives the reset tree directly, so it must arrive at every flop with at least the flop's pulse width.
+
+5 ns is nearly six times the largest of these figures and leaves room for pulse narrowing in the reset tree in ``shift`` mode.
+A longer pulse has no other effect.
+
+After release
+-------------
+
+The domain leaves reset two edges of its own clock after the raw release.
+Its side of each crossing stays flushed until the handshake has ended.
+The domain needs three edges to see the acknowledge and clear its request, and three more to see the acknowledge fall.
+The partner needs up to four edges to raise the acknowledge and up to four more to drop it.
+With both clocks running the handshake therefore ends within eight edges of each of the two clocks after the reset port is released.
+No port accepts a transfer in that time, as the interface description states for each port.
+
+
+Clock stop and restart
+======================
+
+A stopped clock without a reset freezes its domain.
+The other domains wait on their FIFOs and handshakes and lose nothing except as stated here.
+
+.. list-table:: A clock that stops
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Clock
+     - Effect
+   * - ``core_clk``
+     - The line FIFO fills in about 412 ns, and the line side then cuts and drops packets and counts them.
+       The egress FIFO drains, and the LAN side waits with ``lan_tx_valid`` low.
+       APB accesses wait with ``apb_pready`` low.
+   * - ``line_clk``
+     - A packet in progress waits in the writer, holding its pages, until the clock returns and the packet ends.
+   * - ``lan_clk``
+     - The egress FIFO fills and the reader waits for credits, and ``sch_req_ready`` falls.
+       Committed packets stay in the buffer, and admission drops packets by threshold or pages as the buffer fills.
+   * - ``apb_clk``
+     - An access in progress completes in the core and is acknowledged when the clock returns.
+
+A domain restarts with its clock alone, from the state in which it stopped, and needs no reset.
+A reset asserted while the clock is stopped holds the domain in reset until two edges after the clock returns and the port is released.
+
+
+Modes
+=====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - the four functional clocks
+   * - ``shift``
+     - ``test_mode`` = 1, and ``scan_en`` is a timed input
+     - every clock port carries a 25 MHz shift clock (40 ns)
+
+Because ``scan_en`` is timed in ``shift`` mode, both the shift and the capture cycles are timed.
+``test_mode`` reaches only the reset synchronizers, and ``scan_en`` enables every clock gate.
+Recovery and removal are timed on every reset endpoint in both modes.
+
+Scan chains are stitched after synthesis, one domain per chain, at most 800 flops each, and none ends on a synchronizer's first stage.
+The scan ports are declared in the RTL, with ``scan_out`` tied low until insertion.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Domain
+     - Chains
+     - Capacity
+     - Flops, RTL elaborated
+   * - ``core_clk``
+     - 0 to 11
+     - 9,600
+     - 3,945 + 48 per queue (7,017 at 64 queues, 8,553 at 96)
+   * - ``line_clk``
+     - 12, 13
+     - 1,600
+     - 1,205
+   * - ``lan_clk``
+     - 14
+     - 800
+     - 139
+   * - ``apb_clk``
+     - 15
+     - 800
+     - 94
+
+The FIFO storage belongs to the domain that writes it, so the line FIFO's 1,072 storage flops are in the line domain and the egress FIFO's are in the core domain.
+Each queue costs 48 core flops (head, committed words, threshold and tail, 12 bits each), and twelve core chains hold every value of ``NUM_QUEUES`` up to 96 with at least 1,000 flops to spare.
+The counts come from an elaboration of the RTL with Yosys before synthesis, and the synthesized counts are recorded in the run records.
+
+
+Floorplan
+=========
+
+The block is a strip between the framer and the switch, with its long side east to west, and the macros line up along its length.
+It is hardened as one flat level, so there is no timing across a hierarchy to check separately.
+
+Outline
+-------
+
+The outline is about 5:1 at 53% utilization of the routed design.
+Utilization counts every placed standard cell (scan, clock tree, repair and hold cells included, fill and decap excluded) plus the macros, over the core area.
+
+.. list-table:: Planned outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Macros, 8 x 685.49 um x 219.77 um
+     - 1.205 mm2
+   * - Routed standard cells, estimate of the plan
+     - 0.95 mm2
+   * - Core area at 53%, (1.205 + 0.95) / 0.53
+     - 4.066 mm2
+   * - Core at 5:1
+     - 4,510 um x 902 um
+
+The clock tree, repair and hold cells add 15 to 20% to the synthesized area, so the outline cannot be taken from the netlist.
+The frozen outline is derived at RTL freeze from the routed standard-cell area of the first routed run and its cell count, which are not known yet and are recorded in the run records then.
+Until then the flow sizes the outline by the same rule from the current netlist.
+
+Regions
+-------
+
+The macros form two rows along the north and south core edges.
+Bank ``b`` is a column of two macros, its low word in the north row (R0, pins facing south) and its high word in the south row (MX, pins facing north), so the pins of both face the logic band.
+Every macro has a 20 um halo, and the space between two macros of a row is a hard placement blockage.
+
+The band between the rows is 902 - 2 x 219.77 - 2 x 20 = 422 um high and runs the full length.
+From west to east the widths are:
+
+.. list-table:: Widths from west to east
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Width
+     - Holds
+   * - West end
+     - 100 um
+     - APB, reset and test ports, ``qm_apb_bridge``
+   * - Halo, bank 0, gap, bank 1, halo
+     - 20 + 685.49 + 40 + 685.49 + 20 um
+     - in the band, each bank's registers
+   * - Centre
+     - 1,508 um
+     - control logic, FIFOs, ``core_clk`` pin
+   * - Halo, bank 2, gap, bank 3, halo
+     - 20 + 685.49 + 40 + 685.49 + 20 um
+     - in the band, each bank's registers
+   * - Total
+     - 4,510 um
+     -
+
+The west end needs little area and is set by its ports, which must fit within the band's height.
+The east end is only the halo because nothing enters there.
+The centre is the remainder, 1,508 um x 902 um = 1.36 mm2.
+It holds about 0.75 mm2 of control logic in the plan's estimate, 55% before the clock tree, and its cells may spread into the band beside banks 1 and 2.
+The placement density keeps every region under about 65% before the clock tree.
+
+.. list-table:: What each region holds
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Holds
+   * - Centre, north
+     - ingress pins, ``qm_line_rx``, ``qm_line_fifo``
+   * - Centre, middle
+     - admission, writer, reader, queue table, link table, free stack, register file
+   * - Centre, south
+     - scheduler and egress pins, ``sch_req_ready`` logic, ``qm_egress_fifo``, ``qm_lan_tx``, the ``core_clk`` pin
+   * - Band at each bank
+     - that bank's write, address and capture registers and the hold delay cells of its macro inputs
+   * - West end
+     - APB, reset and test ports, ``qm_apb_bridge``
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Ports
+   * - North, centre
+     - ``line_clk``, ``line_rx_valid``, ``line_rx_sop``, ``line_rx_data``
+   * - South, centre
+     - ``core_clk``, ``sch_req_*``, ``sch_enq_*``, ``lan_clk``, ``lan_tx_*``
+   * - West, within the band's height
+     - ``apb_clk``, ``apb_p*``, the four resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The pin order within each edge is written by the project's pin order file.
+The long wires, which are the write-data fanout, the read-data return and the core clock and reset trees, run east and west on Metal3 and Metal5.
+
+
+Power grid
+==========
+
+Signals route on Metal2 to Metal5, and Metal1 carries the standard-cell rails.
+Metal5 straps run over the macro rows and cross the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+TopMetal1 straps run across the whole core and carry the block's supply pins.
+TopMetal2 is left to the chip.
+
+Static IR drop is at most 2% on each rail, which is 24 mV at 1.2 V.
+The block is one level, so the whole 2% is its own, and chip integration must add the chip grid's drop to it.
+The macros draw a large share of the current at the buffer's full rate.
+In the kit's typical model a macro write costs 42.3 pJ and a read 36.0 pJ, so one bank write and one bank read per cycle at 115 MHz take an estimated 18 mW (15 mA at 1.2 V), concentrated at the two banks in use.
+The grid's drop is measured on the routed design and recorded in the run records.
+
+
+Clock and reset trees
+=====================
+
+Skew within each domain must be at most 0.6 ns and insertion delay at most 2.7 ns, counting the macros' clock pins.
+
+The ``core_clk`` tree starts at the pin on the south edge of the centre and runs east and west on a buffered trunk along the middle of the band, about 2,200 um each way, with a tap beside each bank and in the centre.
+The macros' clock pins may be up to 0.3 ns early, which serves the read path and the input hold.
+The line, LAN and APB trees are local to their regions.
+
+The core reset synchronizer is placed in the centre, and its tree spans the length like the clock.
+The other reset synchronizers are placed in their own domain's region.
+Recovery and removal are timed on every reset endpoint in both modes and at both corners.
+
+
+Sources of the figures
+======================
+
+The SRAM and standard-cell figures are the kit models' Liberty values, read at the stated slews and loads, and they are estimates until a timing run on the placed design replaces them.
+The flop counts per domain come from an elaboration of the RTL with Yosys, and the model results from runs of ``make model``.
+The cell counts, the chosen ``NUM_QUEUES``, placed and routed timing, routed areas, the frozen outline and the IR drop are recorded in the run records once they have been run.
+The macro power under Power grid rests on the kit's typical model alone and is an estimate.
+
+
+Protocol models
+===============
+
+Two Murphi models check the page-ownership protocol of the writer, the queue table, the free stack, the link table and the reader.
+You run both with ``make model``, which builds them with rumur and a C compiler at ``-O2 -mcx16``.
+Each model must finish within 300 s, and a model that times out fails.
+They run outside CI.
+
+.. list-table:: Models and their last runs
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - Messages
+     - 2 queues, 3 pages of 2 words, packets of 1 or 2 words, one reset between drains
+     - 9,765,992
+     - 101 s
+   * - Pipeline
+     - 2 queues, 3 pages of 2 words, packets of 1 to 3 words, 2 egress credits
+     - 1,082,261
+     - 90 s
+
+The run times were measured on a machine shared with other jobs and are only a guide.
+With two resets between drains the message model also passes, with 26,109,573 states in 305 s, which is over the limit, so ``make model`` runs it with one.
+
+Both models check the same properties:
+
+* every page is in exactly one place (free stack, one queue's chain, or the free walker's chain), and a push of a free page, a pop from an empty stack or a pop beyond the reservation is an error
+* every word read is the word that was written, in per-queue order
+* a queue with nothing left to read, write or announce holds no page
+* no state is stuck, and every cover statement is reached
+
+The message model has one rule for each step of each unit, and the units interleave freely.
+A stopped clock is a domain whose rules do not fire for a while, so every order of events across the four domains is covered.
+It contains both crossings with their flush handshakes, admission with its reservation, the tail update, the write path, the scheduler, the reader, the free walker, the drain notices and the LAN side, and it resets the line, LAN or core domain once at any point.
+The pipeline model has one rule, the core clock edge, and follows the cycle tables of this document.
+Its inputs in each cycle are the line entry, the scheduler's request, one returned egress credit and the page that the stack pops.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Left out
+     - Covered by
+   * - Occupancy, thresholds, malformed headers, APB and the register file
+     - the testbench and its reference model
+   * - A request length that differs from the header, and empty requests
+     - the testbench
+   * - Resets and the LAN side in the pipeline model
+     - the message model
+   * - Three or more resets without a drain between them, deeper FIFOs and 3-word packets in the message model
+     - the pipeline model for sizes and order, the testbench for repeated resets
+   * - The capture and read mux stages
+     - folded into the egress path of the message model
+   * - The stall of an abort entry while the free walker is busy
+     - the message model, where it is a delay; the pipeline model links the new chain behind the walker's instead
+
+The models needed the decisions that are stated above: the release condition and the waiting notices (Releasing the last page), the walker waiting for a release (Page ownership), the saved rollback state and the stale words of a cut packet (Rollback), page reuse (Links and reuse), the ready rule (``sch_req_ready``), the flushed reading half (Flush handshake), and the flushes of the line and LAN resets (Resets).
+The message model also assumes that the scheduler forgets its packets when the core is reset, which the interface description requires.
+
+Each rule below was broken in a scratch copy of a model to see that the model catches it.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Case
+     - Broken rule and what failed
+     - Testbench test
+   * - A
+     - Rollback to the last committed position: after 6 edges the pages of an announced packet belong to no queue.
+     - the second review, case 3
+   * - B
+     - Conditional drain notices: after 7 edges a read-out queue keeps its page with no notice pending.
+     - the second review, case 5
+   * - C
+     - Release without the reader condition: after 16 edges a page that holds an announced packet is released.
+     - not in the testbench, covered by the pipeline model
+   * - D
+     - A LAN flush that leaves the read pipeline: a cut packet's last word leaves as the start of a new packet.
+     - the second review, case 4
+
+Counterexample C runs as follows on one queue:
+
+#. P1 fills page A exactly, and P2 pops page B and is linked behind A.
+#. P1 is read, and its head is written back as the end of A.
+#. P2's first read follows the link to B and pushes A, and the reader then waits for an egress credit.
+#. P3 pops A again and fills it exactly, and P4 pops page C and is cut, which restores the tail to the end of A.
+#. The rollback's notice sees the registered head (end of A) equal to the tail and releases A, which holds P3.
+
+At full size you can reproduce it with queue 5 and ``lan_tx_ready`` held low: send P1 and P2 of 124 bytes each, request P1, let two words leave, request P2, send P3 of 124 bytes and a P4 cut by another queue's header, and check that P2 and P3 arrive whole and FREE_PAGES reads 128 after drain.
+P3 must pop P1's page again, so the other free pages must be arranged to make that page the next one handed out.
