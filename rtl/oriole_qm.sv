@@ -213,6 +213,8 @@ module oriole_qm #(
     logic [6:0]  check_queue;
     logic [6:0]  check_head_page;
     logic [4:0]  check_head_offset;
+    logic        check_hold;
+    logic        check_reading;
     logic        commit_valid;
     logic [6:0]  commit_queue;
     logic [8:0]  commit_words;
@@ -260,6 +262,8 @@ module oriole_qm #(
         .check_queue      (check_queue),
         .check_head_page  (check_head_page),
         .check_head_offset(check_head_offset),
+        .check_hold       (check_hold),
+        .check_reading    (check_reading),
         .commit_valid     (commit_valid),
         .commit_queue     (commit_queue),
         .commit_words     (commit_words),
@@ -290,6 +294,7 @@ module oriole_qm #(
     logic [11:0] request_avail;
     logic        start_valid;
     logic [9:0]  start_words;
+    logic        start_refund;
     logic        head_write_valid;
     logic [6:0]  head_write_queue;
     logic [6:0]  head_write_page;
@@ -308,12 +313,17 @@ module oriole_qm #(
     logic [1:0]  read_bank;
     logic [8:0]  read_address;
     logic        capture_valid;
+    logic        capture_check;
     logic [1:0]  capture_bank;
     logic        capture_first;
+    logic        capture_linked;
     logic        capture_last;
     logic        capture_half;
     logic        capture_short;
     logic [11:0] capture_length;
+    logic        mismatch_valid;
+    logic [11:0] mismatch_length;
+    logic        mismatch_linked;
     logic        ev_dequeue;
     logic        ev_empty_request;
     logic        ev_word_read;
@@ -333,6 +343,7 @@ module oriole_qm #(
         .request_avail      (request_avail),
         .start_valid        (start_valid),
         .start_words        (start_words),
+        .start_refund       (start_refund),
         .head_write_valid   (head_write_valid),
         .head_write_queue   (head_write_queue),
         .head_write_page    (head_write_page),
@@ -346,6 +357,9 @@ module oriole_qm #(
         .push_page          (read_push_page),
         .notice_valid       (notice_valid),
         .notice_queue       (notice_queue),
+        .check_queue        (check_queue),
+        .check_hold         (check_hold),
+        .check_reading      (check_reading),
         .used               (egress_used),
         .flush              (egress_flush),
         .egress_write       (egress_write),
@@ -353,12 +367,17 @@ module oriole_qm #(
         .read_bank          (read_bank),
         .read_address       (read_address),
         .capture_valid      (capture_valid),
+        .capture_check      (capture_check),
         .capture_bank       (capture_bank),
         .capture_first      (capture_first),
+        .capture_linked     (capture_linked),
         .capture_last       (capture_last),
         .capture_half       (capture_half),
         .capture_short      (capture_short),
         .capture_length     (capture_length),
+        .mismatch_valid     (mismatch_valid),
+        .mismatch_length    (mismatch_length),
+        .mismatch_linked    (mismatch_linked),
         .ev_dequeue         (ev_dequeue),
         .ev_empty_request   (ev_empty_request),
         .ev_word_read       (ev_word_read)
@@ -422,6 +441,7 @@ module oriole_qm #(
         .request_avail      (request_avail),
         .start_valid        (start_valid),
         .start_words        (start_words),
+        .start_refund       (start_refund),
         .head_write_valid   (head_write_valid),
         .head_write_queue   (head_write_queue),
         .head_write_page    (head_write_page),
@@ -465,8 +485,10 @@ module oriole_qm #(
         .rst_n          (core_reset_n),
         .flush          (egress_flush),
         .read_valid     (capture_valid),
+        .read_check     (capture_check),
         .read_bank      (capture_bank),
         .read_first     (capture_first),
+        .read_linked    (capture_linked),
         .read_last      (capture_last),
         .read_half      (capture_half),
         .read_short     (capture_short),
@@ -477,6 +499,9 @@ module oriole_qm #(
         .wr_last        (egress_last),
         .wr_half        (egress_half),
         .wr_error       (egress_error),
+        .mismatch_valid (mismatch_valid),
+        .mismatch_length(mismatch_length),
+        .mismatch_linked(mismatch_linked),
         .ev_length_error(ev_length_error)
     );
 

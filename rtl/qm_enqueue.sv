@@ -31,6 +31,8 @@ module qm_enqueue #(
     output logic [6:0]  check_queue,
     input  logic [6:0]  check_head_page,
     input  logic [4:0]  check_head_offset,
+    input  logic        check_hold,
+    input  logic        check_reading,
     output logic        commit_valid,
     output logic [6:0]  commit_queue,
     output logic [8:0]  commit_words,
@@ -123,7 +125,8 @@ module qm_enqueue #(
     assign release_pages = in_reserve - (abort ? packet_pops : pops_total);
 
     // Check one drain notice per cycle, the reader's first. The rollback
-    // notice waits, and a further abort waits for it.
+    // notice waits, and a further abort waits for it. A held check releases
+    // nothing, and a held rollback notice waits too.
     logic       check_valid;
     logic [6:0] check_page;
     logic [3:0] check_offset;
@@ -143,7 +146,7 @@ module qm_enqueue #(
                       && check_head_offset[4] == (check_offset == 4'd0);
     assign check_busy  = (word && in_queue == check_queue) || (abort && save_queue == check_queue);
 
-    assign release_page = check_valid && check_held && check_empty && !check_busy;
+    assign release_page = check_valid && check_held && check_empty && !check_busy && !check_hold && !check_reading;
 
     // one push port for the released page and the free walker
     assign push_valid = release_page || (walk_active && walk_ready);
@@ -247,7 +250,7 @@ module qm_enqueue #(
             if (abort) begin
                 rollback_notice <= 1'b1;
                 rollback_queue  <= save_queue;
-            end else if (!notice_valid) begin
+            end else if (!notice_valid && !check_hold) begin
                 rollback_notice <= 1'b0;
             end
         end

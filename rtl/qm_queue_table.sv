@@ -23,6 +23,7 @@ module qm_queue_table #(
     output logic [11:0] request_avail,
     input  logic        start_valid,
     input  logic [9:0]  start_words,
+    input  logic        start_refund,
     input  logic        head_write_valid,
     input  logic [6:0]  head_write_queue,
     input  logic [6:0]  head_write_page,
@@ -84,11 +85,13 @@ module qm_queue_table #(
     end
 
     // Committed words not yet requested. A request takes at most what is
-    // there, so the reader never passes the committed end of its queue.
+    // there, so the reader never passes the committed end of its queue. A
+    // refund gives back what a cancelled start took.
     logic [11:0] commit_avail;
     logic [11:0] commit_sum;
     logic        start_borrow;
     logic [11:0] start_added;
+    logic [11:0] start_delta;
     logic [11:0] start_avail;
     logic        commit_on_start;
 
@@ -96,8 +99,9 @@ module qm_queue_table #(
     assign commit_avail     = avail[row_of(commit_queue)];
     assign commit_on_start  = commit_valid && start_valid && commit_queue == request_queue;
     assign start_added      = commit_on_start ? 12'(commit_words) : 12'd0;
-    assign start_borrow     = request_avail < 12'(start_words);
-    assign start_avail      = start_borrow ? start_added : request_avail + start_added - 12'(start_words);
+    assign start_delta      = start_refund ? 12'd0 - 12'(start_words) : 12'(start_words);
+    assign start_borrow     = request_avail < 12'(start_words) && !start_refund;
+    assign start_avail      = start_borrow ? start_added : request_avail + start_added - start_delta;
     assign commit_sum       = commit_avail + 12'(commit_words);
 
     // Avail rows are gated by a start or a commit on their queue. The gate is
