@@ -44,7 +44,7 @@ module qm_admission #(
 
     state_t state;
 
-    // decode the header
+    // decode the header at the FIFO output
     logic [6:0]  queue;
     logic [11:0] length;
     logic [8:0]  words;
@@ -62,32 +62,50 @@ module qm_admission #(
                     || rd_data[15:7] != 9'd0
                     || rd_data[31:28] != 4'd0;
 
+    assign admit_queue = queue;
+
+    // Decision stage. The queue's occupancy and threshold are looked up at
+    // the FIFO output and registered, so the check below is one add and one
+    // compare. A one-word packet admitted to the same queue in the lookup
+    // cycle is not in that occupancy yet and is forwarded.
+    logic        check_valid;
+    logic [63:0] check_data;
+    logic        check_sop;
+    logic        check_eop;
+    logic        check_abort;
+    logic [6:0]  check_queue;
+    logic [11:0] check_length;
+    logic [8:0]  check_words;
+    logic [4:0]  check_reserve;
+    logic        check_malformed;
+    logic [11:0] check_occupancy;
+    logic [11:0] check_threshold;
+    logic [8:0]  check_forward;
+
     // check occupancy and unreserved pages
     logic [7:0]  reserved;
     logic        fits;
     logic        pages_ok;
     logic        admit;
 
-    assign admit_queue = queue;
-    assign fits        = 13'(admit_occupancy) + 13'(words) <= 13'(admit_threshold);
-    assign pages_ok    = 9'(free_count) >= 9'(reserved) + 9'(reserve);
-    assign admit       = !malformed && fits && pages_ok;
+    assign fits     = 13'(check_occupancy) + 13'(check_forward) + 13'(check_words) <= 13'(check_threshold);
+    assign pages_ok = 9'(free_count) >= 9'(reserved) + 9'(check_reserve);
+    assign admit    = !check_malformed && fits && pages_ok;
 
-    // take the entry
+    // move the decision stage
     logic forward;
     logic space;
     logic take;
+    logic header;
 
-    // Pop only with room for the word, even one that is dropped, so that
-    // the pop does not wait for the occupancy check.
-    assign forward = rd_abort ? state == PASS : rd_sop ? admit : state == PASS;
+    assign header  = check_sop && !check_abort;
+    assign forward = check_abort ? state == PASS : check_sop ? admit : state == PASS;
     assign space   = !out_valid || out_ready;
-    assign rd_pop  = rd_valid && space;
-    assign take    = rd_pop;
+    assign take    = check_valid && space;
+    assign rd_pop  = rd_valid && (!check_valid || space);
 
     logic admit_taken;
-
-    assign admit_taken = take && rd_sop && !rd_abort && admit;
+    assign admit_taken = take && header && admit;
 
     // an admitted header counts in its queue's occupancy until it is written
     assign pending_valid = out_valid && out_sop;
@@ -98,19 +116,26 @@ module qm_admission #(
         if (!rst_n) begin
             state             <= IDLE;
             reserved          <= 8'd0;
+            check_valid       <= 1'b0;
             out_valid         <= 1'b0;
             ev_drop_malformed <= 1'b0;
             ev_drop_threshold <= 1'b0;
             ev_drop_pages     <= 1'b0;
         end else begin
             reserved <= reserved
-                      + (admit_taken ? 8'(reserve) : 8'd0)
+                      + (admit_taken ? 8'(check_reserve) : 8'd0)
                       - 8'(page_taken)
                       - (release_valid ? 8'(release_pages) : 8'd0);
 
-            ev_drop_malformed <= take && rd_sop && !rd_abort && malformed;
-            ev_drop_threshold <= take && rd_sop && !rd_abort && !malformed && !fits;
-            ev_drop_pages     <= take && rd_sop && !rd_abort && !malformed && fits && !pages_ok;
+            ev_drop_malformed <= take && header && check_malformed;
+            ev_drop_threshold <= take && header && !check_malformed && !fits;
+            ev_drop_pages     <= take && header && !check_malformed && fits && !pages_ok;
+
+            if (rd_pop) begin
+                check_valid <= 1'b1;
+            end else if (take) begin
+                check_valid <= 1'b0;
+            end
 
             if (take && forward) begin
                 out_valid <= 1'b1;
@@ -120,29 +145,48 @@ module qm_admission #(
 
             // follow the packet's framing
             if (take) begin
-                if (rd_abort || rd_eop) begin
+                if (check_abort || check_eop) begin
                     state <= IDLE;
-                end else if (rd_sop && admit) begin
+                end else if (check_sop && admit) begin
                     state <= PASS;
-                end else if (rd_sop) begin
+                end else if (check_sop) begin
                     state <= DROP;
                 end
             end
         end
     end
 
+    // load the decision stage
+    always_ff @(posedge clk) begin
+        if (rd_pop) begin
+            check_data      <= rd_data;
+            check_sop       <= rd_sop;
+            check_eop       <= rd_eop;
+            check_abort     <= rd_abort;
+            check_queue     <= queue;
+            check_length    <= length;
+            check_words     <= words;
+            check_reserve   <= reserve;
+            check_malformed <= malformed;
+            check_occupancy <= admit_occupancy;
+            check_threshold <= admit_threshold;
+            check_forward   <= admit_taken && check_queue == queue ? check_words : 9'd0;
+        end
+    end
+
+    // load the output register
     always_ff @(posedge clk) begin
         if (take && forward) begin
-            out_data  <= rd_data;
-            out_sop   <= rd_sop && !rd_abort;
-            out_eop   <= rd_eop && !rd_abort;
-            out_abort <= rd_abort;
+            out_data  <= check_data;
+            out_sop   <= check_sop && !check_abort;
+            out_eop   <= check_eop && !check_abort;
+            out_abort <= check_abort;
         end
-        if (take && forward && rd_sop && !rd_abort) begin
-            out_queue   <= queue;
-            out_words   <= words;
-            out_reserve <= reserve;
-            out_length  <= length;
+        if (take && forward && header) begin
+            out_queue   <= check_queue;
+            out_words   <= check_words;
+            out_reserve <= check_reserve;
+            out_length  <= check_length;
         end
     end
 

@@ -91,18 +91,21 @@ module qm_queue_table #(
     logic [11:0] commit_sum;
     logic        start_borrow;
     logic [11:0] start_added;
-    logic [11:0] start_delta;
+    logic [11:0] start_change;
     logic [11:0] start_avail;
-    logic        commit_on_start;
+    logic        commit_on_request;
 
-    assign request_avail    = avail[row_of(request_queue)];
-    assign commit_avail     = avail[row_of(commit_queue)];
-    assign commit_on_start  = commit_valid && start_valid && commit_queue == request_queue;
-    assign start_added      = commit_on_start ? 12'(commit_words) : 12'd0;
-    assign start_delta      = start_refund ? 12'd0 - 12'(start_words) : 12'(start_words);
-    assign start_borrow     = request_avail < 12'(start_words) && !start_refund;
-    assign start_avail      = start_borrow ? start_added : request_avail + start_added - start_delta;
-    assign commit_sum       = commit_avail + 12'(commit_words);
+    // The change is summed apart from the row lookup, so that only one adder
+    // follows the 64:1 mux. Whether a start happens does not enter the data,
+    // because a row without a start takes the commit sum instead.
+    assign request_avail     = avail[row_of(request_queue)];
+    assign commit_avail      = avail[row_of(commit_queue)];
+    assign commit_on_request = commit_valid && commit_queue == request_queue;
+    assign start_added       = commit_on_request ? 12'(commit_words) : 12'd0;
+    assign start_change      = start_refund ? start_added + 12'(start_words) : start_added - 12'(start_words);
+    assign start_borrow      = request_avail < 12'(start_words) && !start_refund;
+    assign start_avail       = start_borrow ? start_added : request_avail + start_change;
+    assign commit_sum        = commit_avail + 12'(commit_words);
 
     // Avail rows are gated by a start or a commit on their queue. The gate is
     // also open during reset, so that a reset before the first edge clears them.
