@@ -1,0 +1,50 @@
+# ORIOLE-QM implementation stages
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/base
+FLOW_RTL ?= $(wildcard rtl/*.sv)
+FLOW_TOP ?= rtl/oriole_qm.sv
+
+# Pin the thread count so that runs compare
+FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base NUM_CORES=8
+
+.PHONY: flow-pins flow-synth flow-floorplan flow-place flow-check flow-early flow-clean
+
+flow-pins: flow/oriole_qm.pins
+flow-synth: $(FLOW_RESULTS)/1_synth.odb
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb
+
+# Generate the pin order
+flow/oriole_qm.pins: $(FLOW_TOP) flow/make_pin_order.tcl
+	tclsh flow/make_pin_order.tcl $(FLOW_TOP) $@
+
+# Synthesize
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) flow/config.mk flow/synth.tcl \
+        flow/oriole_qm_func.sdc flow/oriole_qm_shift.sdc flow/oriole_qm_crossings.sdc \
+        flow/hooks/check_constraints.tcl flow/hooks/check_mode.tcl
+	$(FLOW_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+# Build the floorplan, macros, rows and power grid
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl \
+        flow/hooks/outline.tcl flow/hooks/floorplan.tcl flow/hooks/macro_place.tcl \
+        flow/hooks/check_macros.tcl flow/hooks/rows.tcl flow/hooks/check_supply.tcl
+	$(FLOW_MAKE) do-floorplan
+
+# Place pins and cells
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/oriole_qm.pins flow/hooks/pins.tcl \
+        flow/hooks/check_endpoints.tcl flow/hooks/bank_registers.tcl flow/hooks/repair_setup.tcl \
+        flow/hooks/check_placed.tcl
+	$(FLOW_MAKE) do-place
+
+# Check the placed design
+flow-check: $(FLOW_RESULTS)/3_place.odb
+	scripts/check_floorplan.sh $(FLOW_RESULTS)/3_place.odb flow/oriole_qm.pins
+
+flow-early: $(FLOW_RESULTS)/3_place.odb
+	signoff run -j 8 signoff/oriole_qm.toml --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
