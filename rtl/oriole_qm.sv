@@ -1,7 +1,7 @@
 // ORIOLE-QM queue manager
 
 module oriole_qm #(
-    parameter int NUM_QUEUES = 64
+    parameter int NUM_QUEUES = 48
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
