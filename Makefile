@@ -11,7 +11,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help lint bench mutants coverage ci signoff clean
+.PHONY: help lint bench mutants ci clean
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
@@ -19,6 +19,7 @@ help:
 	@echo "make mutants    bench, coverage and mutants, through signoff"
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
+	@echo "make flow-picture the layout picture of the placed design"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
@@ -39,3 +40,14 @@ ci: bench flow-place flow-check flow-early
 
 clean:
 	rm -rf build/signoff build/model
+
+# Draw the placed design for the README
+PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+.PHONY: flow-picture
+flow-picture: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p build/picture
+	DB=$< DEF=build/picture/3_place.def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/3_place.def runs/oriole_qm_placed.png $(PICTURE_LEFS)

@@ -1,0 +1,119 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the slow corner (setup) and the fast corner (hold)
+with ideal clocks, because no run has a clock tree yet. Cells are placed standard cells without fill, decap and tap cells.
+Area is the placed standard-cell area. Runs P1 to P9 were made while the flow was brought up, with the placement results
+read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Queues
+     - Stage
+     - core_clk WNS (ns)
+     - core_clk TNS (ns)
+     - core_clk hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - P1
+     - 90458e3
+     - 64
+     - placed
+     - -1.152
+     - -244
+     - not read
+     - not run
+     - not run
+     - 53,577
+     - not read
+     - placement_bring_up.rst
+   * - P3
+     - 90458e3
+     - 64
+     - placed
+     - -0.829
+     - -219
+     - not read
+     - not run
+     - not run
+     - 43,842
+     - not read
+     - placement_bring_up.rst
+   * - P4
+     - 90458e3
+     - 64
+     - placed
+     - -0.478
+     - -86
+     - not read
+     - not run
+     - not run
+     - 43,717
+     - not read
+     - placement_bring_up.rst
+   * - P5
+     - 90458e3
+     - 64
+     - placed
+     - -0.579
+     - -104
+     - not read
+     - not run
+     - not run
+     - 43,475
+     - not read
+     - placement_bring_up.rst
+   * - P8
+     - 90458e3
+     - 64
+     - placed
+     - -1.160
+     - -451
+     - not read
+     - not run
+     - not run
+     - 43,818
+     - not read
+     - placement_bring_up.rst
+   * - P9
+     - 5dd6894
+     - 64
+     - placed
+     - -0.745
+     - -194.8
+     - -0.283
+     - 0 (trial global route)
+     - not run
+     - 47,100
+     - 926,453
+     - admission_lookup.rst
+   * - P10
+     - 87d4962
+     - 64
+     - placed
+     - -0.040
+     - -0.06
+     - not read
+     - not run
+     - not run
+     - 47,084
+     - 925,814
+     - admission_lookup.rst
+   * - P11
+     - 6f0ed73
+     - 48
+     - placed
+     - +0.026
+     - 0
+     - -0.283
+     - not run
+     - not run
+     - 41,333
+     - 829,892
+     - queue_count.rst
