@@ -7,12 +7,10 @@ Every row below is a fault that was shown with a failing case, together with the
 Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a second review of the plan.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
-The status column uses four values:
+The status column uses two values:
 
 * fixed in the plan, where the plan was changed before design work
 * fixed in the RTL, where the RTL carries the scheme that the fix names
-* fixed in the specification, where the rule is specified and a passing run on the RTL must still show it
-* open, where the outcome is still to be settled at integration
 
 
 Bench runs
@@ -49,11 +47,11 @@ The testbench runs are named here once, and the review table refers to them.
    * - |pages|
      - one-word packets before a packet that crosses a page, page-exact packets, same-queue writes across a page boundary, thresholds at 0 and at the maximum, a full buffer
    * - |errors|
-     - malformed headers, unused bytes, stray words, empty requests, wrong request lengths
+     - malformed headers, unused bytes, stray words, empty requests, requests shorter and longer than the stored packet
    * - |registers|
      - reset values, the register map and counters, a threshold write against traffic, an APB read while the core clock is stopped
    * - |review|
-     - one directed test for each case of the second review, and an APB reset during an access with the core clock stopped
+     - one directed test for each case of the second review, a release test modelled on counterexample C of the protocol models, and an APB reset during an access with the core clock stopped
 
 Every run ends by draining and checking that FREE_PAGES reads 128, and the page-ownership assertions in ``qm_free_stack`` hold in every run.
 
@@ -96,6 +94,7 @@ Review table
      - high
      - ``sch_req_ready`` is high only when the new packet's first read can be registered at the next edge, with one egress entry reserved and the core and LAN domains out of reset.
        Latency counts from the accepting edge.
+       A request accepted within five cycles behind a request whose header check fails is the one exception, because the correction of R2 delays it.
      - |workload| (latency figure, at most 7)
      - fixed in the plan
    * - D4
@@ -162,17 +161,19 @@ Review table
        The reader reads 4 words and the head stays inside A, so every later packet of the queue is misframed and B's last page is never returned.
      - high
      - The stored header's length decides the packet's end.
-       On a mismatch the reader cancels younger reads of the queue, sets the head to the true end and reissues them, and pushes no page before the header check.
-       Only the mismatched packet carries the error.
+       The reader holds page returns, drain notices and counts until the header check.
+       On a mismatch it cancels the younger reads of every queue, undoes their starts youngest first, walks the bad packet by its stored length and replays the cancelled requests in order.
+       The packet is sent with the shorter of the two lengths and the error on its last transfer, and counted once.
+       Requests accepted within five cycles behind it lose the 7-cycle bound.
      - |errors|, |review|
-     - open
+     - fixed in the RTL
    * - R3
      - P1's last word and P2's first word, both for queue 5, have their tail updates at edges 0 and 1, and P2's abort at edge 2, before P1 commits.
        A rollback to the last committed position frees P1's space while P1 is announced, and the next packet overwrites it.
      - high
      - The writer saves the queue's tail, offset and held flag at each packet's first tail update and rolls back to that saved state.
      - |review|
-     - fixed in the specification
+     - fixed in the RTL
    * - R4
      - The reader has just issued a packet's last read when ``core_clk`` stops, and ``lan_rst_n`` pulses while it is stopped.
        When the clock returns, the words still in the read pipeline enter the flushed egress FIFO and leave as a packet without a header.
@@ -184,9 +185,9 @@ Review table
      - A packet's last read and a rollback of the same queue fall on one edge.
        Each side compares against the other's old position and sends no drain notice, so the last page stays held and drain ends at 127 free pages.
      - medium
-     - A drain notice is sent after every last read and every rollback without a condition, and the tail update compares the registered head and tail one cycle later.
+     - A drain notice is sent after every last read and every rollback without a condition, and the tail update compares the registered head and tail when it checks the notice.
      - |review|
-     - fixed in the specification
+     - fixed in the RTL
    * - R6
      - With registered request ports, keeping ``sch_req_ready`` high breaks the 7-cycle bound behind a 256-word packet, and dropping it after each request halves the rate of one-word packets to 500 words per 1,000 cycles.
        A throughput run with long packets alone still passes.
@@ -218,6 +219,7 @@ It is kept here in the same form.
        P3 of the same queue pops A again and fills it, and a cut P4 restores the tail to the end of A.
        Its drain notice sees head equal to tail and releases A, which holds the announced P3.
      - high
-     - The tail update releases a queue's last page only while no packet of that queue is being read or requested.
-     - the pipeline model of ``make model``
-     - fixed in the specification
+     - The tail update releases a queue's last page only while the reader holds no accepted request, no unchecked start and no current packet of that queue.
+       A rollback notice refused for a request or start waits, and one refused for a packet being read is dropped, because that packet's own notice repeats the check.
+     - the pipeline model of ``make model`` (the testbench's release test does not reach the case)
+     - fixed in the RTL

@@ -189,7 +189,7 @@ Ports
      - per chain
      - scan chain outputs, low before scan insertion
 
-``oriole_qm`` has one parameter, ``NUM_QUEUES``, the number of queues (48 to 96).
+``oriole_qm`` has one parameter, ``NUM_QUEUES``, the number of queues (48 to 96), which is set to 48.
 You can read its value from the NUM_QUEUES register, and a testbench should read it there instead of overriding it.
 In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
@@ -223,7 +223,8 @@ The line port has no backpressure, so every word offered is taken.
 
 A header is malformed when its queue is ``NUM_QUEUES`` or more, its length is 0 or above 2044, or a reserved bit is set.
 Every header frames its packet by its own length field, even a malformed one, so a malformed header with length 0 is a packet of one word and one with length 4095 has 1,024 payload words.
-The unused bytes of the last payload word are not stored and leave as zero.
+When ``length`` is not a multiple of 4, only bytes 0 to ``(length mod 4) - 1`` of the last payload word carry payload, counted from bits 7:0 upward.
+The unused high bytes are not stored and leave as zero.
 
 A packet is stored when it is admitted and all its words reach the buffer.
 Admission is described in the specification, section Admission.
@@ -275,12 +276,13 @@ While ``sch_req_valid`` is high and the request is not yet accepted, you must ho
 A request must name a queue and the length of its oldest packet that was announced and not yet requested.
 
 The first word of the requested packet is written into the egress FIFO at most 7 ``core_clk`` cycles after the accepting edge.
+The one exception is a request accepted within five cycles behind a request whose length disagrees with the stored header (see Collisions).
 The FIFO is not visible at the ports.
 When the egress FIFO and ``qm_lan_tx`` are idle, ``lan_tx_valid`` rises at the fifth ``lan_clk`` edge after the ``core_clk`` edge that writes the word, or at the sixth when the synchronizer's first stage misses the change.
 You can therefore derive the latency from the packet's first ``lan_tx_valid``.
 
 ``sch_req_ready`` can be low in any cycle.
-It is high only when the block can start the new packet's first read at the next edge, so it is low while a multi-word packet is being read, while the egress FIFO has no free entry, and during the resets and flushes of the Resets section.
+It is high only when the block can start the new packet's first read at the next edge, so it is low while a multi-word packet is being read, while the egress FIFO has no free entry, while a length mismatch is being corrected, and during the resets and flushes of the Resets section.
 One-word packets (``sch_req_length`` of 4 or less) can be accepted in every cycle.
 The reader moves one 64-bit word per ``core_clk`` cycle when the scheduler keeps a request waiting and the LAN side keeps up.
 
@@ -533,18 +535,22 @@ For each, the outcome is given, or the order is free and both outcomes are corre
        ``sch_req_ready`` may be low for one cycle after it.
    * - Request whose length disagrees with the header
      - The stored header's length decides where the packet ends.
-       The packet counts one LENGTH_ERRORS and ends with ``lan_tx_last`` and ``lan_tx_error``.
-       Its transfers are the first words of the stored packet, at least as many as the shorter of the two lengths gives, and never a word of another packet.
-       The queue's later packets and every other queue are not affected, and the 7-cycle bound does not apply to a request accepted while the mismatch is being corrected.
+       The packet is sent as ``1 + ceil(m / 4)`` transfers of the stored packet from its header, where ``m`` is the smaller of the two lengths, and ``lan_tx_last`` and ``lan_tx_error`` are high on the last of them.
+       It is counted once in LENGTH_ERRORS, also when a LAN reset cuts it.
+       No word of another packet is sent with it, and the queue's later packets and every other queue are not affected.
+       ``sch_req_ready`` is low until the correction ends.
+       A request accepted within five cycles behind the mismatched one is served in order, but its first word can be later than the 7-cycle bound (18 cycles in a measured case).
    * - Back-to-back requests to one queue
      - A request for the same queue can be accepted at the edge of the previous packet's last read, and it is served from the new head without a gap.
        If the queue has no further announced packet, it is an empty request.
    * - Admission check and a read of one queue in one cycle
-     - The occupancy drops by the packet's words at the edge after the reader starts it.
-       A header checked in the cycle in which the read starts uses the occupancy before the drop, so it can be dropped by threshold although it would fit one cycle later.
+     - A header's occupancy is looked up one ``core_clk`` cycle before the decision on it.
+       The occupancy drops by a packet's words at the edge at which the reader starts the packet, and a rollback removes a cut packet's words at once.
+       A read start or rollback between the lookup and the decision is not seen by that decision, so a packet can be dropped by threshold although it would fit one cycle later.
        A packet is never admitted over its threshold.
    * - APB write to a threshold that admission is using
-     - A header checked while the write is in progress may use either value.
+     - A header is checked against the threshold value at its lookup edge, one ``core_clk`` cycle before the decision.
+       A write that the core applies after that edge is seen only by later headers.
        A packet whose header reaches the line port after the write's ``apb_pready`` is checked against the new value.
        Packets already admitted are never dropped because of a new threshold.
    * - APB access during a ``core_clk`` stop

@@ -40,7 +40,7 @@ This holds for back-to-back writes to one queue across a page boundary and for b
      - Asynchronous FIFO of 16 entries with Gray pointers, flop storage and a core-side output register.
    * - ``qm_admission``
      - core
-     - Checks each header against the admission rule and drains rejected and malformed packets.
+     - Looks up each header's queue, decides one cycle later whether the packet is admitted, and drains rejected and malformed packets.
    * - ``qm_enqueue``
      - core
      - Holds the only copy of every queue's tail page, write offset and held flag.
@@ -57,13 +57,14 @@ This holds for back-to-back writes to one queue across a page boundary and for b
      - Holds each queue's head page and offset, its committed words not yet requested, and its threshold, and computes each queue's occupancy.
    * - ``qm_dequeue``
      - core
-     - Accepts scheduler requests, reads each requested packet word by word, follows the links, returns the pages it leaves, and checks the header against the request.
+     - Accepts scheduler requests, reads each requested packet word by word, follows the links and returns the pages it leaves.
+       It holds the page returns and drain notices of every packet until its header has been checked, and corrects a packet whose header disagrees with its request.
    * - ``qm_bank`` (four)
      - core
      - Two macros as one 64-bit bank, with the write register, the read-address register and the read-data capture register beside the macros' pins.
    * - ``qm_read_mux``
      - core
-     - Selects the captured word of the bank that was read, in one register stage.
+     - Selects the captured word of the bank that was read, in one register stage, and compares each header's length with its request's.
    * - ``qm_egress_fifo``
      - core, LAN
      - Asynchronous FIFO of 16 entries with Gray pointers.
@@ -80,25 +81,57 @@ This holds for back-to-back writes to one queue across a page boundary and for b
      -
      - Wrappers for the SRAM macro, the clock-gate cell ``sg13g2_slgcp_1``, two-flop synchronizers and reset synchronizers.
 
-The number of queues is the parameter ``NUM_QUEUES`` on ``oriole_qm``, planned at 64 and allowed from 48 to 96.
-It changes area and nothing else, so it is set after the first synthesis to the value whose placed cell count comes nearest 30,000.
+The number of queues is the parameter ``NUM_QUEUES`` on ``oriole_qm``, allowed from 48 to 96.
+It changes area and nothing else.
+It was planned at 64 and is set to 48, the bottom of the range, because every count of the design is above 30,000 placed cells.
 If you change it, check the core scan chains (section Modes), because the queue table grows with it.
-The chosen value and both cell counts are recorded in the run records.
 
 .. list-table:: Size of the design
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 10 30 12 14
 
    * - Figure
+     - Queues
      - Value
+     - Run
+     - Commit
    * - Packet buffer
+     - any
      - 16 KB, 128 pages of 16 words of 64 bits
+     -
+     -
    * - Synthesized standard cells
-     - to be filled from the first synthesis
+     - 64
+     - 36,650, without the 11,032 buffers that ABC's mapping adds and the flow removes
+     - first synthesis
+     - 90458e3
    * - Placed standard cells (without fill, decap and tap)
-     - to be filled from the first placement
-   * - ``NUM_QUEUES`` chosen
-     - to be filled from the first placement
+     - 64
+     - 47,084
+     - P10
+     - 87d4962
+   * - ``core_clk`` WNS at the slow corner, placed, before the clock tree
+     - 64
+     - -0.04 ns
+     - P10
+     - 87d4962
+   * - Synthesized standard cells, as the flow's report counts them
+     - 48
+     - 44,054
+     - P11
+     - 6f0ed73
+   * - Placed standard cells (without fill, decap and tap)
+     - 48
+     - 41,333
+     - P11
+     - 6f0ed73
+   * - ``core_clk`` WNS at the slow corner, placed, before the clock tree
+     - 48
+     - +0.026 ns
+     - P11
+     - 6f0ed73
+
+Run names are those of the table of runs in ``runs/``.
 
 
 Storage formats
@@ -148,7 +181,7 @@ The egress entry carries ``half`` and ``error`` in addition to the end flag of t
 Admission
 =========
 
-Admission takes one header per cycle from the line FIFO's output register.
+Admission takes one entry per cycle from the line FIFO's output register.
 A well-formed packet for queue ``q`` with ``W`` words is admitted when both of these hold:
 
 * ``occupancy[q] + W <= threshold[q]``, with occupancy counted in 64-bit words
@@ -157,16 +190,25 @@ A well-formed packet for queue ``q`` with ``W`` words is admitted when both of t
 ``ceil(W / 16)`` is the most pages that the packet can pop wherever its queue's tail stands.
 The packet's pages are reserved at the edge it is admitted, and at its end the reservation that was not used is returned.
 
+The check takes two cycles.
+While a header is in the FIFO output register, its queue's occupancy and threshold are looked up, and both are registered with the entry in the decision register.
+In the next cycle the decision is one add and one compare on the registered values, together with the page check on the current free and reserved counts.
+The decided entry then moves to the admission output register, from which the writer takes it.
+
 A queue's occupancy is not stored.
 It is the queue's committed words not yet requested plus the words of its admitted packets that are not yet committed.
-There are at most four such packets, one in the admission register, one in the writer and two in the commit pipeline, so the sum is a small adder tree.
+There are at most four such packets, one in the admission output register, one in the writer and two in the commit pipeline, so the sum is a small adder tree.
+A packet admitted at the edge that registers the next header's lookup is in none of these yet.
+It can only be a one-word packet, because a longer packet is followed by its own payload, and its words are forwarded into that header's sum when both are for the same queue.
 A packet therefore counts from the edge it is admitted, so the next header, also for the same queue, sees it.
-A rollback removes it and its reservation at once, and a request removes the packet's words at the edge after the reader starts it.
+A rollback removes it and its reservation at once, and a request removes the packet's words at the edge at which the reader starts it.
+A read start or a rollback between the lookup and the decision lowers the occupancy after it has been registered, so the check is conservative by at most one cycle and never admits a packet over its threshold.
 Because every page that the writer pops was reserved first, the free stack is never popped empty.
 
 A header that fails the checks of the interface description is malformed.
 A rejected packet is drained from the FIFO at one entry per cycle and counted once, in the first class that applies: malformed, then threshold, then pages.
-A threshold written over APB is used from the cycle after the register file applies it, and a check in that cycle still uses the old value.
+A threshold written over APB is used from the cycle after the register file applies it.
+The value that a header is checked against is the one registered at its lookup edge, one cycle before the decision.
 If you lower a threshold below a queue's occupancy, the packets already admitted stay, and new packets for the queue are dropped until they fit under the new value again.
 
 
@@ -184,11 +226,14 @@ The next word, for the same queue or another, uses the written-back tail at the 
    * - Edge
      - Stage
      - Registered at the edge
+   * - T - 3
+     - line FIFO output register
+     - entry with ``sop``, ``eop`` and ``abort``, whose queue's occupancy and threshold are looked up
    * - T - 2
-     - line FIFO output
-     - entry with ``sop``, ``eop`` and ``abort``
+     - decision register
+     - entry with the looked-up occupancy and threshold
    * - T - 1
-     - admission
+     - admission output register
      - entry with the admit or drain decision of its packet
    * - T
      - tail update
@@ -240,7 +285,7 @@ Reservations are counts and hold no pages.
      - a word is the first of a new page, or the first word of a queue that holds no page
    * - Push after reading
      - reader
-     - its read offset leaves a page for the next page
+     - five cycles after its read offset leaves a page for the next page, once the packet's header has been checked
    * - Push of the last page
      - tail update (release)
      - a queue is empty, as below
@@ -250,10 +295,15 @@ Reservations are counts and hold no pages.
    * - Push of a cut read's pages
      - reader (walk)
      - after a LAN flush, as it walks the rest of the cut packet
+   * - Push of a mismatched packet's pages
+     - reader (walk)
+     - after a header check fails, as it walks the packet by its stored length (section Header check)
 
-The free stack takes one pop and up to two pushes in one cycle.
+The free stack is a 128-bit map with one bit per free page and a registered top, which holds the next page to pop and whose page is not in the map.
+When the top is popped or empty, it is refilled with the lowest page in the map, or with a page pushed in that cycle if the map is empty.
+The stack takes one pop and up to two pushes in one cycle.
 The pop returns the registered top, so a page pushed in a cycle can be popped at the earliest in the next cycle.
-Which free page is popped is not part of the protocol, and the stack hands out the lowest-numbered free page after its top.
+Which free page is popped is not part of the protocol.
 The reader has one push port and the writer side has the other, shared by the release and the free walker, with the release first.
 ``qm_free_stack`` holds assertions that the free count never exceeds 128, that no page is pushed while it is on the stack, and that the stack is never popped empty.
 
@@ -263,7 +313,8 @@ Releasing the last page
 The reader never pushes the page that holds its queue's tail, so a queue that has been read out still holds one page.
 That page is given back by the tail update, so that all 128 pages are free after drain:
 
-#. The reader sends a drain notice for the queue after every packet's last read, one cycle after it has written the head back.
+#. The reader sends a drain notice for the queue after every packet's last read.
+   The notice is held with the page returns until the packet's header has been checked, and a failed check drops the notices of the starts that it cancels.
    The writer sends one after every rollback.
    Both are sent without a condition.
 #. Notices that meet in one cycle wait, and the tail update checks one per cycle, so no notice is lost before it has been checked.
@@ -272,17 +323,20 @@ That page is given back by the tail update, so that all 128 pages are free after
    It releases the page and clears the held flag only when all of these hold:
 
    * the queue holds a page and head equals tail
-   * no packet of the queue is in the admission register or open in the tail update
-   * no packet of the queue is being read, so the reader's current packet and its accepted request are for other queues
+   * no packet of the queue is in the admission output register or open in the tail update
+   * the reader holds no accepted request and no unchecked start for the queue, and is not undoing starts after a mismatch
+   * the reader's current packet is of another queue
 
-   Otherwise the notice is dropped, which is safe because the packet that blocked it will cause another notice.
+   A rollback notice that fails the third condition waits and is checked again.
+   Every other notice that fails is dropped, which is safe because the packet that blocked it will cause another notice.
+   In particular, a packet being read sends its own notice at its last read, which repeats the check.
 
 The release is decided in the tail update because that is the one place that sees the tail, the head and the packets being admitted and written in the same cycle.
 The reader reads only committed words, so a packet that has written a word keeps the tail ahead of the head.
 A packet that is still in the line FIFO when the page is released finds the queue without a page and pops a new one.
 A conditional notice would lose the release when a packet's last read and a rollback of the same queue fall on one edge, because each side would compare against the other's old position.
 
-The condition on the reader is needed because the queue table's head is written back only at a packet's last read.
+The conditions on the reader are needed because the queue table's head is written back only at a packet's last read, and a start can still be undone until its header has been checked.
 While a packet of the queue is being read, the registered head can still name a page that the reader has already pushed.
 The writer can pop that page again for the same queue and fill it exactly, and a rollback behind it then makes head and tail match while the page holds a stored packet (counterexample C under Protocol models).
 
@@ -295,9 +349,8 @@ Links and reuse
 
 The reader follows a page's link only when the next word of its queue is committed.
 A link written for a packet that was later rolled back is therefore never followed.
-A page pushed by the reader reaches the stack at the earliest one edge after its last read was issued.
-The writer can pop it at the next edge and store into it two edges later, which is two edges after the last read reached the macro.
-The writer and the reader therefore never access one word at one edge.
+A page that the reader leaves reaches the stack at the earliest six edges after its last read was issued, because its return waits for the header check.
+By then the last read has reached the macro, so the writer and the reader never access one word at one edge.
 
 
 Scheduler contract
@@ -308,10 +361,11 @@ The block and the LAN switch's scheduler keep the same view of each queue's pack
 #. For every packet that commits, the block pulses ``sch_enq_valid`` once, with the packet's queue and its header's length.
 #. The scheduler keeps each queue's lengths in order, as a length-aware scheduler does in any case.
 #. When it chooses a queue, it requests that queue's head packet and returns the packet's length on ``sch_req_length``.
-#. The block reads exactly the packet's ``W`` words, so it knows where the packet ends before the header has been read back (the architecture review, finding D4).
+#. The block starts reading the packet's ``W`` words by the request's length, so it knows where the packet ends before the header has been read back (the architecture review, finding D4).
+   The stored header confirms the length at edge 5 of the read path, and decides it when the two disagree.
 
 The queue table counts each queue's committed words that are not yet requested.
-A commit adds the packet's words and a request takes its own, so while the lengths agree a queue's count is zero exactly when it has no committed packet that is not yet requested.
+A commit adds the packet's words and a request takes its own, but never more than the count holds, so while the lengths agree a queue's count is zero exactly when it has no committed packet that is not yet requested.
 A request that finds the count at zero, or names a queue at or above ``NUM_QUEUES``, is an empty request.
 It is accepted, reads nothing and is counted.
 What the scheduler must hold stable and what it sees on each port are given in the interface description, section Scheduler port.
@@ -321,7 +375,7 @@ Read path
 =========
 
 A request is accepted at the edge that samples ``sch_req_valid`` and ``sch_req_ready`` both high, called edge 0.
-The reader reads exactly the packet's ``W`` words, one per cycle, from the queue's head.
+The reader reads the packet's ``W`` words by the request's length, one per cycle, from the queue's head.
 
 .. list-table:: Read path and latency, edges after the accepting edge
    :header-rows: 1
@@ -362,6 +416,9 @@ A request for the same queue accepted at the edge of the last read takes the hea
 A packet whose first word lies in the next page, because the packet before it ended exactly at a page end and left the head there (section Page ownership), starts by following the link without a read.
 Its first read is registered at edge 2 and its first word enters the egress FIFO at edge 7, which uses the cycle in reserve.
 
+The bound of 7 cycles holds for every accepted request except one accepted within five cycles behind a request whose header check fails.
+Such a request's first word comes later by the undo, the walk and the replay of section Header check.
+
 ``sch_req_ready``
 -----------------
 
@@ -371,6 +428,7 @@ That needs all of these:
 * the packet being read has at most one read left to issue
 * one egress FIFO entry is free for the new packet's first word, counting the reads in flight
 * the core and LAN domains are out of reset and the egress crossing is not being flushed
+* no header mismatch is being corrected, from the failed check until the replayed requests have passed their own checks
 
 ``sch_req_ready`` is a register.
 Its next value uses the unregistered ``sch_req_valid`` and a decode of ``sch_req_length <= 4``, which means a one-word packet.
@@ -388,12 +446,24 @@ Header check
 ------------
 
 The read mux compares the header's length with the request's as it selects the header, and registers the result at edge 5.
-The stored header's length decides where the packet ends, so only the mismatched packet suffers.
-On a mismatch the reader cancels the reads it issued past the packet's true end, sets the head to the true end, corrects the queue's committed-word count, and reissues any younger reads.
-No page is pushed for a word before its packet's header has been checked.
-The packet is counted and ends with ``lan_tx_error`` on its last transfer.
-Its transfers are the first words of the stored packet, at least as many as the shorter of the two lengths gives, and never a word of another packet.
-Whether the RTL meets this rule is an open item of the review table (R2).
+Until then the reader holds back whatever a cancelled start must not leave behind.
+The page returns, the drain notices and the counts of dequeued packets and empty requests wait in a five-stage line, and leave it unchanged when the lengths agree.
+No page is therefore returned for a word before its packet's header has been checked.
+
+On a mismatch the stored header decides where the packet ends, and the reader corrects its state in these steps:
+
+#. In the cycle after the check it cancels every younger read in the pipeline, of every queue, and drops the held returns, notices and counts of the cancelled starts.
+#. It undoes the starts made since the mismatched request, and that request's own start, youngest first and one per cycle, restoring each queue's head and committed words.
+#. It restarts the mismatched packet from its head with the stored length.
+   The header, which has already been sent, is not sent again.
+   The next words are read and sent until the packet has sent the smaller of the request's and the header's ``W``, the last of them with ``last`` and ``error`` set.
+   The rest of the packet is walked without reads, a page per cycle, and its pages are returned.
+#. It replays the cancelled requests in the order in which they were accepted, and keeps ``sch_req_ready`` low until the replayed starts have passed their own header checks.
+
+The packet is counted once in LENGTH_ERRORS, also when a LAN flush cuts it, because headers are still read and checked during a flush.
+If its header never reached the egress FIFO, or a flush has removed it since, no further word of it is sent.
+Only the mismatched packet ends in error, and the later packets of its queue are framed by their own headers.
+The correction costs the requests behind it their latency bound (section Read path), but no data and no page.
 
 
 Timing budgets
@@ -514,11 +584,18 @@ Scheduler port
 After the 4.3 ns input delay and the setup uncertainty, 4.13 ns remains for the wire from the south pins, a 12-bit compare, the ready logic and the flop's setup.
 The ready flop is therefore placed beside the scheduler pins.
 
+Queue table lookups
+-------------------
+
+Two paths run from a register that names a queue through a selection among the queue table's rows.
+The reader's first stage looks up the queue's head (12 bits) and its committed words, and writes the new count back in the same cycle.
+The change of the count is summed beside the lookup, so only one adder follows the 48:1 selection.
+Admission looks up the occupancy and threshold in one cycle and adds and compares them in the next (section Admission).
+
 Latency
 -------
 
-The first stage of the read path is one lookup of the queue's head, a 64:1 selection of 11 bits, and fits one cycle.
-Every later stage is a plain register move, so the latency of the read path table holds for every request that is accepted.
+Every stage of the read path after the head lookup is a plain register move, so the latency of the read path table holds for every accepted request, with the exception given under Read path.
 Time that a request waits with ``sch_req_ready`` low is not counted, because the bound starts at the accepting edge.
 
 
@@ -778,6 +855,8 @@ Modes
      - every clock port carries a 25 MHz shift clock (40 ns)
 
 Because ``scan_en`` is timed in ``shift`` mode, both the shift and the capture cycles are timed.
+The requirements give no port budgets for ``shift`` mode, so the project sets a tester budget on the 40 ns shift clock.
+Every input has an input delay of 2 to 10 ns and every output an output delay of 10 ns, as the sign-off configuration states.
 ``test_mode`` reaches only the reset synchronizers, and ``scan_en`` enables every clock gate.
 Recovery and removal are timed on every reset endpoint in both modes.
 
@@ -795,7 +874,7 @@ The scan ports are declared in the RTL, with ``scan_out`` tied low until inserti
    * - ``core_clk``
      - 0 to 11
      - 9,600
-     - 3,945 + 48 per queue (7,017 at 64 queues, 8,553 at 96)
+     - 4,662 + 48 per queue (6,966 at 48 queues, 9,270 at 96)
    * - ``line_clk``
      - 12, 13
      - 1,600
@@ -810,7 +889,9 @@ The scan ports are declared in the RTL, with ``scan_out`` tied low until inserti
      - 94
 
 The FIFO storage belongs to the domain that writes it, so the line FIFO's 1,072 storage flops are in the line domain and the egress FIFO's are in the core domain.
-Each queue costs 48 core flops (head, committed words, threshold and tail, 12 bits each), and twelve core chains hold every value of ``NUM_QUEUES`` up to 96 with at least 1,000 flops to spare.
+Each queue costs 48 core flops (head, committed words, threshold and tail, 12 bits each).
+At 48 queues the twelve core chains average 581 flops, and at 96 queues they still hold every core flop with 330 to spare.
+The free stack takes 144 core flops (the map, the top, its valid bit and the count).
 The counts come from an elaboration of the RTL with Yosys before synthesis, and the synthesized counts are recorded in the run records.
 
 
@@ -952,7 +1033,8 @@ Sources of the figures
 
 The SRAM and standard-cell figures are the kit models' Liberty values, read at the stated slews and loads, and they are estimates until a timing run on the placed design replaces them.
 The flop counts per domain come from an elaboration of the RTL with Yosys, and the model results from runs of ``make model``.
-The cell counts, the chosen ``NUM_QUEUES``, placed and routed timing, routed areas, the frozen outline and the IR drop are recorded in the run records once they have been run.
+The cell counts and the choice of ``NUM_QUEUES`` are given under Data flow with the run and commit of each.
+Routed timing, routed areas, the frozen outline and the IR drop are recorded in the run records once they have been run.
 The macro power under Power grid rests on the kit's typical model alone and is an estimate.
 
 
@@ -1036,7 +1118,7 @@ Each rule below was broken in a scratch copy of a model to see that the model ca
      - the second review, case 5
    * - C
      - Release without the reader condition: after 16 edges a page that holds an announced packet is released.
-     - not in the testbench, covered by the pipeline model
+     - not reached by the testbench, covered by the pipeline model
    * - D
      - A LAN flush that leaves the read pipeline: a cut packet's last word leaves as the start of a new packet.
      - the second review, case 4
@@ -1049,5 +1131,19 @@ Counterexample C runs as follows on one queue:
 #. P3 pops A again and fills it exactly, and P4 pops page C and is cut, which restores the tail to the end of A.
 #. The rollback's notice sees the registered head (end of A) equal to the tail and releases A, which holds P3.
 
-At full size you can reproduce it with queue 5 and ``lan_tx_ready`` held low: send P1 and P2 of 124 bytes each, request P1, let two words leave, request P2, send P3 of 124 bytes and a P4 cut by another queue's header, and check that P2 and P3 arrive whole and FREE_PAGES reads 128 after drain.
-P3 must pop P1's page again, so the other free pages must be arranged to make that page the next one handed out.
+In the RTL the head stays at the end of A only if P2 has not yet committed at P1's last read, because otherwise the head write-back moves it into B and returns A at once (section Page ownership).
+At full size you can reproduce the case on queue 5:
+
+#. Send P1 of 124 bytes, and request it only after P2 (1,020 bytes, exactly eight pages) has started to arrive, so that P1 is read before P2 commits.
+#. Let P1 leave the LAN port, and then hold ``lan_tx_ready`` low.
+#. Request P2 once it has committed.
+   Its first read returns A, and its reads then stall on the full egress FIFO.
+#. Send P3 of 124 bytes and a P4 that is cut by another queue's header.
+#. Send a packet of another queue, which takes A and overwrites P3 if A has been released.
+#. Raise ``lan_tx_ready`` and check that P2 and P3 arrive whole and that FREE_PAGES reads 128 after drain.
+
+P3 must pop A again.
+The top of the free stack is refilled with the lowest free page, so one-word packets of other queues can be sent before P3 until A is the page handed out next.
+Note that a wrong release still ends with 128 free pages, so only the data of P3 shows it.
+The release test of the testbench's review run commits P2 before P1 is read, so the head moves into B and the refused release is never reached.
+Counterexample C is therefore covered by the pipeline model alone.
