@@ -36,7 +36,7 @@ bench:
 mutants:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
 
-ci: bench flow-place flow-check flow-early
+ci: bench reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
 
 clean:
 	rm -rf build/signoff build/model
@@ -51,3 +51,15 @@ flow-picture: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p build/picture
 	DB=$< DEF=build/picture/3_place.def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/3_place.def runs/oriole_qm_placed.png $(PICTURE_LEFS)
+
+# Four-state reset check, and its run on a bad input that must fail
+.PHONY: reset-xcheck reset-xcheck-selftest
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+reset-xcheck-selftest:
+	@if RESET_XCHECK_DIR=build/reset_xcheck_bad scripts/reset_xcheck.sh $$(cat tests/cases/reset_xcheck_lan_held.args); then \
+	    echo "reset_xcheck: the LAN reset held off was not caught"; exit 1; \
+	else \
+	    echo "reset_xcheck: the LAN reset held off was caught, as it must be"; \
+	fi
