@@ -39,6 +39,25 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/oriole_qm.pins
         flow/hooks/check_placed.tcl
 	$(FLOW_MAKE) do-place
 
+# Stitch the scan chains, build the clock trees and repair
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/hooks/scan_stitch.tcl flow/hooks/macro_ties.tcl \
+        flow/hooks/clock_fanout.tcl flow/hooks/cts_repair.tcl flow/hooks/clock_report.tcl flow/hooks/slack_report.tcl
+	$(FLOW_MAKE) do-cts
+
+# Route, repair antennas and place the fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/hooks/macro_hold.tcl
+	$(FLOW_MAKE) do-route
+
+# Write the final reports, netlist and GDS
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(FLOW_MAKE) do-finish do-gds
+
+.PHONY: flow-cts flow-route flow-final
+
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-final: $(FLOW_RESULTS)/6_final.gds
+
 # Check the placed design
 flow-check: $(FLOW_RESULTS)/3_place.odb
 	scripts/check_floorplan.sh $(FLOW_RESULTS)/3_place.odb flow/oriole_qm.pins

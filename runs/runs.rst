@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run of the flow that decided something, newest last. Timing is at the slow corner (setup) and the fast corner (hold)
-with ideal clocks, because no run has a clock tree yet. Cells are placed standard cells without fill, decap and tap cells.
+Every run of the flow that decided something, newest last. Timing is at the slow corner (setup) and the fast corner (hold),
+with ideal clocks up to placement and with the built tree and extracted parasitics for the routed runs. Cells are placed standard cells without fill, decap and tap cells.
 Area is the placed standard-cell area. Runs P1 to P9 were made while the flow was brought up, with the placement results
-read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder.
+read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder. R1 and R3 start from P11's
+placed database.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +118,27 @@ read from their own logs; P10 and P11 are from ``make flow-place`` in a clean bu
      - 41,333
      - 829,892
      - queue_count.rst
+   * - R1
+     - 6f0ed73
+     - 48
+     - GDS
+     - +0.119
+     - 0
+     - -0.121
+     - 0
+     - 0
+     - 46,981
+     - 966,095
+     - routed_first_pass.rst
+   * - R3
+     - 6f0ed73
+     - 48
+     - GDS
+     - +0.178
+     - 0
+     - -0.080
+     - 0
+     - 0
+     - 47,117
+     - 970,165
+     - routed_first_pass.rst
