@@ -30,6 +30,10 @@ module oriole_qm_tb;
   localparam logic [11:0] ADDR_OCCUPANCY = 12'h800;
   localparam logic [31:0] ID_VALUE = 32'h0A51_0001;
 
+  // Inputs change this long after the edge of their clock. A same-edge NBA from the bench is seen by some flops
+  // of the flattened netlist at that edge and not by others, because Verilator orders it against them by data flow.
+  localparam realtime INPUT_DELAY = 1.0;
+
   // Ports
   logic core_clk = 1'b0;
   logic line_clk = 1'b0;
@@ -375,33 +379,33 @@ module oriole_qm_tb;
   endfunction
 
   // Drive one word of the current item
-  function automatic void line_drive_word();
+  task automatic line_drive_word();
     qm_packet packet;
     packet = line_current.packet;
     if (packet == null) begin
-      line_rx_valid <= 1'b1;
-      line_rx_sop <= 1'b0;
-      line_rx_data <= $urandom();
+      line_rx_valid <= #(INPUT_DELAY) 1'b1;
+      line_rx_sop <= #(INPUT_DELAY) 1'b0;
+      line_rx_data <= #(INPUT_DELAY) $urandom();
       line_index++;
       if (line_index >= line_current.stray_words)
         line_current = null;
       return;
     end
-    line_rx_valid <= 1'b1;
+    line_rx_valid <= #(INPUT_DELAY) 1'b1;
     if (line_index == 0) begin
-      line_rx_sop <= 1'b1;
-      line_rx_data <= packet.header;
+      line_rx_sop <= #(INPUT_DELAY) 1'b1;
+      line_rx_data <= #(INPUT_DELAY) packet.header;
       packet.sent_time = $realtime;
       model.line_sent(packet, line_current.lossy || line_current.payload_sent < packet.payload.size(), admission_quiet);
     end else begin
-      line_rx_sop <= 1'b0;
-      line_rx_data <= packet.payload[line_index - 1];
+      line_rx_sop <= #(INPUT_DELAY) 1'b0;
+      line_rx_data <= #(INPUT_DELAY) packet.payload[line_index - 1];
     end
     line_index++;
     last_activity = $realtime;
     if (line_index > line_current.payload_sent)
       line_current = null;
-  endfunction
+  endtask
 
   initial begin
     forever begin
@@ -410,8 +414,8 @@ module oriole_qm_tb;
         // leave the port to a directed step
       end else if (line_rst_n !== 1'b1) begin
         line_current = null;
-        line_rx_valid <= 1'b0;
-        line_rx_sop <= 1'b0;
+        line_rx_valid <= #(INPUT_DELAY) 1'b0;
+        line_rx_sop <= #(INPUT_DELAY) 1'b0;
       end else begin
         if (line_current == null && line_items.size() > 0) begin
           line_current = line_items.pop_front();
@@ -424,9 +428,9 @@ module oriole_qm_tb;
             line_pace_credit -= 1000;
           line_drive_word();
         end else begin
-          line_rx_valid <= 1'b0;
-          line_rx_sop <= 1'b0;
-          line_rx_data <= $urandom();
+          line_rx_valid <= #(INPUT_DELAY) 1'b0;
+          line_rx_sop <= #(INPUT_DELAY) 1'b0;
+          line_rx_data <= #(INPUT_DELAY) $urandom();
         end
       end
     end
@@ -611,9 +615,9 @@ module oriole_qm_tb;
         end
       end
     end
-    sch_req_valid <= request_active;
-    sch_req_queue <= request_active ? request_queue[6:0] : 7'($urandom());
-    sch_req_length <= request_active ? request_length[11:0] : 12'($urandom());
+    sch_req_valid <= #(INPUT_DELAY) request_active;
+    sch_req_queue <= #(INPUT_DELAY) request_active ? request_queue[6:0] : 7'($urandom());
+    sch_req_length <= #(INPUT_DELAY) request_active ? request_length[11:0] : 12'($urandom());
   end
 
   // Queue a request for the oldest committed packet of a queue that no pending request covers
@@ -739,7 +743,7 @@ module oriole_qm_tb;
         lan_previous = {lan_tx_last, lan_tx_error, lan_tx_data};
       end
     end
-    lan_tx_ready <= $urandom_range(99) < lan_ready_percent;
+    lan_tx_ready <= #(INPUT_DELAY) $urandom_range(99) < lan_ready_percent;
   end
 
   // APB master
@@ -760,22 +764,23 @@ module oriole_qm_tb;
     resets_at_start = apb_resets;
 
     // Setup phase, at once when the access must fall in the first cycle after a reset
-    if (immediate) begin
+    if (!immediate) begin
+      @(posedge apb_clk);
+      #(INPUT_DELAY);
+    end
+
+    // Drive nothing once an APB reset has begun, so that the bridge never sees a transfer left over from it
+    if (apb_resets == resets_at_start) begin
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
       apb_paddr = address;
       apb_pwdata = wdata;
-    end else begin
-      @(posedge apb_clk);
-      apb_psel <= 1'b1;
-      apb_penable <= 1'b0;
-      apb_pwrite <= write;
-      apb_paddr <= address;
-      apb_pwdata <= wdata;
     end
     @(posedge apb_clk);
-    apb_penable <= 1'b1;
+    #(INPUT_DELAY);
+    if (apb_resets == resets_at_start)
+      apb_penable = 1'b1;
 
     // Access phase
     forever begin
@@ -797,16 +802,16 @@ module oriole_qm_tb;
       end
     end
     if (aborted) begin
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      apb_psel <= #(INPUT_DELAY) 1'b0;
+      apb_penable <= #(INPUT_DELAY) 1'b0;
       return;
     end
     rdata = apb_prdata;
     slave_error = apb_pslverr;
     if (!aborted && slave_error && !write && rdata !== 32'h0)
       fail($sformatf("APB read of %03h with pslverr returned %08h, not 0", address, rdata));
-    apb_psel <= 1'b0;
-    apb_penable <= 1'b0;
+    apb_psel <= #(INPUT_DELAY) 1'b0;
+    apb_penable <= #(INPUT_DELAY) 1'b0;
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
@@ -1079,22 +1084,22 @@ module oriole_qm_tb;
       line_rx_data = packet.header;
     end else begin
       @(posedge line_clk);
-      line_rx_valid <= 1'b1;
-      line_rx_sop <= 1'b1;
-      line_rx_data <= packet.header;
+      line_rx_valid <= #(INPUT_DELAY) 1'b1;
+      line_rx_sop <= #(INPUT_DELAY) 1'b1;
+      line_rx_data <= #(INPUT_DELAY) packet.header;
     end
     // A packet the model must not see stored is left out of it
     if (lossy >= 0)
       model.line_sent(packet, lossy != 0, 0);
     foreach (packet.payload[i]) begin
       @(posedge line_clk);
-      line_rx_valid <= 1'b1;
-      line_rx_sop <= 1'b0;
-      line_rx_data <= packet.payload[i];
+      line_rx_valid <= #(INPUT_DELAY) 1'b1;
+      line_rx_sop <= #(INPUT_DELAY) 1'b0;
+      line_rx_data <= #(INPUT_DELAY) packet.payload[i];
     end
     @(posedge line_clk);
-    line_rx_valid <= 1'b0;
-    line_rx_sop <= 1'b0;
+    line_rx_valid <= #(INPUT_DELAY) 1'b0;
+    line_rx_sop <= #(INPUT_DELAY) 1'b0;
     line_manual = 0;
   endtask
 
@@ -1412,7 +1417,7 @@ module oriole_qm_tb;
     note("line reset, header in the first line_clk cycle after it");
     line_manual = 1;
     wait_line(2);
-    line_rx_valid <= 1'b0;
+    line_rx_valid <= #(INPUT_DELAY) 1'b0;
     assert_reset(LINE);
     #(40.0 + $urandom_range(13000) / 1000.0);
     first = model.make_packet(3, 12);
@@ -1621,9 +1626,13 @@ module oriole_qm_tb;
     logic [31:0] data;
     bit slave_error;
     bit aborted;
-    set_threshold(46, 32'h111);
+    int cut_queue;
+    int next_queue;
+    cut_queue = num_queues - 2;
+    next_queue = num_queues - 1;
+    set_threshold(cut_queue, 32'h111);
     fork
-      apb_access(1'b1, ADDR_THRESHOLD + 12'(4 * 46), 32'h222 + k, data, slave_error, aborted);
+      apb_access(1'b1, ADDR_THRESHOLD + 12'(4 * cut_queue), 32'h222 + k, data, slave_error, aborted);
       begin
         wait_core(k + 1);
         stop_clock(CORE);
@@ -1633,7 +1642,7 @@ module oriole_qm_tb;
     join
     fork
       begin
-        apb_access(1'b1, ADDR_THRESHOLD + 12'(4 * 47), 32'h333 + k, data, slave_error, aborted);
+        apb_access(1'b1, ADDR_THRESHOLD + 12'(4 * next_queue), 32'h333 + k, data, slave_error, aborted);
         if (slave_error || aborted)
           fail($sformatf("write after an APB reset with core_clk stopped: pslverr %0d aborted %0d", slave_error, aborted));
       end
@@ -1642,12 +1651,12 @@ module oriole_qm_tb;
         start_clock(CORE);
       end
     join
-    reg_expect(ADDR_THRESHOLD + 12'(4 * 47), 32'h333 + k, "THRESHOLD[47] written after an APB reset with core_clk stopped");
-    reg_read(ADDR_THRESHOLD + 12'(4 * 46), data);
+    reg_expect(ADDR_THRESHOLD + 12'(4 * next_queue), 32'h333 + k, $sformatf("THRESHOLD[%0d] written after an APB reset with core_clk stopped", next_queue));
+    reg_read(ADDR_THRESHOLD + 12'(4 * cut_queue), data);
     if (data != 32'h111 && data != 32'h222 + k)
-      fail($sformatf("THRESHOLD[46] reads %03h, expected 111 or %03h", data, 32'h222 + k));
-    set_threshold(46, 2048);
-    set_threshold(47, 2048);
+      fail($sformatf("THRESHOLD[%0d] reads %03h, expected 111 or %03h", cut_queue, data, 32'h222 + k));
+    set_threshold(cut_queue, 2048);
+    set_threshold(next_queue, 2048);
   endtask
 
   task automatic partner_clock_stopped();
@@ -1907,7 +1916,12 @@ module oriole_qm_tb;
     line_period = 12.860;
     reg_expect(ADDR_FREE_PAGES, 0, "FREE_PAGES with the buffer full");
     reg_expect(ADDR_OCCUPANCY + 12'(4 * 11), 126 * 16, "OCCUPANCY[11] with the buffer full");
+    // Refill a second queue while the full buffer drains, so that pages go back out as soon as they are returned
+    note("buffer refilled while it drains");
     sched_auto = 1;
+    for (int i = 0; i < 40; i++)
+      void'(send(14, 124));
+    wait_line_idle();
     drain("buffer full");
     check_counters("pages", 1);
     set_threshold(10, 2048);
@@ -2141,6 +2155,19 @@ module oriole_qm_tb;
     sched_auto = 1;
     drain("registers");
     check_counters("registers", 1);
+
+    note("APB read started while the core is held in reset");
+    assert_reset(CORE);
+    #(300.0);
+    apb_access(1'b0, ADDR_ID, 32'h0, data, slave_error, aborted);
+    if (aborted || !slave_error || data !== 32'h0)
+      fail($sformatf("ID read during a core reset: %08h pslverr %0d aborted %0d", data, slave_error, aborted));
+    if (core_rst_n !== 1'b0)
+      fail("APB read during a core reset completed only after the reset");
+    release_reset(CORE);
+    wait_apb(12);
+    wait_core(20);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the core reset");
   endtask
 
   logic [11:0] unmapped[8] = '{12'h01C, 12'h044, 12'h3FC, 12'h7FC, 12'hC00, 12'hFFC, 12'hFFF, 12'hFFE};
@@ -2357,16 +2384,18 @@ module oriole_qm_tb;
 
   task automatic review_case6();
     longint first;
+    int low_queue;
     note("case 6: one-word requests accepted in consecutive cycles");
     sched_auto = 0;
-    for (int q = 44; q < 52; q++)
+    low_queue = num_queues - 8;
+    for (int q = low_queue; q < num_queues; q++)
       void'(send(q, $urandom_range(4, 1)));
     wait_line_idle();
-    for (int q = 44; q < 52; q++)
+    for (int q = low_queue; q < num_queues; q++)
       wait_commits(q, 1);
     #(500.0);
     first = accepted_requests;
-    for (int q = 44; q < 52; q++)
+    for (int q = low_queue; q < num_queues; q++)
       request_head(q);
     wait_requests_taken();
     for (int i = 1; i < 8; i++)
@@ -2376,13 +2405,13 @@ module oriole_qm_tb;
     wait_delivered();
 
     note("long packet then a one-word packet: no early acceptance");
-    void'(send(52, 2044));
-    void'(send(53, 4));
+    void'(send(num_queues - 2, 2044));
+    void'(send(num_queues - 1, 4));
     wait_line_idle();
-    wait_commits(52, 1);
-    wait_commits(53, 1);
-    request_head(52);
-    request_head(53);
+    wait_commits(num_queues - 2, 1);
+    wait_commits(num_queues - 1, 1);
+    request_head(num_queues - 2);
+    request_head(num_queues - 1);
     wait_requests_taken();
     wait_delivered();
   endtask

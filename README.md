@@ -8,42 +8,49 @@ to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler req
 ![oriole_qm placed, run P11](runs/oriole_qm_placed.png)
 
 The picture is the placed design of run P11 (commit 6f0ed73): the four banks in two rows of macros, the logic band between
-them, and the control logic in the centre. No clock tree, routing or GDS has been made yet.
+them, and the control logic in the centre. `runs/oriole_qm_routed.png` shows the routed and filled run R3.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement exist; the clock tree, routing, GDS and
-a whole sign-off run do not yet. The RTL is not frozen.
+The design is **not signed off**, and the RTL is **not frozen**. The RTL, the testbench, the models, the flow to GDS and the
+project's scan and reset checks exist. The first routed pass (R3) misses the core_clk skew limit and hold at 40 macro inputs,
+and no whole signoff run has been made.
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
 | core_clk setup, slow corner, before the clock tree | WNS no worse than -0.43 ns | +0.026 ns | P11, 6f0ed73 |
-| line_clk, lan_clk, apb_clk setup, slow corner | met | +6.080, +0.424, +10.523 ns | P11, 6f0ed73 |
-| Hold, fast corner, before the clock tree | met after hold repair | core_clk -0.283 ns at the macro inputs (repair is the clock-tree stage's) | P11, 6f0ed73 |
+| core_clk setup, slow corner, routed (OpenROAD, not signoff) | met | +0.178 ns | R3, 6f0ed73 |
+| core_clk hold, fast corner, routed (OpenROAD, not signoff) | met | **-0.080 ns on 40 macro inputs** | R3, 6f0ed73 |
+| line_clk, lan_clk, apb_clk setup, slow corner, routed | met | +5.765, +0.439, +10.506 ns | R3, 6f0ed73 |
+| Clock skew, slow corner, routed | at most 0.6 ns | **core_clk 0.631 ns**; line 0.326, LAN 0.039, APB 0.012 ns | R3, 6f0ed73 |
+| Insertion delay, slow corner, routed | at most 2.7 ns | core_clk 1.710 to 2.341 ns | R3, 6f0ed73 |
 | Placed standard cells | nearest 30,000 within 48 to 96 queues | 41,333 at 48 queues (47,084 at 64) | P11, P10 |
-| Utilization (placed cells and macros over the core) | 53% once routed | 50.7% placed | P11, 6f0ed73 |
+| Utilization (cells and macros over the core) | 53% once routed | **54.2% routed** (50.7% placed) | R3, P11 |
 | Outline | about 5:1 | 4,479.4 x 895.9 um core | P11, 6f0ed73 |
+| Routing | no overflow, no DRC marker, no antenna violation | 0, 0, 0 (router's own checks) | R3, 6f0ed73 |
+| Scan chains | one domain each, at most 800 flops | 16 chains, 74 to 602 flops, shift simulation passes on all | R3, 6f0ed73 |
 | Enqueue words per 1,000 core cycles | at least 990 | 996 | bench test=throughput, 6f0ed73 |
 | Dequeue words per 1,000 core cycles | at least 990 | 1000 | bench test=throughput, 6f0ed73 |
 | First word in the egress FIFO after a request | at most 7 cycles | 7 | bench test=workload, 6f0ed73 |
 | Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 | bench test=stop_restart, 6f0ed73 |
-| Stop and restart run length | under 50,000 lan_clk cycles | 16,212 | bench test=stop_restart, 6f0ed73 |
-| Clock skew and insertion delay per domain | 0.6 ns, 2.7 ns | not measured (no clock tree) | |
+| Stop and restart run length | under 50,000 lan_clk cycles | 17,309 | bench test=stop_restart, 6f0ed73 |
 | Static IR drop | 2% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC and LVS decks | clean | not run | |
 
-The bench figures are from `signoff run --only lock,design,bench,coverage,mutants` at commit 6f0ed73. The latency figure is
-derived from the first `lan_tx_valid` of requests that found the egress path idle, as the testbench describes.
+The bench figures are from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit 6f0ed73. The latency
+is derived from the first `lan_tx_valid` of requests that found the egress path idle, as the testbench describes. The routed
+figures are OpenROAD's readings with extracted parasitics, not signoff's.
 
 Open items:
-- The bench's review run fails at 48 queues because it still uses queue 48, which is out of range now. The coverage and mutant
-  checks could not run on it yet, and the RTL as signoff's mutant tool reads it returns stale register reads in the bench.
-- Scan chains are not stitched, so the scan shift simulation does not exist yet.
-- Clock tree, routing, fill, GDS, the hand-off views and the whole sign-off run in both modes.
-- The four-state reset simulation, the utilization script on the routed design, and the skew and insertion-delay script.
+- Routed core_clk skew (0.631 ns) and hold at 40 macro inputs (-0.080 ns): the plan's own clock trunk along the band, with the
+  macros' clock pins up to 0.3 ns early, is not built yet (runs/routed_first_pass.rst).
+- Routed utilization is 54.2%, over the 53% target; the outline is to be derived again at RTL freeze from the routed areas.
+- No whole signoff run in both modes, so no DRC, LVS, IR drop, gate-level simulation or equivalence result yet.
+- The hand-off views (LEF, Liberty, SPEF) and the utilization and skew scripts of the project are not written yet.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle latency
   bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description, Resets).
+- The release rule that the Murphi models found (review row M1) is in the RTL but no bench test reaches the case.
 
 ## Layout of the repository
 
@@ -71,7 +78,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench through signoff, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through signoff, the four-state reset check and its self-test, the flow through placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
@@ -80,5 +87,8 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-check` | `scripts/check_floorplan.sh` on the placed database |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-picture` | the layout picture in `runs/` from the placed database |
+| `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
+| `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
+| `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs what it uses and runs `make ci`; it takes about 25 minutes on 8 cores.
+CI (`.ci/run`) installs what it uses and runs `make ci`; it takes about 45 minutes on 8 cores, most of it in the mutant runs.
