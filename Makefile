@@ -34,9 +34,9 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
-ci: bench reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+ci: mutants reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
 
 clean:
 	rm -rf build/signoff build/model
