@@ -29,15 +29,17 @@ and no whole signoff run has been made.
 | Outline | about 5:1 | 4,479.4 x 895.9 um core | P11, 6f0ed73 |
 | Routing | no overflow, no DRC marker, no antenna violation | 0, 0, 0 (router's own checks) | R3, 6f0ed73 |
 | Scan chains | one domain each, at most 800 flops | 16 chains, 74 to 602 flops, shift simulation passes on all | R3, 6f0ed73 |
-| Enqueue words per 1,000 core cycles | at least 990 | 996 | bench test=throughput, 6f0ed73 |
-| Dequeue words per 1,000 core cycles | at least 990 | 1000 | bench test=throughput, 6f0ed73 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | bench test=workload, 6f0ed73 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 | bench test=stop_restart, 6f0ed73 |
-| Stop and restart run length | under 50,000 lan_clk cycles | 17,309 | bench test=stop_restart, 6f0ed73 |
-| Static IR drop | 2% per rail | not measured | |
+| Enqueue words per 1,000 core cycles | at least 990 | 996 | bench test=throughput, acdd251 |
+| Dequeue words per 1,000 core cycles | at least 990 | 1000 | bench test=throughput, acdd251 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | bench test=workload, acdd251 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 | bench test=stop_restart, acdd251 |
+| Stop and restart run length | under 50,000 lan_clk cycles | 17,309 | bench test=stop_restart, acdd251 |
+| Static IR drop | 2% per rail | 0.10% (signoff, fed over every TopMetal1 pin) | R3, signoff --only timing,layout |
+| signoff timing and layout groups | pass | FAIL on slack, electrical, constrained, exceptions (runs/signoff_routed.rst) | R3, 560d4c0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 17 of 20 | signoff, acdd251 |
 | DRC and LVS decks | clean | not run | |
 
-The bench figures are from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit 6f0ed73. The latency
+The bench figures are from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit 6f0ed73 with the testbench of commit acdd251. The latency
 is derived from the first `lan_tx_valid` of requests that found the egress path idle, as the testbench describes. The routed
 figures are OpenROAD's readings with extracted parasitics, not signoff's.
 
@@ -45,7 +47,8 @@ Open items:
 - Routed core_clk skew (0.631 ns) and hold at 40 macro inputs (-0.080 ns): the plan's own clock trunk along the band, with the
   macros' clock pins up to 0.3 ns early, is not built yet (runs/routed_first_pass.rst).
 - Routed utilization is 54.2%, over the 53% target; the outline is to be derived again at RTL freeze from the routed areas.
-- No whole signoff run in both modes, so no DRC, LVS, IR drop, gate-level simulation or equivalence result yet.
+- No whole signoff run in both modes: the timing and layout groups fail on R3 (runs/signoff_routed.rst), and there is no DRC, LVS, gate-level simulation, equivalence or crossing result yet.
+- Mutants: 22 of 30 caught over all modules against 26; eight survivors still need better tests (signoff/pending).
 - The hand-off views (LEF, Liberty, SPEF) and the utilization and skew scripts of the project are not written yet.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle latency
   bound, because they are cancelled and replayed (the specification, Read path).
@@ -57,11 +60,11 @@ Open items:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `oriole_qm` |
-| `tb/` | self-checking testbench `oriole_qm_tb` and its reference model; `tb/pending` lists failing runs |
+| `tb/` | self-checking testbench `oriole_qm_tb`, its reference model and the four-state reset check |
 | `model/` | Murphi models of page ownership, run by `make model` |
 | `doc/` | specification, interface description and review table (reStructuredText) |
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
-| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists open sign-off items |
+| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, and the layout picture |
 | `tests/cases/` | bad inputs that the project's checks must reject |
@@ -91,4 +94,4 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs what it uses and runs `make ci`; it takes about 45 minutes on 8 cores, most of it in the mutant runs.
+CI (`.ci/run`) installs what it uses and runs `make ci`; it takes about 40 minutes on 8 cores, most of it in the bench, coverage and mutant runs.
