@@ -94,4 +94,4 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs what it uses and runs `make ci`; it takes about 40 minutes on 8 cores, most of it in the bench, coverage and mutant runs.
+CI (`.ci/run`) installs what it uses and runs `make ci`; it took 30.5 minutes in a fresh clone at commit 793d314, most of it in the bench, coverage and mutant runs.
