@@ -175,17 +175,29 @@ module qm_queue_table #(
     end
 
     // register file readout
+    // The occupancy is registered as its two terms and summed behind the
+    // registers, because the row select, the pending sum and the add missed
+    // the core clock in one cycle. The register file samples the sum in the
+    // same cycle as before.
+    logic [11:0] occ_avail;
+    logic [11:0] occ_uncommitted;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             thr_rdata <= 12'd0;
-            occ_rdata <= 12'd0;
+            occ_avail <= 12'd0;
+            occ_uncommitted <= 12'd0;
         end else if (cfg_queue < 7'(NUM_QUEUES)) begin
             thr_rdata <= threshold[row_of(cfg_queue)];
-            occ_rdata <= avail[row_of(cfg_queue)] + uncommitted(cfg_queue);
+            occ_avail <= avail[row_of(cfg_queue)];
+            occ_uncommitted <= uncommitted(cfg_queue);
         end else begin
             thr_rdata <= 12'd0;
-            occ_rdata <= 12'd0;
+            occ_avail <= 12'd0;
+            occ_uncommitted <= 12'd0;
         end
     end
+
+    assign occ_rdata = occ_avail + occ_uncommitted;
 
 endmodule
