@@ -4,17 +4,19 @@
 # and held data that stays stable while the synchronized control says so.
 # Bound each at 8.0 ns without clock latency, so that the bits of one pointer
 # reach their synchronizer within a period of the capturing clock, and cut
-# hold, which has no meaning between unrelated clocks.
+# hold, which has no meaning between unrelated clocks. A synchronizer is
+# named by its data pin, so that scan_en and the chain into its scan input
+# keep their own timing in shift mode.
 
 # Bound the write pointer, flush handshake and drop count into core_clk
 set launch [get_clocks line_clk]
-set capture [get_cells {u_line_fifo.u_write_gray_sync.stage1* u_line_fifo.u_line_request_sync.stage1* u_line_fifo.u_line_ack_sync.stage1* u_regfile.u_line_drop_sync.stage1*}]
+set capture [get_pins {u_line_fifo.u_write_gray_sync.stage1*/D u_line_fifo.u_line_request_sync.stage1*/D u_line_fifo.u_line_ack_sync.stage1*/D u_regfile.u_line_drop_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
 # Bound the read pointer and flush handshake into line_clk
 set launch [get_clocks core_clk]
-set capture [get_cells {u_line_fifo.u_read_gray_sync.stage1* u_line_fifo.u_core_request_sync.stage1* u_line_fifo.u_core_ack_sync.stage1*}]
+set capture [get_pins {u_line_fifo.u_read_gray_sync.stage1*/D u_line_fifo.u_core_request_sync.stage1*/D u_line_fifo.u_core_ack_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
@@ -27,13 +29,13 @@ set_false_path -hold -from $launch -to $capture
 
 # Bound the write pointer and flush handshake into lan_clk
 set launch [get_clocks core_clk]
-set capture [get_cells {u_egress_fifo.u_write_gray_sync.stage1* u_egress_fifo.u_core_request_sync.stage1* u_egress_fifo.u_core_ack_sync.stage1*}]
+set capture [get_pins {u_egress_fifo.u_write_gray_sync.stage1*/D u_egress_fifo.u_core_request_sync.stage1*/D u_egress_fifo.u_core_ack_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
 # Bound the read pointer and flush handshake into core_clk
 set launch [get_clocks lan_clk]
-set capture [get_cells {u_egress_fifo.u_read_gray_sync.stage1* u_egress_fifo.u_lan_request_sync.stage1* u_egress_fifo.u_lan_ack_sync.stage1*}]
+set capture [get_pins {u_egress_fifo.u_read_gray_sync.stage1*/D u_egress_fifo.u_lan_request_sync.stage1*/D u_egress_fifo.u_lan_ack_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
@@ -46,13 +48,13 @@ set_false_path -hold -from $launch -to $capture
 
 # Bound the access request and flush handshake into core_clk
 set launch [get_clocks apb_clk]
-set capture [get_cells {u_apb_bridge.u_access_request_sync.stage1* u_apb_bridge.u_apb_request_sync.stage1* u_apb_bridge.u_apb_ack_sync.stage1*}]
+set capture [get_pins {u_apb_bridge.u_access_request_sync.stage1*/D u_apb_bridge.u_apb_request_sync.stage1*/D u_apb_bridge.u_apb_ack_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
 # Bound the access acknowledge and flush handshake into apb_clk
 set launch [get_clocks core_clk]
-set capture [get_cells {u_apb_bridge.u_access_ack_sync.stage1* u_apb_bridge.u_core_request_sync.stage1* u_apb_bridge.u_core_ack_sync.stage1*}]
+set capture [get_pins {u_apb_bridge.u_access_ack_sync.stage1*/D u_apb_bridge.u_core_request_sync.stage1*/D u_apb_bridge.u_core_ack_sync.stage1*/D}]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 

@@ -68,11 +68,19 @@ set reset_ports [get_ports {core_rst_n line_rst_n lan_rst_n apb_rst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# Leave the scan ports to shift mode
+# Time the scan ports on their chains' clocks
 # The chains carry no functional data while scan_en is low, so their ports
-# are timed only in shift mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# get a nominal 1 ns outside the block. Shift mode holds the tester budget.
+set scan_outside 1.0
+foreach {clock chains} {core_clk {0 1 2 3 4 5 6 7 8 9 10 11} line_clk {12 13} lan_clk {14} apb_clk {15}} {
+    set edge [at_mean_arrival $clock]
+    set scan_inputs [get_ports [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
+    set scan_outputs [get_ports [lmap chain $chains {format "scan_out\[%d\]" $chain}]]
+    set_input_delay {*}$edge -max $scan_outside $scan_inputs
+    set_input_delay {*}$edge -min 0.0 $scan_inputs
+    set_output_delay {*}$edge -max $scan_outside $scan_outputs
+    set_output_delay {*}$edge -min 0.0 $scan_outputs
+}
 
 # Bound the crossings
 source [file join [expr {[info exists ::env(ORIOLE_FLOW_DIR)] ? $::env(ORIOLE_FLOW_DIR) : [file dirname [info script]]}] oriole_qm_crossings.sdc]
