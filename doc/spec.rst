@@ -923,8 +923,29 @@ Utilization counts every placed standard cell (scan, clock tree, repair and hold
      - 4,510 um x 902 um
 
 The clock tree, repair and hold cells add 15 to 20% to the synthesized area, so the outline cannot be taken from the netlist.
-The frozen outline is derived at RTL freeze from the routed standard-cell area of the first routed run and its cell count, which are not known yet and are recorded in the run records then.
-Until then the flow sizes the outline by the same rule from the current netlist.
+The frozen outline is derived from the first routed run that took the whole flow (run R3), as the next table shows.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Routed standard cells of run R3, 47,117 cells without fill and decap
+     - 970,165 um2
+   * - Macros
+     - 1,205,201 um2
+   * - Core area at 53%
+     - 4,104,465 um2
+   * - Height, 240 rows of 3.78 um for about 5:1
+     - 907.20 um
+   * - Width, core area over height, rounded up to a 0.48 um site
+     - 4,524.48 um
+   * - Utilization of run R3's cells on this core
+     - 53.0%
+
+The flow takes the core size from ``flow/floorplan.mk`` and no longer derives it from the netlist.
+The pins stand in a margin of 10.08 um on the east and west and 11.34 um on the north and south outside the core.
 
 Regions
 -------

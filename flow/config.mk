@@ -32,50 +32,10 @@ export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 export POST_SYNTH_TCL = $(FLOW_DIR)/hooks/check_constraints.tcl
 
-# Floorplan
-export ORIOLE_UTILIZATION = 0.53
-export ORIOLE_ASPECT = 5
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
-export SKIP_REPAIR_TIE_FANOUT = 1
-export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
-export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/hooks/check_macros.tcl
-export MACRO_PLACE_HALO = 20 20
-export TAPCELL_TCL = $(FLOW_DIR)/hooks/rows.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/hooks/check_supply.tcl
-
-# Pins
-export ORIOLE_PIN_ORDER = $(FLOW_DIR)/oriole_qm.pins
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/pins.tcl
-
-# Placement
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/check_endpoints.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/hooks/bank_registers.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)/hooks/repair_setup.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/check_placed.tcl
-export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.03
-export TNS_END_PERCENT = 100
-
-# Scan chains and clock tree
-# The kit's fanout limit of 8 binds the tree too, so leaves take at most 8
-# sinks. Buffers on the long nets from the root stand 600 um apart, because
-# at 100 um the core_clk tree was 19 buffers deep and 3.6 ns late. Clock
-# gates and macros are clustered by 4 within 300 um, which took the core_clk
-# skew from 0.49 to 0.39 ns before routing. CTS_ARGS replaces the flags that
-# CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE would give, so all are listed.
-export PRE_CTS_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-    -distance_between_buffers 600 -macro_clustering_size 4 -macro_clustering_max_diameter 300
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/hooks/cts_repair.tcl
-
-# Routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hooks/macro_hold.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# Settings of the later stages
+# Each stage's settings stand in a file of their own, so that a change
+# reruns the flow from that stage and not from synthesis.
+include $(FLOW_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -31,12 +31,13 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 
 # Read the flow's settings and the locked limits
-set utilization [setting flow/config.mk {^export ORIOLE_UTILIZATION = (\S+)}]
-set aspect [setting flow/config.mk {^export ORIOLE_ASPECT = (\S+)}]
+set frozen_width [setting flow/floorplan.mk {^export ORIOLE_CORE_WIDTH = (\S+)}]
+set frozen_height [setting flow/floorplan.mk {^export ORIOLE_CORE_HEIGHT = (\S+)}]
+set utilization 0.53
+set aspect 5
 set top_layer [setting flow/fastroute.tcl {set_routing_layers -signal Metal2-(\S+)}]
 set locked_layer [setting signoff/oriole_qm.limits.toml {^top_layer = "(\S+)"}]
 set locked_supply [setting signoff/oriole_qm.limits.toml {^top_supply_layer = "(\S+)"}]
-verdict [expr {$utilization == 0.53 && $aspect == 5}] "outline settings: $utilization utilization at $aspect:1"
 verdict [expr {$top_layer eq $locked_layer}] "signal layers end at $top_layer, the limit is $locked_layer"
 
 # Load the design
@@ -51,6 +52,8 @@ set halo [expr {20 * $dbu}]
 set width [microns [$core dx]]
 set height [microns [$core dy]]
 verdict [expr {abs($width / $height - $aspect) < 0.25}] [format "core %.1f x %.1f um, %.2f:1" $width $height [expr {$width / $height}]]
+verdict [expr {abs($width - $frozen_width) < 0.01 && abs($height - $frozen_height) < 0.01}] \
+    [format "core is the frozen outline of %.2f x %.2f um" $frozen_width $frozen_height]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
