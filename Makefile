@@ -10,6 +10,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 
 include flow/flow.mk
 include model/model.mk
+include signoff.mk
 
 .PHONY: help lint bench mutants ci clean
 
@@ -20,6 +21,9 @@ help:
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
 	@echo "make flow-picture the layout picture of the placed design"
+	@echo "make signoff    the flow to GDS, signoff whole, then the project's own checks"
+	@echo "make signoff-scripts  the project's own checks on the last routed run"
+	@echo "make views      the hand-off views in build/views"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
@@ -39,7 +43,7 @@ mutants:
 ci: mutants reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
 
 clean:
-	rm -rf build/signoff build/model
+	rm -rf build/signoff build/model build/views
 
 # Draw the placed design for the README
 PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -62,4 +66,18 @@ reset-xcheck-selftest:
 	    echo "reset_xcheck: the LAN reset held off was not caught"; exit 1; \
 	else \
 	    echo "reset_xcheck: the LAN reset held off was caught, as it must be"; \
+	fi
+
+# Own routed checks on bad inputs that must fail
+.PHONY: signoff-selftest
+signoff-selftest: $(FLOW_RESULTS)/6_final.gds
+	@if scripts/utilization.sh $(FLOW_RESULTS)/6_final.odb $$(cat tests/cases/utilization_placed_basis.args); then \
+	    echo "utilization: the placed basis was not caught"; exit 1; \
+	else \
+	    echo "utilization: the placed basis was caught, as it must be"; \
+	fi
+	@if scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb $(PARASITICS) --edit tests/cases/clock_tree_late_macro.tcl; then \
+	    echo "clock_tree: the late macro clock was not caught"; exit 1; \
+	else \
+	    echo "clock_tree: the late macro clock was caught, as it must be"; \
 	fi

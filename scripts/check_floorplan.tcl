@@ -232,13 +232,16 @@ verdict [expr {[dict keys [dict get $pin_layers POWER]] eq $locked_supply && [di
     "supply pins on $locked_supply"
 set top [[[ord::get_db] getTech] findLayer $locked_layer]
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > [$top getRoutingLevel]} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top getRoutingLevel]} {
             incr high
         }
     }
