@@ -324,7 +324,7 @@ Registers
 =========
 
 Addresses are byte addresses of 32-bit registers.
-Bits that a register does not define read 0.
+Bits that a register does not define read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1

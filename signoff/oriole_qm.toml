@@ -6,6 +6,12 @@ synth = "build/flow/results/ihp-sg13g2/oriole_qm/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.gds"
 
+# The widest writable register is a 12-bit threshold, so the upper write data is ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit above bit 11, and writes to bits that a register does not define are ignored"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
