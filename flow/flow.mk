@@ -31,11 +31,12 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/make_tracks.tcl flow/fastroute.tcl flo
     flow/hooks/macro_place.tcl flow/hooks/check_macros.tcl flow/hooks/rows.tcl flow/hooks/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/oriole_qm.pins flow/hooks/pins.tcl flow/hooks/check_endpoints.tcl flow/hooks/bank_registers.tcl \
     flow/hooks/repair_setup.tcl flow/hooks/check_placed.tcl
-CTS_INPUTS = flow/cts.mk $(wildcard flow/hooks/pre_cts.tcl flow/hooks/scan_stitch.tcl flow/hooks/clock_trunk.tcl flow/hooks/clock_macros.tcl \
+CTS_INPUTS = flow/cts.mk $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/scan_stitch.tcl flow/hooks/clock_trunk.tcl flow/hooks/clock_macros.tcl \
     flow/hooks/macro_ties.tcl flow/hooks/clock_fanout.tcl flow/hooks/cts_repair.tcl flow/hooks/clock_report.tcl \
     flow/hooks/slack_report.tcl)
 ROUTE_INPUTS = flow/route.mk flow/hooks/macro_hold.tcl
 FINAL_INPUTS = flow/route.mk
+ECO_INPUTS = flow/eco.tcl
 
 .PHONY: flow-stamps
 $(FLOW_STAMPS)/%: flow-stamps
@@ -47,6 +48,7 @@ flow-stamps:
 	@scripts/stamp.sh $(FLOW_STAMPS)/cts $(CTS_INPUTS)
 	@scripts/stamp.sh $(FLOW_STAMPS)/route $(ROUTE_INPUTS)
 	@scripts/stamp.sh $(FLOW_STAMPS)/final $(FINAL_INPUTS)
+	@scripts/stamp.sh $(FLOW_STAMPS)/eco $(ECO_INPUTS)
 
 # Synthesize
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth
@@ -87,3 +89,20 @@ flow-early: $(FLOW_RESULTS)/3_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Repair the last hold and electrical misses on the routed design
+# The ECO works on a copy of the routed database in a variant of its own and
+# writes the final reports, netlist and GDS there.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/eco
+ECO_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 ORIOLE_ECO_HOLD_MARGIN=0.05
+
+.PHONY: flow-eco
+flow-eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_STAMPS)/eco
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ECO_MAKE) do-6_final.sdc do-6_report do-gds

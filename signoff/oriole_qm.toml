@@ -56,15 +56,15 @@ reason = "the reset bypass for test; recovery and removal are timed from the por
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_line_fifo.u_write_gray_sync.d", "u_line_fifo.line_request", "u_line_fifo.line_ack",
-        "u_line_fifo.read_gray", "u_line_fifo.core_request", "u_line_fifo.core_ack"]
-reason = "Gray pointers change one bit at a time; the flush request and acknowledge are held levels"
+        "u_line_fifo.read_gray", "u_line_fifo.read_binary[4]", "u_line_fifo.core_request", "u_line_fifo.core_ack"]
+reason = "Gray pointers change one bit at a time (synthesis keeps one register for the top bit of the binary and Gray read counts, which are equal); the flush request and acknowledge are held levels"
 
 # Gray pointers and flush handshakes of the egress FIFO
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_fifo.u_write_gray_sync.d", "u_egress_fifo.core_request", "u_egress_fifo.core_ack",
-        "u_egress_fifo.read_gray", "u_egress_fifo.lan_request", "u_egress_fifo.lan_ack"]
-reason = "Gray pointers change one bit at a time; the flush request and acknowledge are held levels"
+        "u_egress_fifo.read_gray", "u_egress_fifo.read_binary[4]", "u_egress_fifo.lan_request", "u_egress_fifo.lan_ack"]
+reason = "Gray pointers change one bit at a time (synthesis keeps one register for the top bit of the binary and Gray read counts, which are equal); the flush request and acknowledge are held levels"
 
 # Access handshake and flush handshakes of the APB bridge
 [[crossing]]
