@@ -1,0 +1,112 @@
+# Hold and electrical ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+source $::env(FASTROUTE_TCL)
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The extraction is read back from a SPEF, so that both corners see it.
+proc eco_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+    read_spef $::env(RESULTS_DIR)/6_0_eco.spef
+}
+define_process_corner -ext_model_index 0 X
+eco_extract
+
+proc eco_report {label} {
+    set hold [sta::worst_slack -min]
+    set setup [sta::worst_slack -max]
+    set cap [sta::max_capacitance_violation_count]
+    set slew [sta::max_slew_violation_count]
+    puts [format "ECO %s: setup WNS %.3f ns, hold WNS %.3f ns, %d capacitance and %d slew violations" \
+        $label $setup $hold $cap $slew]
+    return [expr {$hold < $::env(ORIOLE_ECO_HOLD_MARGIN) || $cap > 0 || $slew > 0}]
+}
+
+# Record each net's pins, their cells and places
+# A resized cell keeps its place but moves its pins, so the master counts.
+proc net_signatures {block} {
+    set signatures {}
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$inst getName]/[[$iterm getMTerm] getName]:[[$inst getMaster] getName]@[$inst getLocation]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay max -format end -group_path_count 5
+if {![eco_report before]} {
+    puts "ECO: nothing to repair"
+} else {
+    # Repair on the extracted wires
+    # Only new and resized cells may move, so that the untouched wiring
+    # stays valid.
+    set before [net_signatures $block]
+    remove_fillers
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend fixed $inst
+        }
+    }
+    global_route -start_incremental
+    repair_design -cap_margin 20 -slew_margin 20
+    repair_timing -hold -hold_margin $::env(ORIOLE_ECO_HOLD_MARGIN) -setup_margin 0.0
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Unroute every net whose pins changed or moved
+    # Nets on a macro pin or a port are unrouted too, because the router
+    # cannot read back its own wires to those off-grid pins (DRT-1010).
+    set after [net_signatures $block]
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set edge [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set edge 1
+            }
+        }
+        if {[$net getSigType] in {POWER GROUND} || (!$edge && [dict exists $before $name] &&
+                [dict get $before $name] eq [dict get $after $name])} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "ECO: $rerouted nets to route again"
+    global_route -end_incremental
+
+    # Route, repair antennas and fill
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    # Report after a fresh extraction
+    eco_extract
+    eco_report after
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
