@@ -221,5 +221,5 @@ It is kept here in the same form.
      - high
      - The tail update releases a queue's last page only while the reader holds no accepted request, no unchecked start and no current packet of that queue.
        A rollback notice refused for a request or start waits, and one refused for a packet being read is dropped, because that packet's own notice repeats the check.
-     - the pipeline model of ``make model`` (the testbench's release test does not reach the case)
+     - the pipeline model of ``make model`` and the review run's step M1
      - fixed in the RTL

@@ -1139,7 +1139,7 @@ Each rule below was broken in a scratch copy of a model to see that the model ca
      - the second review, case 5
    * - C
      - Release without the reader condition: after 16 edges a page that holds an announced packet is released.
-     - not reached by the testbench, covered by the pipeline model
+     - the review run, step M1, which fails on a copy of the RTL without the reader condition
    * - D
      - A LAN flush that leaves the read pipeline: a cut packet's last word leaves as the start of a new packet.
      - the second review, case 4

@@ -172,8 +172,13 @@ module oriole_qm_tb;
     #(line_period / 2.0);
   end
 
+  // Single edges on a stopped lan_clk
+  int lan_steps;
+
   always begin
-    wait (lan_run);
+    wait (lan_run || lan_steps > 0);
+    if (!lan_run)
+      lan_steps--;
     lan_clk = 1'b1;
     #(lan_period / 2.0);
     lan_clk = 1'b0;
@@ -921,7 +926,7 @@ module oriole_qm_tb;
       reg_expect(ADDR_DROP_THRESHOLD, model.drop_threshold & 16'hFFFF, {label, ": DROP_THRESHOLD"});
       reg_expect(ADDR_DROP_PAGES, model.drop_pages & 16'hFFFF, {label, ": DROP_PAGES"});
       reg_expect(ADDR_DROP_LINE_FULL, 0, {label, ": DROP_LINE_FULL"});
-      reg_expect(ADDR_CUT_PACKETS, 0, {label, ": CUT_PACKETS"});
+      reg_expect(ADDR_CUT_PACKETS, model.cut_packets & 16'hFFFF, {label, ": CUT_PACKETS"});
     end
     note($sformatf("%s: counters checked (%0d enqueued, %0d dequeued)", label, model.enqueued, model.dequeued));
   endtask
@@ -1266,7 +1271,6 @@ module oriole_qm_tb;
     snapshot_counters(written_end, read_end, cycles_end);
     gen_stay_queue = -1;
     sched_stay_percent = 0;
-    line_pace_permille = 0;
     gen_even_items = 0;
 
     if (cycles_end - cycles_start < 10_000)
@@ -1275,6 +1279,18 @@ module oriole_qm_tb;
     dequeue_rate = (longint'(read_end - read_start) * 1000) / (cycles_end - cycles_start);
     note($sformatf("%0d words written and %0d read in %0d cycles", written_end - written_start, read_end - read_start,
                    cycles_end - cycles_start));
+
+    // Carry the 16-bit packet counters into their top bit
+    note("one-word packets until the packet counters pass 32768");
+    gen_queue_high = 15;
+    gen_mode = GEN_ONE_WORD;
+    while (model.enqueued < 33_000 && wait_steps < 2000) begin
+      wait_core(1000);
+      wait_steps++;
+    end
+    gen_mode = GEN_OFF;
+    gen_queue_high = num_queues - 1;
+    line_pace_permille = 0;
 
     drain("throughput");
     check_drop_balance("throughput");
@@ -1728,6 +1744,41 @@ module oriole_qm_tb;
       apb_reset_core_stopped(k);
   endtask
 
+  // The LAN domain leaves reset at the second lan_clk edge after the release and clears its flush request at the
+  // third edge after that. lan_clk is stepped one edge at a time with the core running in between, so the core's
+  // view of the request, and with it sch_req_ready, shows which edge cleared it.
+  task automatic lan_release_stepped();
+    int ready_gap;
+    note("LAN reset released with lan_clk stepped one edge at a time");
+    sched_auto = 0;
+    stop_clock(LAN);
+    assert_reset(LAN);
+    wait_core(40);
+    if (sch_req_ready !== 1'b0)
+      fail("sch_req_ready high during a LAN reset");
+    release_reset(LAN);
+    wait_core(10);
+    ready_gap = 0;
+    for (int edge_count = 1; edge_count <= 8 && ready_gap == 0; edge_count++) begin
+      lan_steps = 1;
+      wait (lan_steps == 0);
+      repeat (30) begin
+        @(posedge core_clk);
+        if (sch_req_ready === 1'b1 && ready_gap == 0)
+          ready_gap = edge_count;
+      end
+    end
+    if (ready_gap == 0)
+      fail("sch_req_ready still low 8 lan_clk edges after a LAN reset");
+    else if (ready_gap < 5)
+      fail($sformatf("sch_req_ready high after %0d lan_clk edges, before the LAN domain can clear its flush request", ready_gap));
+    else
+      note($sformatf("sch_req_ready high after lan_clk edge %0d", ready_gap));
+    start_clock(LAN);
+    settle_after_reset();
+    clean_traffic("traffic after a stepped LAN release", 4);
+  endtask
+
   task automatic test_resets();
     power_up(1);
     read_configuration();
@@ -1759,6 +1810,7 @@ module oriole_qm_tb;
     egress_each_cycle(LAN);
     egress_each_cycle(CORE);
     partner_clock_stopped();
+    lan_release_stepped();
 
     note("all four resets of 5 ns, then traffic with every counter checked");
     drain("before the last reset");
@@ -1905,28 +1957,99 @@ module oriole_qm_tb;
     note("threshold at its maximum, buffer filled to the last page");
     set_threshold(11, 4095);
     line_period = 5.0;
-    for (int i = 0; i < 126; i++)
+    for (int i = 0; i < 114; i++)
+      void'(send(11, 124));
+    wait_line_idle();
+    wait_commits(11, 114);
+    reuse_behind_reader();
+    for (int i = 0; i < 9; i++)
       void'(send(11, 124));
     void'(send(11, 124));
     void'(send(11, 121));
     void'(send(13, 1));
     wait_line_idle();
-    wait_commits(11, 126);
+    wait_commits(11, 123);
     #(500.0);
     line_period = 12.860;
     reg_expect(ADDR_FREE_PAGES, 0, "FREE_PAGES with the buffer full");
-    reg_expect(ADDR_OCCUPANCY + 12'(4 * 11), 126 * 16, "OCCUPANCY[11] with the buffer full");
+    reg_expect(ADDR_OCCUPANCY + 12'(4 * 11), 123 * 16, "OCCUPANCY[11] with the buffer full");
     // Refill a second queue while the full buffer drains, so that pages go back out as soon as they are returned
     note("buffer refilled while it drains");
     sched_auto = 1;
     for (int i = 0; i < 40; i++)
-      void'(send(14, 124));
+      void'(send(14, pick_length(14, 61, 124)));
     wait_line_idle();
     drain("buffer full");
-    check_counters("pages", 1);
     set_threshold(10, 2048);
     set_threshold(11, 2048);
     set_threshold(12, 2048);
+    sched_auto = 0;
+
+    walked_pages_reused();
+
+    note("threshold met exactly by packets queued back to back");
+    set_threshold(17, 12);
+    stop_clock(CORE);
+    void'(send(17, 60));
+    void'(send(17, 28));
+    void'(send(17, 1));
+    wait_line_idle();
+    #(200.0);
+    start_clock(CORE);
+    wait_commits(17, 2);
+    #(500.0);
+    reg_expect(ADDR_OCCUPANCY + 12'(4 * 17), 12, "OCCUPANCY[17] at its threshold");
+    sched_auto = 1;
+    drain("threshold met back to back");
+    set_threshold(17, 2048);
+    check_counters("pages", 1);
+  endtask
+
+  // Two pages near the top of the buffer are read with lan_tx_ready low, so the reader returns the first and stalls
+  // in the second. A packet of three pages then takes the stack's top, the returned page and the lowest free page.
+  // That must not be the page still being read.
+  task automatic reuse_behind_reader();
+    note("page returned by the reader taken again while the reader stalls in the next page");
+    lan_ready_percent = 0;
+    void'(send(15, 252));
+    wait_commits(15, 1);
+    request_head(15);
+    wait_requests_taken();
+    wait_core(40);
+    void'(send(16, 380));
+    wait_commits(16, 1);
+    wait_core(20);
+    lan_ready_percent = 100;
+    wait_delivered();
+    reg_expect(ADDR_FREE_PAGES, 9, "FREE_PAGES with the top of the buffer reused");
+  endtask
+
+  // Each round cuts a packet of 16 pages, so the free walker returns them, and then stores a packet of 16 pages in
+  // one queue. After eight rounds every page has been returned by the walker and the buffer is full.
+  task automatic walked_pages_reused();
+    qm_packet cut_packet;
+    note("every page returned by the free walker, then the buffer filled by one queue");
+    line_period = 5.0;
+    for (int round = 0; round < 8; round++) begin
+      cut_packet = model.make_packet(18, 2044);
+      line_lossy = 1;
+      send_packet(cut_packet, 500);
+      line_lossy = 0;
+      send_packet(model.make_packet(num_queues, 4));
+      wait_line_idle();
+      wait_core(40);
+      model.cut(cut_packet);
+      reg_expect(ADDR_FREE_PAGES, 128 - 16 * round, $sformatf("FREE_PAGES after cut %0d", round + 1));
+      void'(send(19, 2044));
+      wait_commits(19, round + 1);
+    end
+    line_period = 12.860;
+    #(500.0);
+    reg_expect(ADDR_FREE_PAGES, 0, "FREE_PAGES after the walked pages were filled");
+    reg_expect(ADDR_CUT_PACKETS, model.cut_packets, "CUT_PACKETS after the walked pages");
+    sched_auto = 1;
+    drain("walked pages");
+    sched_auto = 0;
   endtask
 
   // Errors
@@ -2013,6 +2136,21 @@ module oriole_qm_tb;
     wait_delivered();
     request_raw(28, 4);
     request_raw(28, 20);
+    wait_requests_taken();
+    wait_delivered();
+
+    // P1 fills its page and is read before P2 commits, so P2 starts behind the link at the end of P1's page
+    note("wrong length for a packet that starts behind a page link");
+    void'(send(29, 124));
+    wait_commits(29, 1);
+    packet = send(29, 1020);
+    wait_words_sent(packet, 30);
+    request_head(29);
+    wait_requests_taken();
+    wait_delivered();
+    wait_line_idle();
+    wait_commits(29, 1);
+    request_raw(29, 1000);
     wait_requests_taken();
     wait_delivered();
     drain("errors");
@@ -2382,6 +2520,64 @@ module oriole_qm_tb;
     sched_auto = 0;
   endtask
 
+  // Design review M1. P1 fills page A and is read before P2 commits, so the queue table's head stays at the end of A.
+  // P2's first read returns A and the reader stalls in P2. P3 takes A again and fills it, and the cut P4 restores the
+  // tail to the end of A. Its drain notice sees head equal to tail while P2 is being read and must not release A.
+  // A packet of another queue then takes the next free pages, which overwrites P3 if A was released.
+  task automatic release_stale_head();
+    qm_packet second;
+    qm_packet cut_packet;
+    note("M1: drain check against a stale head while the queue is read");
+    sched_auto = 0;
+    lan_ready_percent = 100;
+    void'(send(5, 124));
+    wait_commits(5, 1);
+    second = send(5, 1020);
+    wait_words_sent(second, 30);
+    request_head(5);
+    wait_requests_taken();
+    wait_delivered();
+
+    note("M1: P1 sent, P2 requested with lan_tx_ready low");
+    lan_ready_percent = 0;
+    wait_line_idle();
+    wait_commits(5, 1);
+    request_head(5);
+    wait_requests_taken();
+    // P2's reads stall in its second page, so A and P2's first page have been returned
+    wait_core(30);
+    expect_pages("M1 with P2 stalled", 121);
+
+    // The stack hands out its registered top first and then the lowest free page, which is A
+    note("M1: P3 takes page A, P4 is cut");
+    void'(send(6, 4));
+    wait_commits(6, 1);
+    void'(send(5, 124));
+    wait_commits(5, 1);
+    cut_packet = model.make_packet(5, 60);
+    line_lossy = 1;
+    send_packet(cut_packet, 1);
+    line_lossy = 0;
+    void'(send(8, 4));
+    wait_commits(8, 1);
+    wait_core(40);
+    expect_pages("M1 after P4 was cut", 118);
+
+    note("M1: another queue takes three pages");
+    void'(send(10, 380));
+    wait_commits(10, 1);
+    wait_core(20);
+    expect_pages("M1 after three more pages", 115);
+    lan_ready_percent = 100;
+    sched_auto = 1;
+    wait_delivered();
+    sched_auto = 0;
+  endtask
+
+  task automatic expect_pages(string label, int count);
+    reg_expect(ADDR_FREE_PAGES, count, {label, ": FREE_PAGES"});
+  endtask
+
   task automatic review_case6();
     longint first;
     int low_queue;
@@ -2441,6 +2637,8 @@ module oriole_qm_tb;
     restart_core("case 5, cut by a header");
     release_while_read();
     restart_core("release while read");
+    release_stale_head();
+    restart_core("M1");
     review_case6();
     restart_core("case 6");
     note("D6: APB reset during an access with core_clk stopped");

@@ -116,6 +116,7 @@ package qm_ref_pkg;
     int unsigned drop_pages;
     int unsigned empty_requests;
     int unsigned length_errors;
+    int unsigned cut_packets;
     longint unsigned words_written;
     longint unsigned words_read;
 
@@ -157,6 +158,7 @@ package qm_ref_pkg;
       drop_pages = 0;
       empty_requests = 0;
       length_errors = 0;
+      cut_packets = 0;
       words_written = 0;
       words_read = 0;
       lost_unknown = 0;
@@ -286,6 +288,24 @@ package qm_ref_pkg;
       write_position[packet.queue] -= packet.words();
       if (write_position[packet.queue] < read_position[packet.queue])
         write_position[packet.queue] = read_position[packet.queue];
+    endfunction
+
+    // An admitted packet that the bench cut on purpose
+    function void cut(qm_packet packet);
+      int q;
+      q = packet.queue;
+      foreach (sent[q][i]) begin
+        if (sent[q][i] == packet) begin
+          sent[q].delete(i);
+          occupancy[q] -= packet.words();
+          write_position[q] -= packet.words();
+          if (write_position[q] < read_position[q])
+            write_position[q] = read_position[q];
+          cut_packets++;
+          return;
+        end
+      end
+      error($sformatf("packet %0d of queue %0d cut but not waiting for its commit", packet.id, q));
     endfunction
 
     // Request accepted on the scheduler port
