@@ -31,6 +31,18 @@ modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports in functional use, which the specification leaves to the project:
+# the chains carry no data there, so 1 ns outside the block on each chain's clock
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+
 # Scan is stitched after placement; the chains' ports stand in the RTL tied low
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
