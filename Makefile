@@ -70,13 +70,13 @@ reset-xcheck-selftest:
 
 # Own routed checks on bad inputs that must fail
 .PHONY: signoff-selftest
-signoff-selftest: $(FLOW_RESULTS)/6_final.gds
-	@if scripts/utilization.sh $(FLOW_RESULTS)/6_final.odb $$(cat tests/cases/utilization_placed_basis.args); then \
+signoff-selftest: $(FINAL_RESULTS)/6_final.gds
+	@if scripts/utilization.sh $(FINAL_RESULTS)/6_final.odb $$(cat tests/cases/utilization_placed_basis.args); then \
 	    echo "utilization: the placed basis was not caught"; exit 1; \
 	else \
 	    echo "utilization: the placed basis was caught, as it must be"; \
 	fi
-	@if scripts/clock_tree.sh $(FLOW_RESULTS)/6_final.odb $(PARASITICS) --edit tests/cases/clock_tree_late_macro.tcl; then \
+	@if scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb $(PARASITICS) --edit tests/cases/clock_tree_late_macro.tcl; then \
 	    echo "clock_tree: the late macro clock was not caught"; exit 1; \
 	else \
 	    echo "clock_tree: the late macro clock was caught, as it must be"; \

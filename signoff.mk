@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_STEPS ?= build/signoff/steps
-FINAL_RESULTS ?= $(FLOW_RESULTS)
+FINAL_RESULTS ?= $(ECO_RESULTS)
 FINAL_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/oriole_qm/base
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR ?= build/views
@@ -27,7 +27,7 @@ endef
 
 # Rebuild to GDS, sign off whole, then run every own check
 # The checks run even when signoff fails, so that one pass lists all the work.
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	@rm -rf $(SIGNOFF_STEPS)
 	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
 	$(signoff_scripts)

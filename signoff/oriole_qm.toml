@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oriole_qm/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oriole_qm/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/oriole_qm/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oriole_qm/eco/6_final.gds"
 
 # The widest writable register is a 12-bit threshold, so the upper write data is ignored
 [[allow]]
