@@ -7,15 +7,11 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# The extraction is read back from a SPEF, so that both corners see it.
-proc eco_extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-    read_spef $::env(RESULTS_DIR)/6_0_eco.spef
-}
-define_process_corner -ext_model_index 0 X
-eco_extract
+# Read the routed wires' parasitics
+# The final stage's extraction of the same database is read back, because
+# extracting in this session would drop the router's patches before the
+# database is written again.
+read_spef $::env(ORIOLE_ECO_SPEF)
 
 proc eco_report {label} {
     set hold [sta::worst_slack -min]
@@ -103,9 +99,6 @@ if {![eco_report before]} {
     global_connect
     check_placement
 
-    # Report after a fresh extraction
-    eco_extract
-    eco_report after
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -95,7 +95,8 @@ flow-clean:
 # writes the final reports, netlist and GDS there.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/eco
 ECO_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 ORIOLE_ECO_HOLD_MARGIN=0.05
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 ORIOLE_ECO_HOLD_MARGIN=0.05 \
+    ORIOLE_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 .PHONY: flow-eco
 flow-eco: $(ECO_RESULTS)/6_final.gds

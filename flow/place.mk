@@ -15,11 +15,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/hooks/check_placed.tcl
 export TNS_END_PERCENT = 100
 
 # Repair margins
-# Sign-off extracts about 11% more capacitance at the slow corner than the
-# flow estimates. R3 missed setup by 0.125 ns, hold by 0.18 ns and the
-# capacitance limit on 27 long read-data nets with no margin left, so every
-# repair keeps some.
+# Sign-off extracts long Metal2 and Metal3 nets with about half as much
+# capacitance again as the flow estimates, and antenna diodes add to it.
+# Run A0 left a flop driving 1,350 um of wire at 380 fF against 300, so
+# capacitance is repaired to half its limit. Setup and hold keep 0.1 ns,
+# because R3 missed them by 0.125 and 0.18 ns with no margin left.
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.1
-export CAP_MARGIN = 20
-export SLEW_MARGIN = 20
+export CAP_MARGIN = 50
+export SLEW_MARGIN = 30
