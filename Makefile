@@ -50,11 +50,17 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-.PHONY: flow-picture
+.PHONY: flow-picture flow-picture-routed
 flow-picture: $(FLOW_RESULTS)/3_place.odb
 	mkdir -p build/picture
 	DB=$< DEF=build/picture/3_place.def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/3_place.def runs/oriole_qm_placed.png $(PICTURE_LEFS)
+
+# Draw the routed and filled design
+flow-picture-routed: $(ECO_RESULTS)/6_final.gds
+	mkdir -p build/picture
+	DB=$(ECO_RESULTS)/6_final.odb DEF=build/picture/6_final.def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/6_final.def runs/oriole_qm_routed.png $(PICTURE_LEFS)
 
 # Four-state reset check, and its run on a bad input that must fail
 .PHONY: reset-xcheck reset-xcheck-selftest
