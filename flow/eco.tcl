@@ -1,4 +1,4 @@
-# Hold and electrical ECO on the routed design
+# Setup, hold and electrical ECO on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -7,11 +7,30 @@ set_thread_count $::env(NUM_CORES)
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Read the routed wires' parasitics
+# Read the routed wires' parasitics, scaled per corner
 # The final stage's extraction of the same database is read back, because
 # extracting in this session would drop the router's patches before the
-# database is written again.
-read_spef $::env(ORIOLE_ECO_SPEF)
+# database is written again. Sign-off scales the capacitance of that one
+# extraction for its slow and fast corners (maximum and minimum RC), so the
+# ECO reads a copy for each corner with the same scale in its C_UNIT line.
+proc scaled_spef {source target scale} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    set count [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]
+    if {$count != 1} {
+        error "ECO: $source has no single '*C_UNIT 1 PF' line to scale"
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+foreach {corner scale} [list slow $::env(ORIOLE_RC_SLOW_CAP_SCALE) fast $::env(ORIOLE_RC_FAST_CAP_SCALE)] {
+    set spef $::env(RESULTS_DIR)/eco_$corner.spef
+    scaled_spef $::env(ORIOLE_ECO_SPEF) $spef $scale
+    read_spef -corner $corner $spef
+    puts "ECO: $corner corner reads $spef, capacitance times $scale"
+}
 
 proc eco_report {label} {
     set hold [sta::worst_slack -min]
@@ -20,7 +39,7 @@ proc eco_report {label} {
     set slew [sta::max_slew_violation_count]
     puts [format "ECO %s: setup WNS %.3f ns, hold WNS %.3f ns, %d capacitance and %d slew violations" \
         $label $setup $hold $cap $slew]
-    return [expr {$hold < $::env(ORIOLE_ECO_HOLD_MARGIN) || $cap > 0 || $slew > 0}]
+    return [expr {$hold < $::env(ORIOLE_ECO_HOLD_MARGIN) || $setup < 0 || $cap > 0 || $slew > 0}]
 }
 
 # Record each net's pins, their cells and places
@@ -55,9 +74,23 @@ if {![eco_report before]} {
             lappend fixed $inst
         }
     }
+    set masters {}
+    foreach inst $fixed {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
     global_route -start_incremental
     repair_design -cap_margin 20 -slew_margin 20
+    repair_timing -setup -setup_margin $::env(ORIOLE_ECO_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ORIOLE_ECO_HOLD_MARGIN) -setup_margin 0.0
+    # A resized cell may have grown into its neighbour, so it moves too.
+    set resized 0
+    foreach inst $fixed {
+        if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            incr resized
+        }
+    }
+    puts "ECO: $resized resized cells free to move"
     detailed_placement
     foreach inst $fixed {
         $inst setPlacementStatus PLACED

@@ -9,6 +9,12 @@ export ORIOLE_CORE_HEIGHT = 907.20
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/hooks/floorplan.tcl
 export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Parasitics by corner as sign-off extracts them (capacitance 1.12 times
+# nominal at the slow corner, 0.88 at the fast one), in every stage from here on
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export ORIOLE_RC_SLOW_CAP_SCALE = 1.12
+export ORIOLE_RC_FAST_CAP_SCALE = 0.88
 export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/hooks/macro_place.tcl

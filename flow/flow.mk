@@ -27,7 +27,7 @@ flow/oriole_qm.pins: $(FLOW_TOP) flow/make_pin_order.tcl
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 SYNTH_INPUTS = $(sort $(FLOW_RTL)) flow/config.mk flow/synth.tcl flow/oriole_qm_func.sdc flow/oriole_qm_shift.sdc \
     flow/oriole_qm_crossings.sdc flow/hooks/check_constraints.tcl flow/hooks/check_mode.tcl
-FLOORPLAN_INPUTS = flow/floorplan.mk flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/hooks/outline.tcl flow/hooks/floorplan.tcl \
+FLOORPLAN_INPUTS = flow/floorplan.mk flow/parasitics.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/hooks/outline.tcl flow/hooks/floorplan.tcl \
     flow/hooks/macro_place.tcl flow/hooks/check_macros.tcl flow/hooks/rows.tcl flow/hooks/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/oriole_qm.pins flow/hooks/pins.tcl flow/hooks/check_endpoints.tcl flow/hooks/bank_registers.tcl \
     flow/hooks/repair_setup.tcl flow/hooks/check_placed.tcl
@@ -36,7 +36,7 @@ CTS_INPUTS = flow/cts.mk $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.t
     flow/hooks/slack_report.tcl)
 ROUTE_INPUTS = flow/route.mk flow/hooks/macro_hold.tcl
 FINAL_INPUTS = flow/route.mk
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/flow.mk
 
 .PHONY: flow-stamps
 $(FLOW_STAMPS)/%: flow-stamps
@@ -95,7 +95,7 @@ flow-clean:
 # writes the final reports, netlist and GDS there.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/eco
 ECO_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 ORIOLE_ECO_HOLD_MARGIN=0.05 \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 ORIOLE_ECO_HOLD_MARGIN=0.05 ORIOLE_ECO_SETUP_MARGIN=0.05 \
     ORIOLE_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef
 
 .PHONY: flow-eco
