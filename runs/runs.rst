@@ -5,7 +5,9 @@ Every run of the flow that decided something, newest last. Timing is at the slow
 with ideal clocks up to placement and with the built tree and extracted parasitics for the routed runs. Cells are placed standard cells without fill, decap and tap cells.
 Area is the placed standard-cell area. Runs P1 to P9 were made while the flow was brought up, with the placement results
 read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder. R1 and R3 start from P11's
-placed database.
+placed database. From R4 on each run takes the flow from synthesis (R7 from the floorplan) on the frozen outline and RTL;
+the timing of R4, R6 and R7 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. A commit of "this record"
+is the commit that adds the row.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +144,51 @@ placed database.
      - 47,117
      - 970,165
      - routed_first_pass.rst
+   * - R4
+     - 42fe7fa
+     - 48
+     - GDS, whole signoff
+     - +0.006
+     - 0
+     - -0.068 (fast), -0.181 (slow)
+     - 0
+     - 0 (signoff drc)
+     - 47,538
+     - 978,729
+     - signoff_whole_R4.rst
+   * - R5
+     - 6250a65
+     - 48
+     - GDS and ECO; signoff cut off
+     - +0.130
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 46,943
+     - 969,731
+     - signoff_whole_R6.rst
+   * - R6
+     - 605b6fb
+     - 48
+     - GDS and ECO, whole signoff
+     - -0.252
+     - -3.06
+     - +0.047
+     - 0
+     - 0 (signoff drc)
+     - 47,130
+     - 971,927
+     - signoff_whole_R6.rst
+   * - R7
+     - this record
+     - 48
+     - GDS and ECO, signoff slack, electrical and clocks only
+     - +0.278
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 47,609
+     - 979,622
+     - signoff_whole_R6.rst

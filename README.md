@@ -5,55 +5,81 @@ ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip. 
 to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler requests them. It is built in IHP SG13G2 with a
 115 MHz core clock and eight 2-port 512x32 SRAM macros as four 64-bit banks, and is hardened as one flat level, `oriole_qm`.
 
-![oriole_qm placed, run P11](runs/oriole_qm_placed.png)
+![oriole_qm routed, run R7](runs/oriole_qm_routed.png)
 
-The picture is the placed design of run P11 (commit 6f0ed73): the four banks in two rows of macros, the logic band between
-them, and the control logic in the centre. `runs/oriole_qm_routed.png` shows the routed and filled run R3.
+The picture is the routed and filled design of run R7 (this README's commit): the four banks in two rows of macros, the
+logic band between them, and the control logic in the centre. `runs/oriole_qm_placed.png` shows the placed run R5.
 
 ## Status
 
-The design is **not signed off**, and the RTL is **not frozen**. The RTL, the testbench, the models, the flow to GDS and the
-project's scan and reset checks exist. The first routed pass (R3) misses the core_clk skew limit and hold at 40 macro inputs,
-and no whole signoff run has been made.
+The design is **not signed off**: no run has had SIGNOFF PASS. The RTL is **frozen** at commit 08d4f04.
+
+- The last whole signoff run (R6, commit 605b6fb, `signoff run --record`, in both modes at the slow, typical and fast
+  corners) failed on one miss: setup at the slow corner in `func`, -0.252 ns on 29 clock-gate enables of the queue table.
+  27 checks passed, DRC, LVS, gate-level simulation, equivalence, crossings, antenna and IR drop among them
+  (runs/signoff_whole_R6.rst).
+- The cause was found: signoff times the slow corner with 1.12 times the extracted capacitance and the fast corner with
+  0.88 times, and the flow had repaired on nominal parasitics. Run R7 (this commit) repairs with the same scales and met
+  setup at +0.278 ns and hold at +0.055 ns in `signoff run --only slack,electrical,clocks`, which is not a sign-off. **No
+  whole signoff run has been made on R7**; it is the next work, with `make signoff`.
+- `signoff/pending` is empty: R7's partial run left nothing failing there. It is not signed off until a whole run passes.
+
+### RTL freeze
+
+The RTL is frozen at commit 08d4f04. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The frozen outline comes from run R3, the first run that took the whole flow: its routed standard cells without fill and
+decap were 47,117 cells of 970,165 um2, and its macros 1,205,201 um2. At 53% utilization they need 4,104,465 um2 of core,
+which at about 5:1 is 240 rows, 4,524.48 x 907.20 um (the specification, Floorplan).
 
 | Target | Goal | Measured | Run, commit |
 |---|---|---|---|
-| core_clk setup, slow corner, before the clock tree | WNS no worse than -0.43 ns | +0.026 ns | P11, 6f0ed73 |
-| core_clk setup, slow corner, routed (OpenROAD, not signoff) | met | +0.178 ns | R3, 6f0ed73 |
-| core_clk hold, fast corner, routed (OpenROAD, not signoff) | met | **-0.080 ns on 40 macro inputs** | R3, 6f0ed73 |
-| line_clk, lan_clk, apb_clk setup, slow corner, routed | met | +5.765, +0.439, +10.506 ns | R3, 6f0ed73 |
-| Clock skew, slow corner, routed | at most 0.6 ns | **core_clk 0.631 ns**; line 0.326, LAN 0.039, APB 0.012 ns | R3, 6f0ed73 |
-| Insertion delay, slow corner, routed | at most 2.7 ns | core_clk 1.710 to 2.341 ns | R3, 6f0ed73 |
-| Placed standard cells | nearest 30,000 within 48 to 96 queues | 41,333 at 48 queues (47,084 at 64) | P11, P10 |
-| Utilization (cells and macros over the core) | 53% once routed | **54.2% routed** (50.7% placed) | R3, P11 |
-| Outline | about 5:1 | 4,479.4 x 895.9 um core | P11, 6f0ed73 |
-| Routing | no overflow, no DRC marker, no antenna violation | 0, 0, 0 (router's own checks) | R3, 6f0ed73 |
-| Scan chains | one domain each, at most 800 flops | 16 chains, 74 to 602 flops, shift simulation passes on all | R3, 6f0ed73 |
-| Enqueue words per 1,000 core cycles | at least 990 | 996 | bench test=throughput, acdd251 |
-| Dequeue words per 1,000 core cycles | at least 990 | 1000 | bench test=throughput, acdd251 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | bench test=workload, acdd251 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 | bench test=stop_restart, acdd251 |
-| Stop and restart run length | under 50,000 lan_clk cycles | 17,309 | bench test=stop_restart, acdd251 |
-| Static IR drop | 2% per rail | 0.10% (signoff, fed over every TopMetal1 pin) | R3, signoff --only timing,layout |
-| signoff timing and layout groups | pass | FAIL on slack, electrical, constrained, exceptions (runs/signoff_routed.rst) | R3, 560d4c0 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 22 of 30, 17 of 20 | signoff, acdd251 |
-| DRC and LVS decks | clean | not run | |
+| core_clk setup, slow corner, both modes | met | **-0.252 ns** (29 clock-gate enables, `func`) | R6, 605b6fb, whole signoff |
+| core_clk setup, slow corner, both modes | met | +0.278 ns | R7, this commit, signoff slack only |
+| Hold, every corner and mode | met | +0.047 ns (fast) | R6, 605b6fb, whole signoff |
+| Hold, every corner and mode | met | +0.055 ns (fast) | R7, this commit, signoff slack only |
+| Recovery and removal, every reset endpoint, both modes, both corners | met | recovery +3.475 ns, removal +0.281 ns (worst, `func`) | R6, 605b6fb, whole signoff |
+| Slew, capacitance, fanout | within limits | 0 pins over | R6 whole signoff; R7 signoff electrical only |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.542 ns (slow), line 0.275, LAN 0.042, APB 0.008 ns | R6, 605b6fb, `scripts/clock_tree.sh` |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.423 ns (slow), line 0.443 ns (slow) | R7, this commit, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.313 ns (R6), 2.269 ns (R7), core_clk at the slow corner | R6 and R7, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill and decap, plus macros, over the core) | 53% | 53.04% (R6), 53.23% (R7) | R6 and R7, `scripts/utilization.sh` |
+| Outline | about 5:1 | 4,524.48 x 907.20 um core (4.99:1) | frozen at 2343817 |
+| Global route overflow, DRC, antenna | none | 0; signoff drc, antenna and lvs pass | R6, 605b6fb |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 74 to 602 flops; shift simulation passes on all | R6 and R7, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass | R6, `scripts/reset_xcheck.sh` |
+| Static IR drop | 2% per rail | 0.09% (1.11 mV) | R6, 605b6fb, whole signoff |
+| Power, typical | reported | 42.1 mW | R6, 605b6fb, whole signoff |
+| Enqueue words per 1,000 core cycles | at least 990 | 996 | R6, 605b6fb, whole signoff |
+| Dequeue words per 1,000 core cycles | at least 990 | 1000 | R6, 605b6fb, whole signoff |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R6, 605b6fb, whole signoff |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 | R6, 605b6fb, whole signoff |
+| Stop and restart run length | under 50,000 lan_clk cycles | 17,309 | R6, 605b6fb, whole signoff |
+| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R6, 605b6fb, whole signoff |
+| Mutants caught | 26 of 30, and in control | 90% over all modules, 90% in control | R6, 605b6fb, whole signoff |
 
-The bench figures are from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit 6f0ed73 with the testbench of commit acdd251. The latency
-is derived from the first `lan_tx_valid` of requests that found the egress path idle, as the testbench describes. The routed
-figures are OpenROAD's readings with extracted parasitics, not signoff's.
+`runs/signoff.csv` holds R6's figures as `signoff run --record` wrote them.
+
+The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
+view or abstract inside it, and signoff's `levels` check is not applicable.
 
 Open items:
-- Routed core_clk skew (0.631 ns) and hold at 40 macro inputs (-0.080 ns): the plan's own clock trunk along the band, with the
-  macros' clock pins up to 0.3 ns early, is not built yet (runs/routed_first_pass.rst).
-- Routed utilization is 54.2%, over the 53% target; the outline is to be derived again at RTL freeze from the routed areas.
-- No whole signoff run in both modes: the timing and layout groups fail on R3 (runs/signoff_routed.rst), and there is no DRC, LVS, gate-level simulation, equivalence or crossing result yet.
-- Mutants: 22 of 30 caught over all modules against 26; eight survivors still need better tests (signoff/pending).
-- The hand-off views (LEF, Liberty, SPEF) and the utilization and skew scripts of the project are not written yet.
-- Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle latency
-  bound, because they are cancelled and replayed (the specification, Read path).
-- The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description, Resets).
-- The release rule that the Murphi models found (review row M1) is in the RTL but no bench test reaches the case.
+- No whole signoff run on R7; R6's setup miss is fixed only as far as `signoff run --only slack,electrical,clocks` shows.
+  The hand-off views (`make views`) and `make signoff-selftest` have not been run on R7.
+- The four-state reset check was run on R6's commit and not again on R7; it reads the RTL, which R7 does not change.
+- Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
+  latency bound, because they are cancelled and replayed (the specification, Read path).
+- The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
+  Resets).
+- Mutants that survive are unreachable or equivalent as far as they were read: an error flag in the read multiplexer that
+  no input sets, the egress FIFO write count that is never reset, a line FIFO row clock inversion, and two of the dequeue
+  reader's spare and current-cut terms. They stay listed until a test kills them; the design is not changed for them.
+- The ECO reads the flow's extraction scaled per corner, not signoff's own SPEF, so its reading can differ from signoff's
+  by a few picoseconds (4 ps on R7).
+- With the trunk's tap nets given to the tree builder, the line_clk branches behind clock gates are not balanced against
+  the free ones; line_clk skew is 0.275 ns at the slow corner in R6 and 0.443 ns in R7, within the limit but the closest domain to it.
+- The scan port budget in shift mode (2 to 10 ns in, 10 ns out on the 40 ns shift clock) and the 1 ns on the scan ports in
+  `func` are the project's own; the specification gives none.
+- `make model` needs rumur and runs outside CI.
 
 ## Layout of the repository
 
@@ -91,7 +117,13 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-picture` | the layout picture in `runs/` from the placed database |
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
+| `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
+| `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
+| `make signoff` | the flow to GDS from a clean checkout, `signoff run` whole, then the project's own checks; the steps and their logs are in `build/signoff/steps` |
+| `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
+| `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail |
+| `make views` | the hand-off views (LEF, Liberty per corner, SPEF, netlist, GDS) in `build/views` |
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs what it uses and runs `make ci`; it took 30.5 minutes in a fresh clone at commit 793d314, most of it in the bench, coverage and mutant runs.
+CI (`.ci/run`) installs what it uses and runs `make ci`; it passed in 29.6 minutes in a fresh clone with an empty HOME at commit 6250a65, most of it in the bench, coverage and mutant runs. It has not been run on the commits since, which change the flow from the floorplan on (`make ci` places the design).
