@@ -108,3 +108,9 @@ min = 20
 [[goal]]
 figure = "bench_stop_restart_cycles"
 max = 50000
+
+# Outline frozen at RTL freeze: 53% utilization of the routed design at about
+# 5:1, a 4,524.48 x 907.20 um core inside a 4,544.64 x 929.88 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4226000
