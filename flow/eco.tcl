@@ -39,6 +39,10 @@ proc eco_report {label} {
     set slew [sta::max_slew_violation_count]
     puts [format "ECO %s: setup WNS %.3f ns, hold WNS %.3f ns, %d capacitance and %d slew violations" \
         $label $setup $hold $cap $slew]
+    foreach corner {slow fast} {
+        puts [format "ECO %s: %s corner, setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+    }
     return [expr {$hold < $::env(ORIOLE_ECO_HOLD_MARGIN) || $setup < 0 || $cap > 0 || $slew > 0}]
 }
 
@@ -82,6 +86,7 @@ if {![eco_report before]} {
     repair_design -cap_margin 20 -slew_margin 20
     repair_timing -setup -setup_margin $::env(ORIOLE_ECO_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(ORIOLE_ECO_HOLD_MARGIN) -setup_margin 0.0
+    eco_report repaired
     # A resized cell may have grown into its neighbour, so it moves too.
     set resized 0
     foreach inst $fixed {

@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = flow/floorplan.mk flow/parasitics.tcl flow/make_tracks.tcl fl
     flow/hooks/macro_place.tcl flow/hooks/check_macros.tcl flow/hooks/rows.tcl flow/hooks/check_supply.tcl
 PLACE_INPUTS = flow/place.mk flow/oriole_qm.pins flow/hooks/pins.tcl flow/hooks/check_endpoints.tcl flow/hooks/bank_registers.tcl \
     flow/hooks/repair_setup.tcl flow/hooks/check_placed.tcl
-CTS_INPUTS = flow/cts.mk $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/scan_stitch.tcl flow/hooks/clock_trunk.tcl flow/hooks/clock_macros.tcl \
+CTS_INPUTS = flow/cts.mk $(wildcard flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/hooks/scan_stitch.tcl flow/hooks/clock_trunk.tcl flow/hooks/clock_macros.tcl flow/hooks/gated_balance.tcl \
     flow/hooks/macro_ties.tcl flow/hooks/clock_fanout.tcl flow/hooks/cts_repair.tcl flow/hooks/clock_report.tcl \
     flow/hooks/slack_report.tcl)
 ROUTE_INPUTS = flow/route.mk flow/hooks/macro_hold.tcl
