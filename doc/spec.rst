@@ -5,7 +5,7 @@ ORIOLE-QM specification
 ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip.
 The PON framer delivers packets as 32-bit words on the recovered line clock.
 The block stores each packet in a 16 KB paged buffer, on a linked list of 128-byte pages that belongs to the packet's queue, and sends it to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler asks for it.
-It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, about 30,000 standard cells and eight two-port 512x32 SRAM macros.
+It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, eight two-port 512x32 SRAM macros and, at 48 queues, about 42,000 standard cells once placed and 48,000 once routed (section Size).
 
 This document describes how the block works inside and how it is laid out.
 What you see at the ports and registers, including the outcome of every collision that is visible from outside, is given in the ORIOLE-QM interface description.
@@ -83,10 +83,11 @@ This holds for back-to-back writes to one queue across a page boundary and for b
 
 The number of queues is the parameter ``NUM_QUEUES`` on ``oriole_qm``, allowed from 48 to 96.
 It changes area and nothing else.
-It was planned at 64 and is set to 48, the bottom of the range, because every count of the design is above 30,000 placed cells.
+It was planned at 64, to be set after the first synthesis to the value whose placed design comes nearest 30,000 standard cells.
+Every count of the design is above that, so it is set to 48, the bottom of the range.
 If you change it, check the core scan chains (section Modes), because the queue table grows with it.
 
-.. list-table:: Size of the design
+.. list-table:: Counts that set the queue count
    :header-rows: 1
    :widths: 34 10 30 12 14
 
@@ -95,11 +96,6 @@ If you change it, check the core scan chains (section Modes), because the queue 
      - Value
      - Run
      - Commit
-   * - Packet buffer
-     - any
-     - 16 KB, 128 pages of 16 words of 64 bits
-     -
-     -
    * - Synthesized standard cells
      - 64
      - 36,650, without the 11,032 buffers that ABC's mapping adds and the flow removes
@@ -132,6 +128,294 @@ If you change it, check the core scan chains (section Modes), because the queue 
      - 6f0ed73
 
 Run names are those of the table of runs in ``runs/``.
+
+
+Size
+====
+
+At 48 queues the block has 41,761 standard cells of 0.840 mm2 once placed and 47,609 cells of 0.980 mm2 once routed.
+The eight macros take 1.205 mm2 and hold the 16 KB packet buffer as 128 pages of 16 words of 64 bits.
+This is well above the plan's estimate of about 30,000 cells and 0.75 mm2 of control logic.
+The figures below come from run R7 (flow of commit ed3e334, RTL frozen at commit 08d4f04).
+They were read from three of its databases in ``build/flow/results/ihp-sg13g2/oriole_qm/``: the synthesized netlist (``base/1_synth.odb``), the placed design (``base/3_place.odb``) and the routed design after the ECO (``eco/6_final.odb``).
+Fill cells are not counted as standard cells, and the design has no tap or decap cells.
+
+.. list-table:: Size at 48 queues, run R7
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Synthesized
+     - Placed
+     - Routed
+   * - Standard cells
+     - 43,920
+     - 41,761
+     - 47,609
+   * - Cells of the units
+     - 43,918
+     - 33,966
+     - 33,966
+   * - Cells that the flow adds
+     -
+     - 7,793
+     - 13,642
+   * - Tie cells of synthesis
+     - 2
+     - 2
+     - 1
+   * - Flip-flops
+     - 8,325
+     - 8,325
+     - 8,325
+   * - Standard-cell area
+     - 0.737 mm2
+     - 0.840 mm2
+     - 0.980 mm2
+   * - Macros
+     - 8, 1.205 mm2
+     - 8, 1.205 mm2
+     - 8, 1.205 mm2
+   * - Fill cells, not counted
+     -
+     -
+     - 145,278, 1.721 mm2
+
+The synthesized netlist holds 9,952 buffers from ABC's mapping, and the flow removes all of them before placement.
+In run R7 the later stages resized cells of the units but added or removed none, so the units hold the same 33,966 cells once placed and once routed.
+The size check of ``signoff`` reads the same synthesized netlist, which run R7 takes over from run R6.
+In run R6 it gave ``synth_cells`` 43,920 (every cell), ``logic_cells`` 33,966 (without the 9,952 buffers and the 2 tie cells) and ``registers`` 8,325 (the flip-flops).
+These agree with the counts above, and ``logic_cells`` equals the units' cells after placement.
+
+Cells by unit
+-------------
+
+A cell belongs to the unit whose instance name it carries (``u_queue_table``, ``g_bank[2]``).
+Yosys flattens the design and names only the registers, so every other cell of a unit is anonymous (``_12345_``) and takes the unit of the nearest register or macro that it feeds.
+A register that Yosys named after a wire of the top level (``admitted_data``) belongs to the unit that drives the wire.
+The central write register and part of the read address are named after the inputs of bank 0 and belong to the writer and the reader.
+The split between units is therefore approximate where logic of one unit feeds the registers of another directly, but the totals are exact.
+
+.. list-table:: Cells by unit, run R7
+   :header-rows: 1
+   :widths: 28 12 14 12 17 17
+
+   * - Unit
+     - Flip-flops
+     - Synthesized cells
+     - Placed and routed cells
+     - Placed area (um2)
+     - Routed area (um2)
+   * - ``u_queue_table``
+     - 1,763
+     - 9,228
+     - 6,783
+     - 160,192
+     - 160,233
+   * - ``u_dequeue``
+     - 762
+     - 9,193
+     - 6,494
+     - 98,791
+     - 98,934
+   * - ``u_enqueue``
+     - 801
+     - 6,263
+     - 5,318
+     - 93,433
+     - 93,661
+   * - ``u_egress_fifo``
+     - 1,200
+     - 3,418
+     - 3,018
+     - 93,335
+     - 93,351
+   * - ``u_line_fifo``
+     - 1,194
+     - 3,206
+     - 2,906
+     - 91,878
+     - 91,881
+   * - ``u_link_table``
+     - 896
+     - 1,242
+     - 1,192
+     - 62,085
+     - 62,085
+   * - ``u_admission``
+     - 236
+     - 4,836
+     - 3,868
+     - 48,209
+     - 48,216
+   * - ``g_bank[0]`` to ``g_bank[3]``
+     - 592
+     - 884
+     - 606
+     - 37,883
+     - 37,883
+   * - ``u_regfile``
+     - 387
+     - 1,770
+     - 1,354
+     - 34,347
+     - 34,368
+   * - ``u_free_stack``
+     - 137
+     - 2,021
+     - 917
+     - 15,303
+     - 15,343
+   * - ``u_apb_bridge``
+     - 140
+     - 561
+     - 440
+     - 11,416
+     - 11,416
+   * - ``u_line_rx``
+     - 100
+     - 526
+     - 412
+     - 9,297
+     - 9,297
+   * - ``u_read_mux``
+     - 71
+     - 539
+     - 462
+     - 7,918
+     - 7,918
+   * - ``u_lan_tx``
+     - 38
+     - 223
+     - 188
+     - 3,752
+     - 3,756
+   * - Reset synchronizers (four)
+     - 8
+     - 8
+     - 8
+     - 508
+     - 508
+   * - All units
+     - 8,325
+     - 43,918
+     - 33,966
+     - 768,344
+     - 768,850
+
+The flip-flops include those of the link table (896), the free stack and every queue's descriptor, since none of these is a RAM.
+The FIFO storage is flops as well, so the two FIFOs and the link table hold 0.247 mm2 of the placed area.
+
+.. list-table:: Cells that the flow adds, run R7
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Name prefix
+     - Cells
+     - Placed
+     - Routed
+     - Routed area (um2)
+   * - ``clkbuf_``
+     - clock tree buffers
+     -
+     - 2,293
+     - 104,011
+   * - ``place``
+     - repair buffers of placement
+     - 6,108
+     - 6,107
+     - 54,100
+   * - ``fanout``
+     - fanout repair buffers
+     - 3
+     - 1,561
+     - 11,338
+   * - ``hold``
+     - hold buffers
+     -
+     - 607
+     - 9,912
+   * - ``wire``
+     - long-wire repair buffers
+     - 378
+     - 440
+     - 9,680
+   * - ``clkload``
+     - dummy loads of the clock tree
+     -
+     - 856
+     - 6,403
+   * - ``sg13g2_tiehi_shared_``, ``sg13g2_tielo_shared_``
+     - shared tie cells
+     - 1,032
+     - 781
+     - 5,668
+   * - ``macro_hold_``
+     - hold delay cells at the macro inputs
+     -
+     - 213
+     - 3,092
+   * - ``macro_tie_``
+     - tie cells at the macro pins
+     -
+     - 269
+     - 1,952
+   * - ``load_slew``, ``max_cap``
+     - slew and capacitance repair buffers
+     - 91
+     - 140
+     - 1,736
+   * - ``input``, ``output``
+     - port buffers
+     - 174
+     - 174
+     - 1,263
+   * - ``rebuffer``
+     - timing repair buffers
+     - 7
+     - 51
+     - 446
+   * - ``clkdly_``, ``delaybuf_``
+     - clock delay cells
+     -
+     - 46
+     - 481
+   * - ``ANTENNA_``
+     - antenna diodes
+     -
+     - 72
+     - 392
+   * - ``scan_in_buffer_``, ``scan_out_buffer_``
+     - scan port buffers
+     -
+     - 32
+     - 290
+   * - All
+     -
+     - 7,793
+     - 13,642
+     - 210,764
+
+The clock tree is the largest addition.
+Two thirds of its buffers (1,521) drive the gated clocks of single rows in the queue table, the link table, the two FIFOs and the writer's tail table.
+The antenna diodes count as standard cells, as they do in the utilization of the routed design (section Floorplan).
+
+You can repeat any of these counts with ``scripts/unit_area.tcl``, which prints the table for one database and fails when the database cannot be read or a cell falls into no group::
+
+   ORIOLE_ODB=build/flow/results/ihp-sg13g2/oriole_qm/eco/6_final.odb \
+       openroad -no_init -no_splash -threads 1 -exit scripts/unit_area.tcl
+
+Queue count
+-----------
+
+The size follows ``NUM_QUEUES``.
+The queue table and the writer's tail table hold the state of every queue, so they and their selects by queue grow with it.
+Some of those selects feed registers of admission and the reader directly, and the table by unit counts them there.
+Admission, the reader and the register file otherwise only compare queue numbers with ``NUM_QUEUES``.
+The link table and the free stack are sized by the 128 pages and do not change.
+Each queue adds 48 flip-flops (section Modes) and 4 clock gates, of which 36 flops and 3 gates are in the queue table and 12 flops and 1 gate in the writer.
+At 48 queues the queue table holds 6,783 placed cells and 160,192 um2, about 141 cells and 3,340 um2 per queue.
+Runs P10 (64 queues) and P11 (48 queues) differ by 5,751 placed cells, about 360 per queue, which also covers the wider selects and the repair buffers, but the two runs were made from different commits.
 
 
 Storage formats
@@ -983,7 +1267,9 @@ From west to east the widths are:
 The west end needs little area and is set by its ports, which must fit within the band's height.
 The east end is only the halo because nothing enters there.
 The centre is the remainder, 1,508 um x 902 um = 1.36 mm2.
-It holds about 0.75 mm2 of control logic in the plan's estimate, 55% before the clock tree, and its cells may spread into the band beside banks 1 and 2.
+In run R7 the units of the centre (all but the banks, the APB bridge and its reset synchronizer) hold 0.719 mm2 of placed cells, 53% of the centre before the clock tree (section Size).
+The 0.054 mm2 of repair buffers that placement adds are not split by region and come on top.
+The centre's cells may spread into the band beside banks 1 and 2.
 The placement density keeps every region under about 65% before the clock tree.
 
 .. list-table:: What each region holds
