@@ -1,0 +1,382 @@
+==============================
+ORIOLE-QM integration notes
+==============================
+
+``oriole_qm`` is delivered to the chip as one flat hard macro in IHP SG13G2.
+It is a strip with its long side east to west, with the eight SRAM macros in two rows along the north and south edges and the logic in the band between them.
+Packets enter on the north edge, leave with the scheduler port on the south edge, and the host, the resets and the test ports come in on the west edge.
+The east edge has no pins.
+
+What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
+Layout figures are those of run R6 (commit 605b6fb), the last whole signoff run, unless a figure names another run.
+
+
+Outline and layers
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 4,544.64 x 929.88 um (4,225,970 um2)
+   * - Core
+     - 4,524.48 x 907.20 um, 240 rows of 3.78 um
+   * - Margin from core to die edge
+     - 10.08 um east and west, 11.34 um north and south
+   * - Signal routing
+     - Metal2 to Metal5, with Metal1 for the cell rails
+   * - Supply grid
+     - Metal1 rails, Metal5 straps over the macro rows, TopMetal1 straps over the whole core
+   * - Free for the chip
+     - TopMetal2 and TopVia2
+
+The R6 layout has no shape on TopVia2 or TopMetal2, so you can route chip signals and your grid on TopMetal2 across the whole block.
+The outline was frozen at RTL freeze, and its derivation is given in the specification, section Floorplan.
+
+
+Pins
+====
+
+Every signal pin is a 0.20 x 0.72 um rectangle at the die edge.
+The pin order that you receive is ``flow/oriole_qm.pins``, with one line for each pin giving its edge.
+It is generated from the port list of the top module by ``flow/make_pin_order.tcl`` (``make flow-pins``), so change the generator and not the file.
+The flow places each edge's pins in that order, west to east on the north and south edges and south to north on the west edge, within the centre region on the north and south and within the logic band on the west.
+
+.. list-table:: Pins by edge (runs R6 and R7)
+   :header-rows: 1
+   :widths: 10 10 8 24 48
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span
+     - Ports, in order
+   * - North
+     - Metal2
+     - 35
+     - x = 1,572.00 to 1,604.64 um
+     - ``line_clk``, ``line_rx_valid``, ``line_rx_sop``, ``line_rx_data[0]`` to ``[31]``
+   * - South
+     - Metal2
+     - 79
+     - x = 2,385.12 to 2,460.00 um
+     - ``sch_req_valid``, ``sch_req_queue``, ``sch_req_length``, ``sch_req_ready``, ``sch_enq_valid``, ``sch_enq_queue``, ``sch_enq_length``, ``core_clk``, ``lan_clk``, ``lan_tx_ready``, ``lan_tx_valid``, ``lan_tx_data``, ``lan_tx_last``, ``lan_tx_error``
+   * - West
+     - Metal3
+     - 120
+     - y = 578.34 to 678.30 um
+     - ``core_rst_n``, ``line_rst_n``, ``lan_rst_n``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Buses run from bit 0 upward.
+The spans are where the pin placer put the pins and are not fixed by the flow, so take the positions from the LEF of the run you integrate.
+
+
+Supplies and IR drop
+====================
+
+The block has one supply, ``VDD`` at 1.2 V, and ``VSS``.
+The macros' ``VDD!`` and ``VDDARRAY!`` are both tied to ``VDD`` inside.
+Each supply pin is 60 TopMetal1 straps, 2.2 um wide and running north to south over the core height, at a pitch of 75.6 um.
+The ``VSS`` straps are centred at x = 23.68 um plus multiples of 75.6 um, and each ``VDD`` strap lies 4.2 um east of its ``VSS`` strap.
+Connect them from your TopMetal2 grid with TopVia2 along their length.
+
+The specification's limit is a static IR drop of 2% on each rail, 24 mV at 1.2 V, and it covers the drop in the chip and in the block together because the two add.
+The block's share is the drop that signoff measured inside it, from its TopMetal1 pins to the cells, and the rest is left to the chip's grid down to those pins.
+
+.. list-table:: IR-drop share per rail (run R6, commit 605b6fb, signoff's static IR check)
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Rail
+     - Limit
+     - Block, measured
+     - Left for the chip
+   * - ``VDD``
+     - 2% (24 mV)
+     - 0.09% (1.11 mV)
+     - 1.91% (22.89 mV)
+   * - ``VSS``
+     - 2% (24 mV)
+     - 0.07% (0.87 mV)
+     - 1.93% (23.13 mV)
+
+The analysis fed each rail at all 60 pin straps with an ideal supply and used the power of the workload run at the typical corner, so the figures are estimates (see Estimates).
+No IR-drop run has been made on run R7.
+
+
+Clocks
+======
+
+The four clocks are mutually asynchronous, and every crossing between them is synchronized inside the block, so you need no phase relation between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 18 34 26
+
+   * - Clock
+     - Pin
+     - Period
+     - Source and gating
+     - Mean insertion delay, slow / fast (R6)
+   * - ``core_clk``
+     - south
+     - 8.695 ns (115 MHz)
+     - chip clock pad, gated by the power manager
+     - 2.178 / 0.972 ns
+   * - ``line_clk``
+     - north
+     - 12.860 ns (77.76 MHz)
+     - recovered by the PON transceiver, stops on loss of signal
+     - 1.275 / 0.552 ns
+   * - ``lan_clk``
+     - south
+     - 8.000 ns (125 MHz)
+     - LAN switch, stops while the switch sleeps
+     - 0.726 / 0.305 ns
+   * - ``apb_clk``
+     - west
+     - 20.000 ns (50 MHz)
+     - host bus
+     - 0.479 / 0.207 ns
+
+The insertion delay is the mean arrival of the clock at the block's registers, which is also the point from which the port budgets count (see Port budgets).
+The block was timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps, and your clock sources' jitter must fit within that.
+
+Any of the four clocks can stop and restart at any phase, and no reset is needed afterwards.
+Every interval between two rising edges must last at least the clock's nominal period, and every high or low phase at least half of it.
+The power manager's gate on ``core_clk`` must therefore be free of glitches and runt pulses.
+A stopped clock freezes its domain, and what the other ports show meanwhile is given in the interface description, section Resets and clock stops.
+
+In ``shift`` mode every clock port carries the same 25 MHz tester clock (see Scan test).
+
+
+Resets
+======
+
+Each domain has its own active-low reset.
+A reset is asserted asynchronously, also while its clock is stopped, and is released through a two-flop synchronizer by two edges of its own clock.
+In ``func`` the chip can drive a reset port from any source, because the port reaches only its synchronizer.
+Assert all four resets once after power-up, because every output of a domain is undefined until its reset has been asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Reset
+     - Released on
+     - Minimum low
+     - A reset of this domain alone
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 5 ns
+     - Every queue is emptied and all 128 pages are freed.
+       Thresholds and counters return to their reset values, except DROP_LINE_FULL.
+       A packet being sent on the egress port ends with one transfer with ``lan_tx_last`` and ``lan_tx_error`` high.
+       Until the flush ends the line port drops packets and APB accesses complete with ``apb_pslverr``.
+   * - ``line_rst_n``
+     - ``line_clk``
+     - 5 ns
+     - The line FIFO is flushed, and a packet in progress is rolled back and its pages returned.
+       Stored packets are kept.
+   * - ``lan_rst_n``
+     - ``lan_clk``
+     - 5 ns
+     - The egress FIFO is flushed, and every packet with a word between the buffer read and the egress port is cut and its pages returned.
+       A cut packet is not sent again.
+       ``sch_req_ready`` stays low until the flush ends, while packets keep being stored and announced.
+   * - ``apb_rst_n``
+     - ``apb_clk``
+     - 5 ns
+     - The bridge is reset and the core half of its crossing flushed.
+       Thresholds and counters keep their values.
+
+After a release each crossing of the domain is flushed in a handshake with the other side.
+With both clocks running the handshake ends within eight edges of each of the two clocks, and a port that depends on the crossing accepts nothing until then.
+If the other domain's clock is stopped, the handshake waits for it.
+What each port shows during and after a reset is given in the interface description, section Resets and clock stops, and the derivation of the minimum length in the specification, section Resets.
+
+Scheduler and core reset
+------------------------
+
+No port tells the scheduler that the core domain was reset.
+A core reset empties every queue, so the scheduler still holds the lengths of packets that no longer exist and will request them.
+Such a request ends as an empty request, or as a length error if the queue has stored a new packet since.
+You must therefore reset the scheduler in the LAN switch whenever ``core_rst_n`` is asserted, for example from the same reset source.
+
+
+Port budgets
+============
+
+The budgets below are the constraint files' delays outside the block, in ns.
+They count from the mean arrival of the clock at the block's registers and not from the clock pin, so the block's insertion delay is not part of them.
+If your clock tree balances your registers with the block's, using the insertion delays under Clocks, the whole budget is yours.
+The block was signed off with an ``sg13g2_buf_2`` driving every input and 20 fF on every output.
+The constraint files are ``flow/oriole_qm_func.sdc`` and ``flow/oriole_qm_shift.sdc``, and both read the crossing bounds in ``flow/oriole_qm_crossings.sdc``.
+
+.. list-table:: Mode ``func``
+   :header-rows: 1
+   :widths: 12 42 12 17 17
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input, min / max
+     - Output, min / max
+   * - Ingress
+     - ``line_rx_valid``, ``line_rx_sop``, ``line_rx_data``
+     - ``line_clk``
+     - 0 / 5.8
+     -
+   * - Scheduler
+     - ``sch_req_valid``, ``sch_req_queue``, ``sch_req_length``
+     - ``core_clk``
+     - 0 / 4.3
+     -
+   * - Scheduler
+     - ``sch_req_ready``, ``sch_enq_valid``, ``sch_enq_queue``, ``sch_enq_length``
+     - ``core_clk``
+     -
+     - 0 / 3.9
+   * - Egress
+     - ``lan_tx_ready``
+     - ``lan_clk``
+     - 0 / 3.6
+     -
+   * - Egress
+     - ``lan_tx_valid``, ``lan_tx_data``, ``lan_tx_last``, ``lan_tx_error``
+     - ``lan_clk``
+     -
+     - 0 / 3.6
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``apb_clk``
+     - 0 / 8.0
+     -
+   * - APB
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_clk``
+     -
+     - 0 / 8.0
+   * - Resets
+     - ``core_rst_n``, ``line_rst_n``, ``lan_rst_n``, ``apb_rst_n``
+     - none
+     - at most 8.0 inside, to the synchronizer, with no hold check
+     -
+   * - Scan
+     - ``scan_in[n]``, ``scan_out[n]``
+     - the chain's clock
+     - 0 / 1.0
+     - 0 / 1.0
+
+In ``func`` you must hold ``test_mode``, ``scan_en`` and ``scan_in`` at 0.
+The 1 ns on the scan ports is the project's own figure, since the chains carry no data in this mode.
+
+.. list-table:: Mode ``shift``, every clock at 40 ns
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Clock
+     - Inputs, 2 to 10 ns
+     - Outputs, 10 ns
+   * - ``core_clk``
+     - ``core_rst_n``, ``sch_req_valid``, ``sch_req_queue``, ``sch_req_length``, ``scan_en``, ``scan_in[0]`` to ``[11]``
+     - ``sch_req_ready``, ``sch_enq_valid``, ``sch_enq_queue``, ``sch_enq_length``, ``scan_out[0]`` to ``[11]``
+   * - ``line_clk``
+     - ``line_rst_n``, ``line_rx_valid``, ``line_rx_sop``, ``line_rx_data``, ``scan_in[12]``, ``scan_in[13]``
+     - ``scan_out[12]``, ``scan_out[13]``
+   * - ``lan_clk``
+     - ``lan_rst_n``, ``lan_tx_ready``, ``scan_in[14]``
+     - ``lan_tx_valid``, ``lan_tx_data``, ``lan_tx_last``, ``lan_tx_error``, ``scan_out[14]``
+   * - ``apb_clk``
+     - ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``scan_in[15]``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_out[15]``
+
+The shift budget is the project's own tester budget, because the specification gives none.
+Inputs change between 2 and 10 ns after the clock edge, and outputs must be strobed no earlier than 10 ns before the next edge.
+``test_mode`` is held at 1 by case analysis, and the setup uncertainty is 1.2 ns.
+
+
+Scan test
+=========
+
+Scan is inserted in the layout, so the RTL and the synthesized netlist have no chains.
+The block has 16 chains of mux-D scan flops, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` with a buffer beside each pin.
+A chain holds the flops of one clock domain only, and no chain ends on a synchronizer's first stage.
+
+.. list-table:: Scan chains (runs R6 and R7, the flow's scan chain report)
+   :header-rows: 1
+   :widths: 18 18 34 30
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Flops
+   * - 0 to 11
+     - ``core_clk``
+     - 575 (chains 0, 4 and 8) or 576
+     - 6,909
+   * - 12, 13
+     - ``line_clk``
+     - 602
+     - 1,204
+   * - 14
+     - ``lan_clk``
+     - 138
+     - 138
+   * - 15
+     - ``apb_clk``
+     - 74
+     - 74
+
+To shift, hold ``test_mode`` at 1 and ``scan_en`` at 1, keep the four resets high, and drive one 25 MHz clock on all four clock ports.
+The longest chain takes 602 shift cycles, 24.08 us, to load.
+``test_mode`` bypasses the reset synchronizers so that each reset port drives its domain's reset tree directly.
+``scan_en`` enables every clock gate in the block.
+With ``scan_en`` low and ``test_mode`` high the capture cycles are timed at the same 40 ns.
+
+No test patterns are delivered.
+A random pattern was shifted through every chain of the routed netlist of R6 and of R7 (``scripts/scan_shift.py``), and all 16 chains passed in both.
+Capture was not simulated.
+
+
+Timing models
+=============
+
+``make views`` writes the hand-off views into one folder from one routed run and signoff's extraction of it: GDS, LEF, netlist, a Liberty timing model and a SPEF for each corner, the constraint files and the pin order.
+Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which ``make views`` writes with them.
+Note the following limits when you time the chip with them:
+
+* The models are of mode ``func`` only, and there is no model of ``shift``.
+* They contain no input drivers, output loads, derates or on-chip variation. Apply your own at the chip. The block itself was signed off with 5% early and late derates on cells and nets.
+* The fast model combines the kit's SRAM view at 1.32 V and -55 C with standard cells at 1.32 V and -40 C, because the kit has no fast SRAM view at -40 C. Signoff's own fast corner mixes the two temperatures in the same way.
+
+The run records hold no run of ``make views`` yet, so no model has been compared with the block's flat timing.
+
+
+Estimates
+=========
+
+These figures rest on typical or abstract models and are estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Value
+     - Basis
+   * - Power, typical
+     - 42.1 mW (R6)
+     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 19.9 mW is clock power and 0.81 mW is the macros'.
+   * - Macro power
+     - 0.81 mW (R6)
+     - The kit's typical SRAM model. The kit's per-access energies give about 18 mW at one bank write and one bank read per cycle (the specification, Power grid), so the macros' share may be low.
+   * - IR drop
+     - 0.09% (R6)
+     - The typical power above, so it carries the same uncertainty.
+   * - SRAM timing
+     - every corner
+     - The kit's Liberty views of the macro, read unchanged, with the fast view at -55 C.
