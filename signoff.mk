@@ -2,13 +2,14 @@
 
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_STEPS ?= build/signoff/steps
+SIGNOFF_FLAGS ?=
 FINAL_RESULTS ?= $(ECO_RESULTS)
 FINAL_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/oriole_qm/base
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR ?= build/views
 VIEWS_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
-.PHONY: signoff signoff-scripts views
+.PHONY: signoff signoff-scripts views views-readback views-selftest
 
 # Run one step, keep its log and exit status, and go on whatever it returns
 signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "signoff: step $(1) ($(2))"; start=$$SECONDS; \
@@ -25,13 +26,19 @@ $(call signoff_step,reset_xcheck,RESET_XCHECK_DIR=$(SIGNOFF_STEPS)/reset_xcheck 
 $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/6_final.odb flow/oriole_qm.pins)
 endef
 
-# Rebuild to GDS, sign off whole, then run every own check
-# The checks run even when signoff fails, so that one pass lists all the work.
+# Write the hand-off views and read them back
+views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(FINAL_RESULTS) $(PARASITICS) $(VIEWS_DIR)
+
+# Rebuild to GDS, sign off whole, write the views, then run every own check
+# The views come straight after signoff run, from its own extraction, so that
+# they belong to the run that judged them. Every later step runs even when an
+# earlier one fails, so that one pass lists all the work.
 signoff: $(ECO_RESULTS)/6_final.gds
 	@rm -rf $(SIGNOFF_STEPS)
-	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
+	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
+	$(call signoff_step,views,$(views_command))
 	$(signoff_scripts)
-	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff $(SIGNOFF_SCRIPTS)
+	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff views $(SIGNOFF_SCRIPTS)
 
 # Rerun the own checks on the last results
 signoff-scripts:
@@ -41,4 +48,27 @@ signoff-scripts:
 
 # Write the hand-off views from the routed design and signoff's parasitics
 views: $(FINAL_RESULTS)/6_final.gds
-	scripts/views.sh --cells $(VIEWS_CELLS) $(FINAL_RESULTS) $(PARASITICS) $(VIEWS_DIR)
+	$(views_command)
+
+# Read the last views back alone
+views-readback:
+	scripts/views_readback.sh $(VIEWS_DIR)
+
+# Read back views with a stale pin in the func constraints, which must fail
+# The copy links every view but the func constraints, and sums its files
+# again, so that only the planted pin can fail it.
+VIEWS_BAD = $(VIEWS_DIR).bad
+views-selftest:
+	@test -s $(VIEWS_DIR)/SHA256SUMS || { echo "views: no views in $(VIEWS_DIR) (make views first)"; exit 1; }
+	@rm -rf $(VIEWS_BAD); mkdir -p $(VIEWS_BAD)
+	@for file in $(VIEWS_DIR)/oriole_qm*; do ln -s "$$(realpath $$file)" $(VIEWS_BAD)/; done
+	@rm $(VIEWS_BAD)/oriole_qm_func.sdc
+	@cat $(VIEWS_DIR)/oriole_qm_func.sdc tests/cases/views_func_stale_pin.sdc >$(VIEWS_BAD)/oriole_qm_func.sdc
+	@cd $(VIEWS_BAD) && sha256sum oriole_qm* >SHA256SUMS
+	@if scripts/views_readback.sh $(VIEWS_BAD); then \
+	    echo "views: the stale pin in the func constraints was not caught"; exit 1; \
+	elif [ "$$(grep -c "^FAIL" $(VIEWS_BAD)/readback.txt)" = 1 ] && grep -q "^FAIL  *sdc func" $(VIEWS_BAD)/readback.txt; then \
+	    echo "views: the stale pin in the func constraints was caught, as it must be"; \
+	else \
+	    echo "views: the readback failed, but not on the func constraints alone"; exit 1; \
+	fi

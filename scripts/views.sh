@@ -32,13 +32,13 @@ macro=RM_IHPSG13_2P_512x32_c2_bm_bist
 # Check every input before writing anything
 cd "$(dirname "$0")/.."
 corners="slow:slow_1p08V_125C:slow_1p08V_125C typical:typ_1p20V_25C:typ_1p20V_25C fast:fast_1p32V_m40C:fast_1p32V_m55C"
-inputs="$results/6_final.gds $results/6_final.odb $results/6_final.v
+inputs="$results/6_final.gds $results/6_final.odb
     flow/oriole_qm_func.sdc flow/oriole_qm_shift.sdc flow/oriole_qm_crossings.sdc flow/oriole_qm.pins"
 for entry in $corners; do
     IFS=: read -r corner cell_view macro_view <<<"$entry"
     inputs="$inputs $parasitics/$cell_view.spef $cells/sg13g2_stdcell_$cell_view.lib $macro_dir/${macro}_$macro_view.lib"
 done
-inputs="$inputs $parasitics/../report.json"
+inputs="$inputs $parasitics/../report.json scripts/views_README.md scripts/views_readback.sh"
 for file in $inputs; do
     [ -s "$file" ] || fail "no $file"
 done
@@ -58,8 +58,10 @@ database=$(sha256sum "$results/6_final.odb" | cut -d' ' -f1)
 echo "views: the parasitics are those of $results/6_final.odb"
 
 # Start a fresh folder beside the old one
+# The old views go now, so that a failed run never leaves views of another
+# layout under this name.
 stage=$out.partial
-rm -rf "$stage"
+rm -rf "$stage" "$out"
 mkdir -p "$stage/logs"
 
 # Run one OpenROAD session and insist on its last line
@@ -81,18 +83,32 @@ session() {
     [ -s "$product" ] || fail "$name wrote no $product"
 }
 
-# Copy the layout, netlist, pin order and constraints
-echo "views: copying the GDS, netlist, pin order and constraints"
+# Copy the layout and pin order
+echo "views: copying the GDS and pin order"
 cp "$results/6_final.gds" "$stage/oriole_qm.gds"
-cp "$results/6_final.v" "$stage/oriole_qm.v"
 cp flow/oriole_qm.pins "$stage/oriole_qm.pins"
-cp flow/oriole_qm_func.sdc flow/oriole_qm_shift.sdc flow/oriole_qm_crossings.sdc "$stage/"
+
+# Note where the views come from
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+git diff --quiet HEAD 2>/dev/null || commit="$commit with uncommitted changes"
+{
+    echo "written at commit $commit"
+    echo "database $results/6_final.odb sha256 $database"
+    echo "parasitics $parasitics"
+} >"$stage/source.txt"
 
 # Write the abstract
 odb=$results/6_final.odb
 script=scripts/views_lef.tcl
 session lef "$stage/oriole_qm.lef" VIEWS_ODB="$odb" VIEWS_LEF="$stage/oriole_qm.lef"
 grep -q "^MACRO oriole_qm$" "$stage/oriole_qm.lef" || fail "oriole_qm.lef holds no MACRO oriole_qm"
+
+# Write the netlist with every cell that the SPEF names
+# The flow's own netlist leaves out the antenna diodes, which the SPEF names
+# as loads, so it is written afresh from the database.
+script=scripts/views_netlist.tcl
+session netlist "$stage/oriole_qm.v" VIEWS_ODB="$odb" VIEWS_NETLIST="$stage/oriole_qm.v"
+echo "views: netlist with $(grep -c "^ *sg13g2_antennanp " "$stage/oriole_qm.v" || true) antenna diodes"
 
 # Write each corner's SPEF and timing model, one session a corner
 # With several corners loaded, write_timing_model gives every view the slow
@@ -110,62 +126,37 @@ for entry in $corners; do
     echo "views: $corner model, lan_clk to lan_tx_valid ${delay:-missing} ns at the smallest load"
 done
 
+# Write each mode's constraints with every value resolved
+# The mode files count port budgets from a register that sign-off's helper
+# picks on the built tree. One session a mode reads them at the slow corner
+# and writes what the timer holds, which needs no helper.
+script=scripts/views_sdc.tcl
+for mode in func shift; do
+    handoff=$stage/oriole_qm_$mode.sdc
+    session "sdc_$mode" "$handoff" VIEWS_MODE="$mode" VIEWS_ODB="$odb" \
+        VIEWS_LIBERTY="$cells/sg13g2_stdcell_slow_1p08V_125C.lib $macro_dir/${macro}_slow_1p08V_125C.lib" \
+        VIEWS_SPEF="$parasitics/slow_1p08V_125C.spef" VIEWS_SDC="flow/oriole_qm_$mode.sdc" VIEWS_HANDOFF="$handoff"
+    if grep -nE "^[[:space:]]*(source|read_sdc)[[:space:]]|/opt/" "$handoff"; then
+        fail "oriole_qm_$mode.sdc still reads another file"
+    fi
+    references=$(grep -o -- "-reference_pin \[get_pins {[^}]*}\]" "$handoff" | sort -u | wc -l)
+    echo "views: $mode constraints, $(grep -c "^set_input_delay" "$handoff") input and $(grep -c "^set_output_delay" "$handoff") output delays on $references reference pins"
+done
+
 # Describe the views
-cat >"$stage/README.md" <<'TEXT'
-# oriole_qm hand-off views
-
-These views describe the routed, filled block `oriole_qm` as one hard macro.
-They come from one run of the flow and one sign-off extraction of that run,
-so every file below belongs to the same layout.
-
-| File | Contents |
-|---|---|
-| `oriole_qm.gds` | layout, standard cells and SRAM macros merged |
-| `oriole_qm.lef` | abstract: outline, signal pins, supply pins on TopMetal1, and every routing layer that the block uses blocked |
-| `oriole_qm.v` | routed netlist without the physical-only cells (fill) |
-| `oriole_qm_slow_1p08V_125C.lib` | timing model at the slow corner |
-| `oriole_qm_typ_1p20V_25C.lib` | timing model at the typical corner |
-| `oriole_qm_fast_1p32V_m40C.lib` | timing model at the fast corner |
-| `oriole_qm_CORNER.spef` | extracted parasitics of the same corners |
-| `oriole_qm_func.sdc`, `oriole_qm_shift.sdc` | constraints of the functional and the scan shift mode |
-| `oriole_qm_crossings.sdc` | crossing bounds, which both mode files source from their own folder |
-| `oriole_qm.pins` | pin order along each edge |
-| `SHA256SUMS` | checksums of the files above |
-| `logs/` | OpenROAD logs of the sessions that wrote the abstract and the models |
-
-## Timing models
-
-Each model was written in an OpenROAD session that held only its own corner
-(standard cells, the SRAM view of that corner and the SPEF), with propagated
-clocks and the functional constraints. The standard cells are read from the
-flow platform's copy of the kit's Liberty, as the flow and sign-off read them,
-and the SRAM views are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
-`fast_1p32V_m55C`.
-
-The models contain the block alone. They have no input driver, because the
-functional constraints were read without `set_driving_cell`, and no port
-delays, loads or derates. Apply your own drivers, loads and on-chip variation
-at the chip. The clock ports carry the insertion delay as
-`min_clock_tree_path` and `max_clock_tree_path` arcs. `scan_en` and
-`test_mode` have no arcs, because functional mode holds them low. A reset
-port has only a setup arc, from the recovery check at its synchronizer,
-because the constraints cut its hold check.
-
-## Constraints
-
-The mode files are the block's own, unchanged. They source
-`/opt/signoff/sdc.tcl` from the sign-off installation, whose `at_mean_arrival`
-sets each port budget against the mean clock arrival at the block's registers.
-You need that file, or a procedure of the same name that returns
-`-clock CLOCK`, to read them elsewhere. Set `::clock_tree_built` to 1 before
-sourcing a mode file on the routed netlist.
-TEXT
+cp scripts/views_README.md "$stage/README.md"
 
 # Sum the files
 (cd "$stage" && sha256sum oriole_qm* >SHA256SUMS)
 
-# Replace the old views
-rm -rf "$out"
+# Read the views back as an integrator would
+# A failed readback leaves the views in the partial folder with its report.
+if ! scripts/views_readback.sh "$stage"; then
+    fail "the views did not read back (report $stage/readback.txt)"
+fi
+
+# Publish the views
 mv "$stage" "$out"
 echo "views: wrote $out"
 (cd "$out" && find . -maxdepth 1 -type f -printf "%10s  %P\n" | sort -k2)
+echo "views: PASS, every view written and read back"
