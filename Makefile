@@ -40,7 +40,67 @@ bench:
 mutants:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
-ci: mutants reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+# CI steps side by side, each with its own log in build/ci
+# Give signoff 12 cores for the mutants step. It books 4 for each of its three
+# bench builds while one long file keeps a single core busy for most of the
+# build, and below 9 the third build waits for the first to end. Each step
+# clears MAKEFLAGS, so that the flow's own make never inherits -j or -k.
+CI_STEPS = mutants reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+CI_LOGS = build/ci
+CI_JOBS = 4
+CI_SIGNOFF_THREADS = 12
+CI_PLACED = $(FLOW_RESULTS)/3_place.odb
+
+# Run one step into its log and keep its exit status and time
+ci_step = @mkdir -p $(CI_LOGS); echo "ci: $(1) started"; start=$$SECONDS; \
+    MAKEFLAGS= $(MAKE) --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+    seconds=$$((SECONDS - start)); echo "$$status $$seconds" > $(CI_LOGS)/$(1).status; \
+    if [ $$status -eq 0 ]; then echo "ci: $(1) passed in $$seconds s"; else echo "ci: $(1) FAILED in $$seconds s"; exit 1; fi
+
+.PHONY: ci-steps $(addprefix ci-,$(CI_STEPS))
+
+# Run every step, then print the logs and a table of the steps
+# A step that never ran, because one it needs failed, counts as failed.
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; code=$$?; \
+	for step in $(CI_STEPS); do \
+	    if [ -f $(CI_LOGS)/$$step.log ]; then echo "ci: log of $$step"; cat $(CI_LOGS)/$$step.log; fi; \
+	done; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    read status seconds 2>/dev/null < $(CI_LOGS)/$$step.status || { status=none; seconds=-; }; \
+	    if [ "$$status" = 0 ]; then verdict=passed; passed=$$((passed + 1)); \
+	    elif [ "$$status" = none ]; then verdict="not run"; failed=$$((failed + 1)); \
+	    else verdict=FAILED; failed=$$((failed + 1)); fi; \
+	    printf "ci: %-22s %-8s %5s s\n" $$step "$$verdict" $$seconds; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$code -eq 0 ]
+
+ci-steps: $(addprefix ci-,$(CI_STEPS))
+
+ci-mutants:
+	$(call ci_step,mutants,mutants SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS))
+
+ci-reset-xcheck:
+	$(call ci_step,reset-xcheck,reset-xcheck)
+
+ci-reset-xcheck-selftest:
+	$(call ci_step,reset-xcheck-selftest,reset-xcheck-selftest)
+
+ci-flow-place:
+	$(call ci_step,flow-place,flow-place)
+
+# Check the placed design
+# Both checks take the placed database as it stands, so that neither reruns
+# the stage stamps while the other reads them.
+ci-flow-check: ci-flow-place
+	$(call ci_step,flow-check,-o $(CI_PLACED) flow-check)
+
+ci-flow-early: ci-flow-place
+	$(call ci_step,flow-early,-o $(CI_PLACED) flow-early)
 
 clean:
 	rm -rf build/signoff build/model build/views
