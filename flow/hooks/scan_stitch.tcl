@@ -108,6 +108,38 @@ proc follow_stages {order} {
     return $result
 }
 
+# Cut a domain's flops into slabs, west to east
+# A synchronizer's second stage joins the slab of its first stage, wherever
+# it was placed. Cut apart, the first stage would end one chain and feed
+# both its second stage and a scan output.
+proc slab_flops {flops chains} {
+    set count [llength $flops]
+    set slab_of {}
+    set index 0
+    foreach flop $flops {
+        dict set slab_of [lindex $flop 0] [expr {$index * $chains / $count}]
+        incr index
+    }
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        if {![string match *.stage1* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "D" && [dict exists $slab_of $load] && $load ne $inst} {
+                dict set slab_of $load [dict get $slab_of $inst]
+            }
+        }
+    }
+    set slabs [lrepeat $chains {}]
+    foreach flop $flops {
+        set slab [dict get $slab_of [lindex $flop 0]]
+        lset slabs $slab [concat [lindex $slabs $slab] [list $flop]]
+    }
+    return $slabs
+}
+
 # Connect a pin to a net, off its old net
 proc attach {iterm net} {
     if {[$iterm getNet] ne "NULL"} {
@@ -152,10 +184,9 @@ dict for {clock ports} $chain_ports {
     if {$count > $chains * $max_length} {
         utl::error FLW 961 "$clock has $count scan flops, more than $chains chains of $max_length."
     }
+    set slabs [slab_flops $flops $chains]
     for {set index 0} {$index < $chains} {incr index} {
-        set first [expr {$index * $count / $chains}]
-        set last [expr {($index + 1) * $count / $chains - 1}]
-        set order [follow_stages [lmap flop [snake [lrange $flops $first $last]] {lindex $flop 0}]]
+        set order [follow_stages [lmap flop [snake [lindex $slabs $index]] {lindex $flop 0}]]
         set chain [lindex $ports $index]
 
         # Buffer the chain's input next to its port
