@@ -6,7 +6,8 @@ with ideal clocks up to placement and with the built tree and extracted parasiti
 Area is the placed standard-cell area. Runs P1 to P9 were made while the flow was brought up, with the placement results
 read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder. R1 and R3 start from P11's
 placed database. From R4 on each run takes the flow from synthesis (R7 from the floorplan) on the frozen outline and RTL;
-the timing of R4, R6 and R7 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. A commit of "this record"
+the timing of R4 and R6 to R9 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
+empty build folder in a fresh clone. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -192,3 +193,27 @@ is the commit that adds the row.
      - 47,609
      - 979,622
      - signoff_whole_R6.rst
+   * - R8
+     - c970e22
+     - 48
+     - GDS and ECO, whole signoff (crossings failed)
+     - +0.306
+     - 0
+     - +0.082
+     - 0
+     - 0 (signoff drc)
+     - 47,658
+     - 980,211
+     - signoff_whole_R9.rst
+   * - R9
+     - 0f42359
+     - 48
+     - GDS and ECO, ``make signoff`` whole
+     - +0.278
+     - 0
+     - +0.057
+     - 0
+     - 0 (signoff drc)
+     - 47,649
+     - 980,393
+     - signoff_whole_R9.rst

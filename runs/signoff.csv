@@ -6,16 +6,16 @@ oriole_qm,bench_enqueue_words_per_kcycle,996
 oriole_qm,bench_lan_clock_restarts,22
 oriole_qm,bench_line_clock_restarts,22
 oriole_qm,bench_stop_restart_cycles,17309
-oriole_qm,cell_area_um2,971927
+oriole_qm,cell_area_um2,980393
 oriole_qm,core_area_um2,4.10461e+06
 oriole_qm,die_area_um2,4.22597e+06
 oriole_qm,excepted_endpoints,988
 oriole_qm,exceptions,25
-oriole_qm,hold_slack_ns,0.046508
+oriole_qm,hold_slack_ns,0.057242
 oriole_qm,max_delays_ns,8
 oriole_qm,period_ns,8.695
-oriole_qm,power_mw,42.1149
-oriole_qm,setup_slack_ns,-0.252312
+oriole_qm,power_mw,42.1188
+oriole_qm,setup_slack_ns,0.277869
 oriole_qm,synth_cells,43920
 oriole_qm,timed_endpoints,47976
-oriole_qm,wire_length_um,3.67831e+06
+oriole_qm,wire_length_um,3.72986e+06
