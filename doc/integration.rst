@@ -8,7 +8,7 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-Layout figures are those of run R6 (commit 605b6fb), the last whole signoff run, unless a figure names another run.
+Layout figures are those of run R9, a whole ``make signoff`` in a fresh clone of commit 0f42359, unless a figure names another run.
 
 
 Outline and layers
@@ -33,7 +33,7 @@ Outline and layers
    * - Free for the chip
      - TopMetal2 and TopVia2
 
-The R6 layout has no shape on TopVia2 or TopMetal2, so you can route chip signals and your grid on TopMetal2 across the whole block.
+The routed and filled GDS and the LEF of run R9 have no shape on TopVia2 or TopMetal2, so you can route chip signals and your grid on TopMetal2 across the whole block.
 The outline was frozen at RTL freeze, and its derivation is given in the specification, section Floorplan.
 
 
@@ -45,7 +45,7 @@ The pin order that you receive is ``flow/oriole_qm.pins``, with one line for eac
 It is generated from the port list of the top module by ``flow/make_pin_order.tcl`` (``make flow-pins``), so change the generator and not the file.
 The flow places each edge's pins in that order, west to east on the north and south edges and south to north on the west edge, within the centre region on the north and south and within the logic band on the west.
 
-.. list-table:: Pins by edge (runs R6 and R7)
+.. list-table:: Pins by edge (run R9, routed database and hand-off LEF)
    :header-rows: 1
    :widths: 10 10 8 24 48
 
@@ -83,10 +83,12 @@ Each supply pin is 60 TopMetal1 straps, 2.2 um wide and running north to south o
 The ``VSS`` straps are centred at x = 23.68 um plus multiples of 75.6 um, and each ``VDD`` strap lies 4.2 um east of its ``VSS`` strap.
 Connect them from your TopMetal2 grid with TopVia2 along their length.
 
-The specification's limit is a static IR drop of 2% on each rail, 24 mV at 1.2 V, and it covers the drop in the chip and in the block together because the two add.
-The block's share is the drop that signoff measured inside it, from its TopMetal1 pins to the cells, and the rest is left to the chip's grid down to those pins.
+The specification's limit is a static IR drop of 2% on each rail, 24 mV at 1.2 V.
+It holds for the whole chip, from the supply pads to every cell, and the drop in your grid and the drop inside the block add.
+The block's share is the drop that signoff measured inside it, from its TopMetal1 pins to the cells.
+What is left of each rail's 24 mV is the budget for your grid from the pads down to those pins.
 
-.. list-table:: IR-drop share per rail (run R6, commit 605b6fb, signoff's static IR check)
+.. list-table:: IR-drop share per rail (run R9, commit 0f42359, signoff's static IR check)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -96,15 +98,15 @@ The block's share is the drop that signoff measured inside it, from its TopMetal
      - Left for the chip
    * - ``VDD``
      - 2% (24 mV)
-     - 0.09% (1.11 mV)
-     - 1.91% (22.89 mV)
+     - 0.075% (0.90 mV)
+     - 1.925% (23.10 mV)
    * - ``VSS``
      - 2% (24 mV)
-     - 0.07% (0.87 mV)
-     - 1.93% (23.13 mV)
+     - 0.082% (0.98 mV)
+     - 1.918% (23.02 mV)
 
 The analysis fed each rail at all 60 pin straps with an ideal supply and used the power of the workload run at the typical corner, so the figures are estimates (see Estimates).
-No IR-drop run has been made on run R7.
+Connect every strap, because the block's figure assumes that all 60 of each rail are fed.
 
 
 Clocks
@@ -120,29 +122,30 @@ The four clocks are mutually asynchronous, and every crossing between them is sy
      - Pin
      - Period
      - Source and gating
-     - Mean insertion delay, slow / fast (R6)
+     - Mean insertion delay, slow / fast (R9)
    * - ``core_clk``
      - south
      - 8.695 ns (115 MHz)
      - chip clock pad, gated by the power manager
-     - 2.178 / 0.972 ns
+     - 2.194 / 0.984 ns
    * - ``line_clk``
      - north
      - 12.860 ns (77.76 MHz)
      - recovered by the PON transceiver, stops on loss of signal
-     - 1.275 / 0.552 ns
+     - 1.238 / 0.532 ns
    * - ``lan_clk``
      - south
      - 8.000 ns (125 MHz)
      - LAN switch, stops while the switch sleeps
-     - 0.726 / 0.305 ns
+     - 0.724 / 0.303 ns
    * - ``apb_clk``
      - west
      - 20.000 ns (50 MHz)
      - host bus
-     - 0.479 / 0.207 ns
+     - 0.478 / 0.205 ns
 
 The insertion delay is the mean arrival of the clock at the block's registers, which is also the point from which the port budgets count (see Port budgets).
+The figures are signoff's clock arrivals in ``func`` at the slow and fast corners, read on its own extraction of run R9, and ``shift`` has the same arrivals.
 The block was timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps, and your clock sources' jitter must fit within that.
 
 Any of the four clocks can stop and restart at any phase, and no reset is needed afterwards.
@@ -306,7 +309,7 @@ Scan is inserted in the layout, so the RTL and the synthesized netlist have no c
 The block has 16 chains of mux-D scan flops, and chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]`` with a buffer beside each pin.
 A chain holds the flops of one clock domain only, and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (runs R6 and R7, the flow's scan chain report)
+.. list-table:: Scan chains (run R9, the flow's scan chain report)
    :header-rows: 1
    :widths: 18 18 34 30
 
@@ -316,7 +319,7 @@ A chain holds the flops of one clock domain only, and no chain ends on a synchro
      - Flops
    * - 0 to 11
      - ``core_clk``
-     - 575 (chains 0, 4 and 8) or 576
+     - 576, except 574 (chain 8), 575 (chains 3 and 11) and 577 (chain 7)
      - 6,909
    * - 12, 13
      - ``line_clk``
@@ -338,22 +341,73 @@ The longest chain takes 602 shift cycles, 24.08 us, to load.
 With ``scan_en`` low and ``test_mode`` high the capture cycles are timed at the same 40 ns.
 
 No test patterns are delivered.
-A random pattern was shifted through every chain of the routed netlist of R6 and of R7 (``scripts/scan_shift.py``), and all 16 chains passed in both.
+A random pattern was shifted through every chain of the routed netlist of R9 (``scripts/scan_shift.py``, a step of ``make signoff``), and all 16 chains passed.
 Capture was not simulated.
 
 
 Timing models
 =============
 
-``make views`` writes the hand-off views into one folder from one routed run and signoff's extraction of it: GDS, LEF, netlist, a Liberty timing model and a SPEF for each corner, the constraint files and the pin order.
-Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which ``make views`` writes with them.
+``make views`` writes the hand-off views into ``build/views`` from one routed run and signoff's extraction of it: GDS, LEF, netlist, a Liberty timing model and a SPEF for each corner, the constraint files of both modes and the pin order.
+``make signoff`` writes them in the same way straight after ``signoff run``, so the views belong to the run that signoff judged, and ``source.txt`` in the folder names the commit, database and parasitics.
+Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which is written with them as ``README.md``.
+
+Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
+The views of run R9 read back with all 26 checks passing.
+The readback also times the worst path of each interface in each model against its budget with ideal clocks:
+
+.. list-table:: Worst path in the R9 timing models, setup / hold slack in ns (``readback.txt``)
+   :header-rows: 1
+   :widths: 22 22 19 19 18
+
+   * - Interface
+     - Budget
+     - Slow
+     - Typical
+     - Fast
+   * - Ingress input
+     - 5.8 ns, ``line_clk``
+     - +5.522 / +0.981
+     - +5.973 / +0.607
+     - +6.229 / +0.406
+   * - Scheduler input
+     - 4.3 ns, ``core_clk``
+     - +1.038 / +0.793
+     - +2.332 / +0.475
+     - +3.004 / +0.293
+   * - Scheduler output
+     - 3.9 ns, ``core_clk``
+     - +3.328 / +1.026
+     - +3.837 / +0.618
+     - +4.125 / +0.391
+   * - Egress input
+     - 3.6 ns, ``lan_clk``
+     - +0.846 / +0.663
+     - +2.144 / +0.394
+     - +2.888 / +0.239
+   * - Egress output
+     - 3.6 ns, ``lan_clk``
+     - +3.415 / +0.589
+     - +3.699 / +0.348
+     - +3.863 / +0.216
+   * - APB input
+     - 8.0 ns, ``apb_clk``
+     - +10.347 / +0.450
+     - +10.748 / +0.257
+     - +10.975 / +0.158
+   * - APB output
+     - 8.0 ns, ``apb_clk``
+     - +10.586 / +0.570
+     - +10.903 / +0.337
+     - +11.086 / +0.208
+
 Note the following limits when you time the chip with them:
 
 * The models are of mode ``func`` only, and there is no model of ``shift``.
 * They contain no input drivers, output loads, derates or on-chip variation. Apply your own at the chip. The block itself was signed off with 5% early and late derates on cells and nets.
 * The fast model combines the kit's SRAM view at 1.32 V and -55 C with standard cells at 1.32 V and -40 C, because the kit has no fast SRAM view at -40 C. Signoff's own fast corner mixes the two temperatures in the same way.
 
-The run records hold no run of ``make views`` yet, so no model has been compared with the block's flat timing.
+The readback times the models alone, and no model has been compared path by path with the block's flat timing.
 
 
 Estimates
@@ -369,13 +423,13 @@ These figures rest on typical or abstract models and are estimates:
      - Value
      - Basis
    * - Power, typical
-     - 42.1 mW (R6)
-     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 19.9 mW is clock power and 0.81 mW is the macros'.
+     - 42.1 mW (R9)
+     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 19.7 mW is clock power and 0.81 mW is the macros'.
    * - Macro power
-     - 0.81 mW (R6)
+     - 0.81 mW (R9)
      - The kit's typical SRAM model. The kit's per-access energies give about 18 mW at one bank write and one bank read per cycle (the specification, Power grid), so the macros' share may be low.
    * - IR drop
-     - 0.09% (R6)
+     - 0.082% (R9, ``VSS``)
      - The typical power above, so it carries the same uncertainty.
    * - SRAM timing
      - every corner

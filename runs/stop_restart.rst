@@ -2,8 +2,8 @@ Clock stop and restart under traffic
 ====================================
 
 The stop and restart result is the testbench run ``test=stop_restart`` (``test_stop_restart`` in the top-level testbench).
-It passed on the RTL and on the final routed netlist in the whole signoff run R6, commit 605b6fb.
-The RTL and the testbench have not changed since that commit.
+It passed on the RTL and on the final routed netlist in run R9, a whole ``make signoff`` in a fresh clone of commit 0f42359.
+The RTL and the testbench are unchanged since commit 605b6fb (run R6), and the runs since then changed only the layout.
 
 The run
 -------
@@ -26,7 +26,7 @@ The run's length is the number of ``lan_clk`` rising edges from the start to the
 Results
 -------
 
-.. list-table:: ``test=stop_restart``, run R6, commit 605b6fb
+.. list-table:: ``test=stop_restart``, run R9, commit 0f42359
    :header-rows: 1
    :widths: 40 16 22 22
 
@@ -76,7 +76,7 @@ Results
      - 128
 
 The RTL ran once, with Verilator and seed 1, in signoff's ``bench`` check.
-The final netlist is R6's routed netlist after the ECO, simulated by signoff's ``gatesim`` check with Verilator and the kit's cells without delay, four times: from all state at one, and from three random starts (seeds 1, 2 and 3).
+The final netlist is R9's routed netlist after the ECO, simulated by signoff's ``gatesim`` check with Verilator and the kit's cells without delay, four times: from all state at one, and from three random starts (seeds 1, 2 and 3).
 A seed also reseeds the bench's traffic, so seeds 2 and 3 sent other packets and the netlist column gives the range over the four runs.
 
 .. list-table:: Final netlist, run by run
@@ -120,9 +120,16 @@ A seed also reseeds the bench's traffic, so seeds 2 and 3 sent other packets and
      - pass
 
 The synthesized netlist passed the same four runs in the same signoff run.
+Every run on the RTL, the synthesized netlist and the final netlist printed the same lines and figures as in run R6, commit 605b6fb.
+Signoff's lines for the two checks in run R9, which ended with SIGNOFF PASS::
 
-The bench's own lines on the RTL::
+   PASS  bench        15 of 15 items passed, 2498 s
+   PASS  gatesim      18 of 18 items passed, 2730 s
 
+The bench's own lines on the RTL in run R9::
+
+         0.0 ns [stop_restart] core_clk period 8.695 ns
+       911.0 ns [stop_restart] NUM_QUEUES 48
        911.0 ns [stop_restart] stopping line_clk, lan_clk and core_clk 22 times each
     143907.1 ns [stop_restart] 93 packets delivered, 14736 lan_clk cycles
     153091.0 ns [stop_restart] stop_restart: drained, FREE_PAGES 128
@@ -141,7 +148,7 @@ Rerunning it
 ``make bench`` builds the bench and runs its nine runs on the RTL through signoff (``signoff run signoff/oriole_qm.toml --only lock,design,bench``), ``+test=stop_restart`` among them.
 The log of this run is ``build/signoff/bench/bench/run.test=stop_restart.log``, and the ``.cmd`` file beside it repeats the run alone with the bench already built.
 The bench check was run again in the same way at commit d4428bf, whose RTL and testbench are those of 605b6fb, and this run printed the same lines and figures.
-The netlist runs are part of a whole signoff run (``make signoff``), with their logs in ``build/signoff/full/gatesim/final/`` and a ``.cmd`` file beside each.
+In a whole signoff run (``make signoff``) the RTL run's log is ``build/signoff/full/bench/run.test=stop_restart.log``, and the netlist runs' logs are in ``build/signoff/full/gatesim/final/`` (for example ``run.test=stop_restart.seed2.log``), each with a ``.cmd`` file beside it.
 Signoff keeps the figures ``bench_line_clock_restarts``, ``bench_lan_clock_restarts``, ``bench_core_clock_restarts`` and ``bench_stop_restart_cycles`` of the RTL run and holds them to the specification's goals.
 
 What the run does not cover
@@ -151,4 +158,3 @@ What the run does not cover
 * The bench always lets a clock finish its cycle and stop low, and never shortens a phase. A clock that stops high is not exercised.
 * No reset is applied during the run. Resets with stopped clocks are tested in ``test=resets``.
 * ``apb_clk`` is not stopped here.
-* Run R7 has had no whole signoff run, so its netlist has not run this test.

@@ -48,7 +48,7 @@ is signoff's, with its extraction at the slow (capacitance x1.12) and fast (x0.8
 | Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 74 to 602 flops; the shift simulation passes through all 16 chains, and no chain ends on a synchronizer's first stage (signoff crossings) | R9, `scripts/scan_shift.py` |
 | Four-state reset: no control output unknown | pass | 41 checks pass | R9, `scripts/reset_xcheck.sh` |
 | Floorplan and scan targets | met | all targets met | R9, `scripts/check_floorplan.sh` |
-| Static IR drop | 2% per rail | 0.082% (0.979 mV), VDD; both rails pass | R9 |
+| Static IR drop | 2% per rail | 0.082% (0.979 mV) on VSS, 0.075% on VDD | R9 |
 | Power, typical | reported | 42.1 mW, 19.7 mW of it in the clock tree (an estimate: typical corner, SRAM model) | R9 |
 | Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R9 |
 | First word in the egress FIFO after a request | at most 7 cycles | 7 | R9 |
