@@ -216,6 +216,6 @@ Not run or not checked
 
 - The release run's own views were not written again: ``make views`` on R9's build gave the views that ``make signoff``
   wrote, and the views folder carries the commit and the database's checksum (``source.txt``).
-- ``make signoff-selftest`` and ``make views-selftest`` were @SELFTEST@.
+- ``make signoff-selftest`` and ``make views-selftest`` were run on R9's build: the utilization script caught the placed basis, the clock tree script the late macro clock, and the readback the stale pin in the func constraints (1 of 26 checks failed), as each must.
 - Density was not checked by signoff's DRC (its own note), and the SRAMs are black boxes to it.
 
