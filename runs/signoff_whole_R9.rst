@@ -214,8 +214,9 @@ A release of over 10,000 cells leaves out the kit's extra DRC rules, which R9's 
 Not run or not checked
 ----------------------
 
-- The release run's own views were not written again: ``make views`` on R9's build gave the views that ``make signoff``
-  wrote, and the views folder carries the commit and the database's checksum (``source.txt``).
+- ``make views`` was not run again on R9's build: the views are those that ``make signoff`` wrote after its signoff
+  step. Their ``source.txt`` names commit 0f42359 "with uncommitted changes", because ``--record`` had just rewritten
+  ``runs/signoff.csv`` in that clone.
 - ``make signoff-selftest`` and ``make views-selftest`` were run on R9's build: the utilization script caught the placed basis, the clock tree script the late macro clock, and the readback the stale pin in the func constraints (1 of 26 checks failed), as each must.
 - Density was not checked by signoff's DRC (its own note), and the SRAMs are black boxes to it.
 
