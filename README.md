@@ -56,7 +56,7 @@ is signoff's, with its extraction at the slow (capacitance x1.12) and fast (x0.8
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R9 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `tb/mutants.rst` | R9 |
 | Hand-off views read back | every check | 26 of 26 checks pass (LEF and GDS in OpenROAD and KLayout, netlist, SPEF, Liberty and SDC in OpenSTA, one path of each interface against its budget) | R9, `scripts/views_readback.sh` |
-| CI | about 20 minutes | 15.9 minutes in a fresh clone (commit 8969022) | `.ci/run` |
+| CI | about 20 minutes | 15.6 minutes in a fresh clone (commit 1207e1e) | `.ci/run` |
 
 Worst slack of each clock in both modes, from R9's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/full`, which generates this table; ns):
@@ -166,6 +166,6 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit 8969022 it passed in 15.9 minutes in a fresh
-clone with an empty HOME on 7 of the machine's cores, nearly all of it in the mutants step, whose three bench builds each
-spend about 12 minutes compiling the bench; the landing before that took 41 minutes in CI.
+CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit 1207e1e it passed in 15.6 minutes (936 s) in a
+fresh clone with an empty HOME on this machine, nearly all of it in the mutants step, whose three bench builds each spend
+about 12 minutes compiling the bench; the landing before the CI change took 41 minutes in CI.
