@@ -107,7 +107,7 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows; the
   RTL is frozen, so it stays.
 - CI's mutants step runs signoff at 12 threads beside the 8-thread flow, which books more threads than the machine has
-  cores while the bench compiles; the 15.9 minutes were measured on 7 shared cores, not on the CI machine.
+  cores while the bench compiles; the 15.6 minutes were measured on this machine, not on the CI machine.
 - `make model` needs rumur and runs outside CI.
 
 ### RTL freeze
