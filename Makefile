@@ -11,6 +11,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 include flow/flow.mk
 include model/model.mk
 include signoff.mk
+include eco/eco.mk
 
 .PHONY: help lint bench mutants ci clean
 
@@ -24,6 +25,10 @@ help:
 	@echo "make signoff    the flow to GDS, signoff whole, then the project's own checks"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
 	@echo "make views      the hand-off views in build/views"
+	@echo "make eco-flow   release 1.1: the counters ECO on the routed 1.0 design (eco-src, eco-synth, eco-cones first)"
+	@echo "make eco-bench  the patched bench on the patched RTL, through signoff"
+	@echo "make eco-mutants bench, coverage and mutants of the patched RTL"
+	@echo "make eco-picture the layout picture of the ECO's added cells"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
@@ -45,7 +50,7 @@ mutants:
 # bench builds while one long file keeps a single core busy for most of the
 # build, and below 9 the third build waits for the first to end. Each step
 # clears MAKEFLAGS, so that the flow's own make never inherits -j or -k.
-CI_STEPS = mutants reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+CI_STEPS = mutants eco-bench reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
 CI_LOGS = build/ci
 CI_JOBS = 4
 CI_SIGNOFF_THREADS = 12
@@ -83,6 +88,9 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 
 ci-mutants:
 	$(call ci_step,mutants,mutants SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS))
+
+ci-eco-bench:
+	$(call ci_step,eco-bench,eco-bench)
 
 ci-reset-xcheck:
 	$(call ci_step,reset-xcheck,reset-xcheck)
@@ -147,3 +155,20 @@ signoff-selftest: $(FINAL_RESULTS)/6_final.gds
 	else \
 	    echo "clock_tree: the late macro clock was caught, as it must be"; \
 	fi
+	@mkdir -p build/signoff/selftest
+	@set -o pipefail; \
+	if scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb $(PARASITICS) --edit tests/cases/clock_tree_unclocked_register.tcl \
+	    | tee build/signoff/selftest/clock_tree_unclocked_register.log; then \
+	    echo "clock_tree: the unclocked registers were not caught"; exit 1; \
+	elif ! grep "^clock_tree: FAIL, 2 sinks get no rising clock edge" build/signoff/selftest/clock_tree_unclocked_register.log \
+	    | grep "unclocked_logic_register/CLK" | grep -q "unclocked_open_register/CLK"; then \
+	    echo "clock_tree: the unclocked registers failed the check for another reason"; exit 1; \
+	else \
+	    echo "clock_tree: the unclocked registers were caught, as it must be"; \
+	fi
+	@set -o pipefail; \
+	scripts/clock_tree.sh $(FINAL_RESULTS)/6_final.odb $(PARASITICS) --edit tests/cases/clock_tree_tied_spare.tcl \
+	    | tee build/signoff/selftest/clock_tree_tied_spare.log
+	@grep -q "passing over spare_flop/CLK, tied to 0 by spare_tie/L_LO" build/signoff/selftest/clock_tree_tied_spare.log \
+	    || { echo "clock_tree: the tied spare flop was not passed over"; exit 1; }
+	@echo "clock_tree: the tied spare flop was passed over, as it must be"

@@ -12,9 +12,9 @@ VIEWS_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 .PHONY: signoff signoff-scripts views views-readback views-selftest
 
 # Run one step, keep its log and exit status, and go on whatever it returns
-signoff_step = @mkdir -p $(SIGNOFF_STEPS); echo "signoff: step $(1) ($(2))"; start=$$SECONDS; \
-    { $(2); } 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log; \
-    echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $(SIGNOFF_STEPS)/$(1).status
+signoff_step = @steps=$(if $(3),$(3),$(SIGNOFF_STEPS)); mkdir -p $$steps; echo "signoff: step $(1) ($(2))"; start=$$SECONDS; \
+    { $(2); } 2>&1 | tee $$steps/$(1).log; \
+    echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $$steps/$(1).status
 
 # Run the project's own checks on the routed design
 SIGNOFF_SCRIPTS = utilization clock_tree scan_shift reset_xcheck check_floorplan
@@ -27,18 +27,34 @@ $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/
 endef
 
 # Write the hand-off views and read them back
-views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(FINAL_RESULTS) $(PARASITICS) $(VIEWS_DIR)
+views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(COUNTERS_RESULTS) $(COUNTERS_PARASITICS) $(VIEWS_DIR)
 
-# Rebuild to GDS, sign off whole, write the views, then run every own check
-# The views come straight after signoff run, from its own extraction, so that
-# they belong to the run that judged them. Every later step runs even when an
-# earlier one fails, so that one pass lists all the work.
+# Rebuild 1.0 to GDS, then sign off 1.0 and the 1.1 ECO side by side
+# 1.0's run starts at once, while the ECO is built. Every later step runs even
+# when an earlier one fails, so that one pass lists all the work.
 signoff: $(ECO_RESULTS)/6_final.gds
-	@rm -rf $(SIGNOFF_STEPS)
+	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS)
+	@MAKEFLAGS= $(MAKE) --no-print-directory -j 2 signoff-base signoff-counters; \
+	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff $(SIGNOFF_SCRIPTS); base=$$?; \
+	python3 scripts/signoff_summary.py $(COUNTERS_STEPS) signoff views $(SIGNOFF_SCRIPTS); counters=$$?; \
+	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS)"; \
+	[ $$base -eq 0 ] && [ $$counters -eq 0 ]
+
+.PHONY: signoff-base signoff-counters
+
+# Sign off 1.0 and run the own checks on its database
+signoff-base: $(ECO_RESULTS)/6_final.gds
 	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
-	$(call signoff_step,views,$(views_command))
 	$(signoff_scripts)
-	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff views $(SIGNOFF_SCRIPTS)
+
+# Sign off the 1.1 ECO, write its views, and run the own checks on its database
+COUNTERS_SIGNOFF_FLAGS ?=
+COUNTERS_SCRIPTS = FINAL_RESULTS=$(COUNTERS_RESULTS) PARASITICS=$(COUNTERS_PARASITICS) SIGNOFF_STEPS=$(COUNTERS_STEPS) \
+    RESET_XCHECK_DESIGN=eco/design.json
+signoff-counters: $(COUNTERS_RESULTS)/6_final.gds
+	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(COUNTERS_SIGNOFF_FLAGS) $(COUNTERS_CONFIG) --out $(COUNTERS_SIGNOFF_OUT),$(COUNTERS_STEPS))
+	$(call signoff_step,views,$(views_command),$(COUNTERS_STEPS))
+	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only $(COUNTERS_SCRIPTS)
 
 # Rerun the own checks on the last results
 signoff-scripts:
@@ -46,8 +62,13 @@ signoff-scripts:
 	$(signoff_scripts)
 	@python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) $(SIGNOFF_SCRIPTS)
 
-# Write the hand-off views from the routed design and signoff's parasitics
-views: $(FINAL_RESULTS)/6_final.gds
+# Run the own checks into a folder that holds other steps too
+.PHONY: signoff-scripts-only
+signoff-scripts-only:
+	$(signoff_scripts)
+
+# Write the hand-off views of release 1.1 from its routed design and signoff's parasitics
+views: $(COUNTERS_RESULTS)/6_final.gds
 	$(views_command)
 
 # Read the last views back alone

@@ -5,6 +5,7 @@ ORIOLE-QM design review
 The plan of ORIOLE-QM was reviewed before design work by working concrete cases through it step by step.
 Every row below is a fault that was shown with a failing case, together with the change that fixed it and the test or run that covers it.
 Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a second review of the plan.
+Rows E1 to E5 come from the review of the plan of release 1.1, an ECO on the routed design of release 1.0, and stand in section Release 1.1 below.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
 The status column uses two values:
@@ -223,3 +224,59 @@ It is kept here in the same form.
        A rollback notice refused for a request or start waits, and one refused for a packet being read is dropped, because that packet's own notice repeats the check.
      - the pipeline model of ``make model`` and the review run's step M1
      - fixed in the RTL
+
+
+Release 1.1
+===========
+
+Release 1.1 makes the drop and error counters hold at 0xFFFF, changes ID to 0x0A510002 and adds spare cells, as an ECO on the routed database of release 1.0 with its own sign-off configuration.
+Its plan was reviewed in the same way, against the requirements and the 1.0 project, and the plan was fixed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A counters configuration that names 1.0's design description runs ``rtl`` and ``gatesim`` against 1.0's RTL and bench, which expect ID 0x0A510001 and wrapping counters.
+       Without 1.0's crossing, inserted and allow entries, ``equiv`` fails on the scan outputs, ``crossings`` on the line drop count and ``structure`` on the upper APB write data.
+     - high
+     - The patched copy has its own design description (``eco/design.json``).
+       1.0's crossing, inserted and allow entries are in ``signoff/oriole_qm_design.toml``, which the configurations of both releases include.
+     - ``rtl``, ``gatesim``, ``equiv``, ``crossings`` and ``structure`` in the 1.1 sign-off run (see the run record)
+     - fixed in the plan
+   * - E2
+     - A spare scan flip-flop with its clock tied off is a clock pin that 1.0's tree does not have, so the ``clock_tree`` item of ``frozen`` fails.
+       ``scripts/clock_tree.tcl`` finds a sink with no clock edge and fails as well.
+     - medium
+     - The spare flops are named under ``except`` of the [frozen] table, with the reason.
+       ``scripts/clock_tree.tcl`` passes over clock pins tied to a constant, and its self-test keeps a live register without a clock as a case that must fail.
+     - ``frozen`` and the clock tree script, with its self-test, in the 1.1 sign-off run (see the run record)
+     - fixed in the plan
+   * - E3
+     - ``frozen`` does not count fillers, so a filler that gives way to a new cell is no change.
+       An ``except`` entry for fillers matches nothing, and its listed item fails.
+     - medium
+     - No filler entries under ``except``.
+     - ``frozen`` in the 1.1 sign-off run (see the run record)
+     - fixed in the plan
+   * - E4
+     - Clock stops at a random level in 1.0's bench take one more random draw per stop, which moves every later draw of |stop_restart|.
+       Its length then moves outside the 2% that the record check allows around the 17,309 ``lan_clk`` cycles recorded for 1.0, because other draws give other lengths (15,289 to 17,465 cycles over seeds on the netlist).
+     - medium
+     - Stops at a random level go into the patched bench only.
+       1.0's bench still stops clocks low, and its record stands.
+     - |stop_restart| of the patched bench in the 1.1 sign-off run (see the run record)
+     - fixed in the plan
+   * - E5
+     - The ECO must route every macro-pin and port net again, as 1.0's ECO stage does (1,187 nets in run R9), because the router cannot read back its own wires to those pins.
+       A bound on ``nets_rerouted`` counted from the changed counters, ID bits and spare ties therefore fails ``goals``.
+     - medium
+     - ``nets_rerouted`` is recorded without a bound.
+     - ``goals`` in the 1.1 sign-off run (see the run record)
+     - fixed in the plan

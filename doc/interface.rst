@@ -7,6 +7,8 @@ The scheduler learns of every stored packet on the scheduler port, and the host 
 Each port belongs to one of four asynchronous clock domains, and each domain has its own reset.
 
 This document gives what you see at the ports and registers, fully enough to verify the block from outside.
+It describes release 1.1.
+Release 1.0 differs only in the ID register and the drop and error counters, as the Registers section states.
 How the block works inside is in the ORIOLE-QM specification.
 Every output is driven from a register, and every input is registered before it is used, except as stated for ``sch_req_ready``.
 
@@ -338,8 +340,8 @@ Bits that a register does not define read 0, and writes to them are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x0A510001
-     - block identification
+     - 0x0A510002
+     - block number and revision
    * - 0x004
      - NUM_QUEUES
      - RO
@@ -430,10 +432,33 @@ THRESHOLD and OCCUPANCY addresses of queues at or above ``NUM_QUEUES`` are unmap
 A threshold of 0 admits nothing.
 Occupancy counts the words of every admitted packet of the queue whose read has not started, including packets not yet stored.
 
-The counters from 0x020 to 0x040 are 16 bits wide and wrap.
+The counters from 0x020 to 0x040 are 16 bits wide.
+The seven drop and error counters (0x020 to 0x038) stop at 0xFFFF and hold that value until the reset that clears them.
+A slow poll therefore never reads a large count as a small one, and a reading of 0xFFFF means at least 65,535 events.
+PACKETS_ENQUEUED and PACKETS_DEQUEUED wrap from 0xFFFF to 0, so you can take rates from the difference of two readings modulo 65,536.
 The three performance counters count all the time in 32 bits and wrap.
 You read them only through their snapshot, which CONTROL takes of all three at one ``core_clk`` edge, so you can compute rates from two snapshots.
-Every register of the core domain is reset by the core reset only, except DROP_LINE_FULL, which counts in the line domain.
+Every register of the core domain is reset by the core reset only, except DROP_LINE_FULL, which counts in the line domain and is reset by the line reset only.
+
+.. list-table:: ID (0x000)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:16
+     - block
+     - 0x0A51
+   * - 15:0
+     - revision
+     - 0x0002 in release 1.1, 0x0001 in release 1.0
+
+Release 1.0
+-----------
+
+In release 1.0 ID reads 0x0A510001, and all nine counters from 0x020 to 0x040 wrap from 0xFFFF to 0, DROP_LINE_FULL included.
+Everything else in this document holds for both releases.
 
 
 Resets and clock stops

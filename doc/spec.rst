@@ -8,6 +8,8 @@ The block stores each packet in a 16 KB paged buffer, on a linked list of 128-by
 It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, eight two-port 512x32 SRAM macros and, at 48 queues, about 42,000 standard cells once placed and 48,000 once routed (section Size).
 
 This document describes how the block works inside and how it is laid out.
+It describes release 1.1, which is made as an ECO on the routed design of release 1.0 (section Release 1.1).
+Sizes, layout figures and runs are those of release 1.0 unless they name a run of release 1.1.
 What you see at the ports and registers, including the outcome of every collision that is visible from outside, is given in the ORIOLE-QM interface description.
 Where this document and the interface description seem to differ on a port, the interface description applies.
 
@@ -76,7 +78,7 @@ This holds for back-to-back writes to one queue across a page boundary and for b
      - APB3 slave that carries each access into the core domain with a four-phase handshake.
    * - ``qm_regfile``
      - core
-     - Register map, counters and the performance counter snapshot.
+     - Register map, ID, counters and the performance counter snapshot (section Counters and ID).
    * - ``qm_sram_512x32``, ``qm_clock_gate``, ``qm_sync``, ``qm_reset_sync``
      -
      - Wrappers for the SRAM macro, the clock-gate cell ``sg13g2_slgcp_1``, two-flop synchronizers and reset synchronizers.
@@ -304,6 +306,8 @@ The split between units is therefore approximate where logic of one unit feeds t
      - 768,850
 
 The flip-flops include those of the link table (896), the free stack and every queue's descriptor, since none of these is a RAM.
+The free stack has 144 flip-flops (section Modes), and synthesis keeps them all, but the table gives ``u_free_stack`` 137.
+Yosys names the seven flops of the stack's top after ``head_set_page``, a wire of the top level that the writer drives from the popped page, so the table counts them in ``u_enqueue``.
 The FIFO storage is flops as well, so the two FIFOs and the link table hold 0.247 mm2 of the placed area.
 
 .. list-table:: Cells that the flow adds, run R7
@@ -741,13 +745,45 @@ On a mismatch the stored header decides where the packet ends, and the reader co
 #. It restarts the mismatched packet from its head with the stored length.
    The header, which has already been sent, is not sent again.
    The next words are read and sent until the packet has sent the smaller of the request's and the header's ``W``, the last of them with ``last`` and ``error`` set.
-   The rest of the packet is walked without reads, a page per cycle, and its pages are returned.
+   The rest of the packet is walked without reads and its pages are returned.
+   Each step of the walk moves at most to the end of the current page, and the packet's last word takes a step of its own.
+   A step takes no egress credit, but like a read it is issued only while one is free (section Egress credits).
+   During a flush of the egress crossing, and for a packet that has been cut, the walk does not wait for credits.
+   The walk therefore holds while the egress FIFO is full and goes on at up to a page per cycle as the LAN side frees entries.
 #. It replays the cancelled requests in the order in which they were accepted, and keeps ``sch_req_ready`` low until the replayed starts have passed their own header checks.
 
 The packet is counted once in LENGTH_ERRORS, also when a LAN flush cuts it, because headers are still read and checked during a flush.
 If its header never reached the egress FIFO, or a flush has removed it since, no further word of it is sent.
 Only the mismatched packet ends in error, and the later packets of its queue are framed by their own headers.
 The correction costs the requests behind it their latency bound (section Read path), but no data and no page.
+
+When the header is the last word to be sent, it is written into the egress FIFO with ``last`` and ``error`` at once.
+Otherwise the reader marks the last word that the restarted packet sends, and that word carries the error.
+``qm_read_mux`` also holds a flag ``error_pending``, which a mismatch sets when the stored header gives more than one word.
+The same edge sets ``mismatch_valid``, which clears the flag at the next edge and keeps ``wr_valid`` low, so the ``wr_error`` that the flag sets is never written into the egress FIFO.
+The flag therefore changes no port.
+It is part of the frozen RTL of release 1.0 and stays in release 1.1 (section Release 1.1).
+
+
+Counters and ID
+===============
+
+The register map and what each counter counts are given in the interface description, section Registers.
+``qm_regfile`` counts one-cycle event pulses from admission, the writer and the reader, at most one of each kind per cycle, so a counter moves by at most one at each edge.
+
+In release 1.1 the six drop and error counters of the core domain (DROP_MALFORMED, DROP_THRESHOLD, DROP_PAGES, CUT_PACKETS, EMPTY_REQUESTS and LENGTH_ERRORS) add an event only while they are below 0xFFFF, so they stop there.
+Software that polls slowly would otherwise read a wrapped count as a small one.
+PACKETS_ENQUEUED, PACKETS_DEQUEUED and the three 32-bit performance counters keep wrapping, because rates are taken from their differences.
+
+DROP_LINE_FULL is counted in ``qm_line_rx`` on ``line_clk`` as a 16-bit Gray count, which crosses through a ``qm_sync`` and is converted to binary in the core.
+It stops when the Gray count reaches 0x8000, the Gray code of 0xFFFF, so the core reads 0xFFFF.
+A count that holds changes no bit, so the crossing still sees at most one bit change for each drop.
+The line reset clears the count and the core reset does not.
+
+ID is a constant at address 0x000 with the block number 0x0A51 in bits 31:16 and the revision in bits 15:0, which is 0x0002 for release 1.1.
+A read of it loads the read data register like any other register.
+
+In release 1.0 all nine 16-bit counters wrap, DROP_LINE_FULL included, and ID reads 0x0A510001.
 
 
 Timing budgets
@@ -977,7 +1013,7 @@ Hold uncertainty is 0.05 ns on every clock.
      - held data, read only where the synchronized write pointer shows them written
    * - Line drop count
      - line to core
-     - 16-bit Gray count through ``qm_sync``, converted to binary in the core
+     - 16-bit Gray count through ``qm_sync``, converted to binary in the core, held at 0x8000 (section Counters and ID)
    * - Egress FIFO write and read pointers
      - both
      - Gray code through ``qm_sync``
@@ -1175,7 +1211,7 @@ The scan ports are declared in the RTL, with ``scan_out`` tied low until inserti
 The FIFO storage belongs to the domain that writes it, so the line FIFO's 1,072 storage flops are in the line domain and the egress FIFO's are in the core domain.
 Each queue costs 48 core flops (head, committed words, threshold and tail, 12 bits each).
 At 48 queues the twelve core chains average 581 flops, and at 96 queues they still hold every core flop with 330 to spare.
-The free stack takes 144 core flops (the map, the top, its valid bit and the count).
+The free stack takes 144 core flops: the map of 128 pages, the 7-bit top, its valid bit and the 8-bit count (128 + 7 + 1 + 8).
 The counts come from an elaboration of the RTL with Yosys before synthesis, and the synthesized counts are recorded in the run records.
 
 
@@ -1333,6 +1369,124 @@ The line, LAN and APB trees are local to their regions.
 The core reset synchronizer is placed in the centre, and its tree spans the length like the clock.
 The other reset synchronizers are placed in their own domain's region.
 Recovery and removal are timed on every reset endpoint in both modes and at both corners.
+
+
+Release 1.1
+===========
+
+Release 1.0 is the design of commit 0f42359, signed off in run R9.
+Release 1.1 changes the counters and ID as section Counters and ID describes, and adds spare cells for later metal-only changes.
+It is made as an ECO on the routed database of release 1.0.
+The RTL and scripts of 1.0 stay as they are, so ``make`` rebuilds 1.0's database first and then applies the ECO to a copy of it.
+
+Patched copy
+------------
+
+The RTL and testbench changes of release 1.1 are patches in ``eco/patches/``.
+``make`` copies ``rtl/`` and ``tb/`` into ``build/eco/src/``, applies the patches in order, and synthesizes the copy with 1.0's synthesis script and settings.
+The copy has its own design description, ``eco/design.json``, and its synthesized netlist is the reference of the ECO's equivalence check.
+
+The ECO
+-------
+
+``eco/counters.tcl`` starts from a copy of 1.0's final database.
+It first checks that the registers whose logic differs between 1.0's synthesized netlist and the patched copy's are exactly those in the table below, and stops otherwise.
+It then changes their next state, places the spare cells, repairs the timing of the added cells alone, routes the changed nets, repairs antennas and fills.
+New cells go into free sites, and no cell of release 1.0 moves or is removed.
+
+.. list-table:: Registers that the ECO changes
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Register bits
+     - Next state in release 1.1
+   * - Every bit of the six core drop and error counters
+     - 1.0's next state OR (count == 0xFFFF)
+   * - Bit 15 of the line drop count (``line_drop_gray``)
+     - 1.0's next state OR (count == 0x8000)
+   * - Bits 14 to 0 of the line drop count
+     - 1.0's next state AND NOT (count == 0x8000)
+   * - Bits 0 and 1 of the read data register (``cfg_rdata``)
+     - 0 and 1 when the read is of address 0x000, 1.0's next state otherwise
+
+Each form equals the patched RTL.
+At 0xFFFF a core counter's old next state is 0xFFFF without an event and 0 with one, and the OR holds it at 0xFFFF in both cases.
+At 0x8000 the line count's old next state is 0x8000 or 0, and the two terms hold it at 0x8000.
+Below those values the compare is false, and every bit takes its 1.0 next state.
+ID 0x0A510001 becomes 0x0A510002 by clearing bit 0 and setting bit 1.
+The equivalence check of ``signoff`` proves the ECO's netlist against the resynthesized patched copy, register by register.
+
+The ECO removes no logic, even logic that changes no port such as ``error_pending`` of ``qm_read_mux`` (section Header check).
+Removing that flop would break the kept placement and take a sink out of the kept clock tree.
+
+Like 1.0's own ECO stage, the ECO routes again every net that it touched and every net that reaches a macro pin or a port, because the router cannot read back its own wires to those off-grid pins.
+That is more than a thousand nets however small the change (1,187 in 1.0's run R9), so the count of rerouted nets is recorded without a bound.
+
+Spare cells
+-----------
+
+Each spare group holds six cells and two ties.
+
+.. list-table:: One spare group, areas from the kit's Liberty
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Cell
+     - Inputs tied low
+     - Area (um2)
+   * - ``sg13g2_inv_2``
+     - ``A``
+     - 7.26
+   * - ``sg13g2_buf_2``
+     - ``A``
+     - 9.07
+   * - ``sg13g2_nand2_1``
+     - ``A``, ``B``
+     - 7.26
+   * - ``sg13g2_nor2_1``
+     - ``A``, ``B``
+     - 7.26
+   * - ``sg13g2_mux2_1``
+     - ``A0``, ``A1``, ``S``
+     - 18.14
+   * - ``sg13g2_sdfrbpq_1``
+     - ``CLK``, ``RESET_B``, ``D``, ``SCD``, ``SCE``
+     - 63.50
+   * - ``sg13g2_tielo``, two
+     -
+     - 14.52
+   * - Group
+     - 14 inputs
+     - 127.01
+
+The cells of group ``n`` are named ``spare_`` and ``n`` in three digits (``spare_000_flop``, ``spare_000_tie_a``).
+The flip-flop is the register cell of the design after scan insertion.
+Its reset is tied low with its other inputs, so its output is held at 0.
+Each of the two ``sg13g2_tielo`` cells drives seven of the 14 inputs, which is below the Liberty's fanout limit of 8.
+The outputs of the spare cells are left open.
+
+The groups are spread so that every logic cell has one near it.
+The core of 4,524.48 x 907.20 um is cut into 20 x 5 tiles of 226.2 x 181.4 um, and the farthest point of a tile from its centre is half its diagonal, 145 um.
+Each tile that holds logic cells gets one group at the free site nearest its centre.
+A tile under the macros and their halos holds no logic and gets none.
+The ECO then measures the straight-line distance from every logic cell to the centre of its nearest group, and while the farthest cell is more than 150 um away it adds a group at that cell.
+A group at its tile's centre is within 145 um of every cell of the tile, so an added group can be needed only where a tile's group had to sit away from the centre, as in a tile that is partly under a macro.
+
+The macro rows cover the north and south rows of tiles except in the west end and the centre, so at most 78 of the 100 tiles hold logic.
+With about that many groups the spare cells come to about 1% of the 47,649 standard cells of run R9.
+Even 100 groups would add only 0.31% to the utilization of the routed design (53.25% in run R9).
+The ECO of the 1.1 sign-off run placed SPARE_COUNT_TBD.
+
+Sign-off
+--------
+
+``signoff/oriole_qm_counters.toml`` signs off release 1.1 with the same limits as release 1.0.
+The configurations of both releases include the entries that they share, in ``signoff/oriole_qm_design.toml`` (the crossings, the inserted scan ports, the allowed unread inputs, the macro, the modes and the scan port budgets), and the 1.1 configuration names the patched copy's design description.
+The [frozen] table of the 1.1 configuration starts from 1.0's final database and keeps the pins, the pin order, the outline, the placement and the clock tree.
+Each spare flip-flop adds a clock pin, tied low, that 1.0's clock tree does not have, so the spare flops are listed under the table's ``except`` with that reason.
+Fillers are not listed, because ``frozen`` does not count them and an entry that matches no change fails.
+The project's clock tree script passes over clock pins tied to a constant, so the spare flops do not count as registers without a clock.
+The faults that led to these entries are rows E1 to E5 of the ORIOLE-QM design review.
 
 
 Sources of the figures

@@ -115,8 +115,34 @@ dict for {name pin} $sinks {
         dict set arrivals $clock $name $arrival
     }
 }
-if {[llength $unclocked]} {
-    fail "[llength $unclocked] sinks get no rising clock edge: [lrange $unclocked 0 4]"
+
+# Pass over clock pins tied to a constant
+# A spare flop has its clock on a tie cell's net and gets no edge on purpose.
+# Only a net with one driver, no port and a constant Liberty function counts,
+# so a register on an open or a logic net still fails.
+set live {}
+foreach name $unclocked {
+    set pin [dict get $sinks $name]
+    set constant ""
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $drivers] == 1} {
+            set driver [lindex $drivers 0]
+            set port [$driver liberty_port]
+            if {$port ne "NULL" && [$port function] in {0 1}} {
+                set constant [$port function]
+            }
+        }
+    }
+    if {$constant eq ""} {
+        lappend live $name
+        continue
+    }
+    puts "clock_tree: note $mode $corner, passing over $name, tied to $constant by [get_full_name $driver]"
+}
+if {[llength $live]} {
+    fail "[llength $live] sinks get no rising clock edge: [lrange $live 0 4]"
 }
 
 # Report each clock

@@ -7,10 +7,11 @@ out=${RESET_XCHECK_DIR:-build/reset_xcheck}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-rtl=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${RESET_XCHECK_DESIGN:-design.json}
+rtl=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design")
 
 # Compile the RTL with the kit's models
-echo "reset_xcheck: compiling"
+echo "reset_xcheck: compiling the RTL of $design"
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s reset_xcheck_tb \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" $rtl tb/reset_xcheck_tb.sv \
