@@ -10,8 +10,8 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 
 include flow/flow.mk
 include model/model.mk
-include signoff.mk
 include eco/eco.mk
+include signoff.mk
 
 .PHONY: help lint bench mutants ci clean
 
