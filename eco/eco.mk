@@ -12,7 +12,9 @@ COUNTERS_PARASITICS = $(COUNTERS_SIGNOFF_OUT)/parasitics
 
 # The patched copy keeps 1.0's synthesis script and settings, and only its
 # RTL differs. Synthesis and the ECO write to a flow variant of their own.
-COUNTERS_MAKE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# MAKEFLAGS is cleared, so that the flow's own make never inherits the -j of
+# make signoff, which runs the two sign-offs side by side.
+COUNTERS_MAKE = MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=counters NUM_CORES=8 \
     VERILOG_FILES="$(addprefix $(CURDIR)/,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))"
 
