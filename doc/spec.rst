@@ -1404,14 +1404,13 @@ New cells go into free sites, and no cell of release 1.0 moves or is removed.
      - 1.0's next state OR (count == 0xFFFF)
    * - Bit 15 of the line drop count (``line_drop_gray``)
      - 1.0's next state OR (count == 0x8000)
-   * - Bits 14 to 0 of the line drop count
-     - 1.0's next state AND NOT (count == 0x8000)
    * - Bits 0 and 1 of the read data register (``cfg_rdata``)
      - 0 and 1 when the read is of address 0x000, 1.0's next state otherwise
 
 Each form equals the patched RTL.
 At 0xFFFF a core counter's old next state is 0xFFFF without an event and 0 with one, and the OR holds it at 0xFFFF in both cases.
-At 0x8000 the line count's old next state is 0x8000 or 0, and the two terms hold it at 0x8000.
+At 0x8000 the line count's old next state is 0x8000 without a drop and 0x0000 with one, so only bit 15 can differ, and the OR holds it at 1.
+Bits 14 to 0 keep 1.0's logic, which the comparison of the two synthesized netlists confirms (``scripts/changed_cones.sh``: 99 registers change, 96 counter bits, bit 15 of the line count and two bits of the read data).
 Below those values the compare is false, and every bit takes its 1.0 next state.
 ID 0x0A510001 becomes 0x0A510002 by clearing bit 0 and setting bit 1.
 The equivalence check of ``signoff`` proves the ECO's netlist against the resynthesized patched copy, register by register.
@@ -1475,7 +1474,8 @@ A group at its tile's centre is within 145 um of every cell of the tile, so an a
 The macro rows cover the north and south rows of tiles except in the west end and the centre, so at most 78 of the 100 tiles hold logic.
 With about that many groups the spare cells come to about 1% of the 47,649 standard cells of run R9.
 Even 100 groups would add only 0.31% to the utilization of the routed design (53.25% in run R9).
-The ECO of the 1.1 sign-off run placed SPARE_COUNT_TBD.
+The ECO of run R10 placed 75 groups, one in each of the 75 tiles that hold logic, and needed no group at a far cell, since every logic cell was within 149.4 um of a group.
+That is 450 spare cells (0.95% of the 47,571 standard cells of release 1.0 without its antenna diodes) and 150 ties.
 
 Sign-off
 --------

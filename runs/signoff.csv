@@ -19,3 +19,24 @@ oriole_qm,setup_slack_ns,0.277869
 oriole_qm,synth_cells,43920
 oriole_qm,timed_endpoints,47976
 oriole_qm,wire_length_um,3.72986e+06
+oriole_qm_counters,bench_core_clock_restarts,22
+oriole_qm_counters,bench_dequeue_latency_max_cycles,7
+oriole_qm_counters,bench_dequeue_words_per_kcycle,1000
+oriole_qm_counters,bench_enqueue_words_per_kcycle,996
+oriole_qm_counters,bench_lan_clock_restarts,22
+oriole_qm_counters,bench_line_clock_restarts,22
+oriole_qm_counters,bench_saturated_counters,4
+oriole_qm_counters,bench_stop_restart_cycles,17887
+oriole_qm_counters,cell_area_um2,991357
+oriole_qm_counters,core_area_um2,4.10461e+06
+oriole_qm_counters,die_area_um2,4.22597e+06
+oriole_qm_counters,excepted_endpoints,988
+oriole_qm_counters,exceptions,25
+oriole_qm_counters,hold_slack_ns,0.055011
+oriole_qm_counters,max_delays_ns,8
+oriole_qm_counters,period_ns,8.695
+oriole_qm_counters,power_mw,42.1304
+oriole_qm_counters,setup_slack_ns,0.278386
+oriole_qm_counters,synth_cells,44111
+oriole_qm_counters,timed_endpoints,47976
+oriole_qm_counters,wire_length_um,3.75335e+06

@@ -46,12 +46,14 @@ echo "views: inputs from $results and $parasitics"
 
 # Refuse parasitics of another layout
 # Sign-off records the checksum of the database that it extracted, and a
-# rebuilt flow leaves the old SPEF in place until sign-off runs again.
+# rebuilt flow leaves the old SPEF in place until sign-off runs again. An ECO's
+# report also names its start database, so only this variant's is taken.
 extracted=$(python3 -c '
 import json, sys
 inputs = json.load(open(sys.argv[1])).get("inputs", {})
-print(" ".join(value for key, value in inputs.items() if key.endswith(".odb")))
-' "$parasitics/../report.json") || fail "cannot read $parasitics/../report.json"
+suffix = "/" + sys.argv[2] + "/6_final.odb"
+print(" ".join(value for key, value in inputs.items() if key.endswith(suffix)))
+' "$parasitics/../report.json" "$(basename "$results")") || fail "cannot read $parasitics/../report.json"
 [ -n "$extracted" ] || fail "$parasitics/../report.json names no database"
 database=$(sha256sum "$results/6_final.odb" | cut -d' ' -f1)
 [ "$extracted" = "$database" ] || fail "$parasitics holds the parasitics of another database (run make signoff again)"

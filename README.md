@@ -10,24 +10,50 @@ to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler req
 The picture is the routed and filled design of run R9: the four banks in two rows of macros, the logic band between them,
 and the control logic in the centre. `runs/oriole_qm_placed.png` shows the placed run R5.
 
+## Release 1.1
+
+Release 1.1 changes the block's function a little and adds spare cells, as an ECO on the routed database of release 1.0:
+
+- The seven drop and error counters (DROP_MALFORMED, DROP_THRESHOLD, DROP_PAGES, DROP_LINE_FULL, CUT_PACKETS,
+  EMPTY_REQUESTS and LENGTH_ERRORS) hold at 0xFFFF instead of wrapping. PACKETS_ENQUEUED, PACKETS_DEQUEUED and the
+  three performance counters still wrap. DROP_LINE_FULL holds at 0x8000, the Gray code of 0xFFFF, in the line domain.
+- ID reads 0x0A510002 (1.0: 0x0A510001). Bits 15:0 are the revision.
+- 75 spare groups (an inverter, a buffer, a NAND2, a NOR2, a mux and a scan flip-flop, with two ties each) stand in
+  free sites, so that every logic cell has one within 149.4 um (the specification, Release 1.1).
+
+The frozen RTL, bench and flow scripts of 1.0 are not edited. The RTL and bench changes are patches in `eco/patches/`,
+which make applies to a copy in `build/eco/src` described by `eco/design.json`. The copy is synthesized with 1.0's
+script, `scripts/changed_cones.sh` lists the 99 registers whose logic changed, and `eco/counters.tcl` adds 147 cells
+of changed logic and 600 spare cells to 1.0's final database without moving a 1.0 cell, routes incrementally and fills
+(`runs/eco_counters_R10.rst`, with a picture of the added cells). `signoff/oriole_qm_counters.toml` signs it off with
+the same limits, a `[frozen]` table that keeps 1.0's pins, pin order, outline, placement and clock tree, and its own
+goals.
+
+Status: @STATUS_1_1@
+
 ## Release 1.0
 
-This README describes release 1.0, the design of commit 0f42359 as run R9 built it. It is **signed off**: `make
-signoff` from a clean checkout of commit 0f42359 with an empty build folder (run R9) ended in SIGNOFF PASS, both modes at the slow, typical and fast corners, and every project script passed; `signoff run
---release` on the same build ended in SIGNOFF PASS (`runs/signoff_whole_R9.rst`). `signoff/pending` is empty.
+Release 1.0 is the design of commit 0f42359 (run R9). It stays **signed off**, and `make signoff` still rebuilds its
+database from the frozen RTL and flow when its inputs change, and signs it off with `signoff/oriole_qm.toml`. In run R10
+1.0's stage inputs were unchanged, so make kept R9's database and signed it off again: SIGNOFF PASS, with every project
+script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). The RTL is frozen at commit
+08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
+low only; the random-level stops are in 1.1's bench.
 
-The RTL is frozen at commit 08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die.
-Commits after 0f42359 change only the records in `runs/` (among them `runs/signoff.csv`, R9's own record), the
-documents and this README; they change no RTL, testbench, constraint, flow or sign-off configuration file.
+To build and sign off both releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage if
+needed, then signs 1.0 off while it builds the 1.1 ECO, and then signs 1.1 off, each followed by the project's own
+checks on its database. The steps and logs are in `build/signoff/steps` (1.0) and `build/signoff/counters_steps` (1.1).
+To build 1.0 alone, run `make flow-eco`, and `signoff run signoff/oriole_qm.toml` signs it off.
 
-Hand-off to chip integration:
+Hand-off to chip integration (release 1.1):
 - `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
-  corners, the pin order and standalone `func` and `shift` constraints, and reads every view back
+  corners, the pin order and standalone `func` and `shift` constraints of 1.1, and reads every view back
   (`scripts/views_README.md` describes them).
-- The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`.
+- The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
+  in both releases.
 - `doc/integration.rst` is the integrator's guide: outline, pins, supplies and IR share, clocks, resets, port budgets,
   scan chains and the limits of the timing models.
-- `runs/stop_restart.rst` is the clock stop and restart result on the RTL and on the routed netlist.
+- `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
 
 ## Targets and results
 
@@ -88,26 +114,35 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- Five mutants survive the bench (90% caught over all modules and in control). Four are equivalent at the ports and
-  the fifth only moves the cycle of a reader step that reads nothing, which the specification leaves free; the reading of
-  each is in `tb/mutants.rst`. No test kills them, and the design is not changed for them.
+- Five mutants survive the bench in both releases (90% caught over all modules and in control), the same five in the
+  same RTL. Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing,
+  which the specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
+  No test kills them, and the design is not changed for them.
+- The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
+  CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
+  bench that must stay near 40 seconds; they saturate through the same logic form, which the equivalence check proves.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
   Resets; the integration notes).
-- The ECO times the flow's extraction scaled per corner, not signoff's own SPEF, and routes 1,187 nets again after it
-  reads; its setup reading was 9 ps (R9) and 40 ps (R8) above signoff's, its hold reading within 1 ps.
-- The stop and restart run stops clocks low only, never stops apb_clk and applies no reset during the run
-  (`runs/stop_restart.rst`).
+- 1.0's ECO times the flow's extraction scaled per corner, not signoff's own SPEF, and routes 1,187 nets again after it
+  reads; its setup reading was 9 ps (R9) and 40 ps (R8) above signoff's, its hold reading within 1 ps. The 1.1 ECO
+  repairs only the cells that it added, on 1.0's extraction, and routes 1,702 nets again, among them every net on a
+  macro pin or a port.
+- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's leaves about half of its stops
+  high. Neither stops apb_clk or applies a reset during the run.
 - The timing models of the hand-off are read with ideal clocks, so their input slack reads better than flat timing
   against the mean clock arrival; the fast SRAM view is the kit's -55 C one against -40 C cells. Typical power and the
   SRAM figures are estimates.
 - The scan port budgets (2 to 10 ns in and 10 ns out on the 40 ns shift clock, 1 ns in `func`) are the project's own;
   the specification gives none.
-- `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows; the
-  RTL is frozen, so it stays.
+- `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
+  stays in 1.0, whose RTL is frozen, and in 1.1, because removing it by ECO would break the kept placement and clock
+  tree (the specification, Header check).
+- The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
+  chains of 1.0, which the ECO does not change.
 - CI's mutants step runs signoff at 12 threads beside the 8-thread flow, which books more threads than the machine has
-  cores while the bench compiles; the 15.6 minutes were measured on this machine, not on the CI machine.
+  cores while the bench compiles; its times were measured on this machine, not on the CI machine.
 - `make model` needs rumur and runs outside CI.
 
 ### RTL freeze
@@ -127,7 +162,8 @@ specification, Size.
 | `model/` | Murphi models of page ownership, run by `make model` |
 | `doc/` | specification, interface description, integration notes and review table (reStructuredText) |
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
-| `signoff/` | sign-off configuration and the specification's limits; `signoff/pending` lists every open item with its figure |
+| `eco/` | release 1.1: the RTL and bench patches, the copy's design description, the ECO stage and its make rules, and the notes on its surviving mutants |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, the entries that they share, and the specification's limits; `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, and the layout picture |
 | `tests/cases/` | bad inputs that the project's checks must reject |
@@ -144,9 +180,9 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through signoff, beside the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; each step's log is in `build/ci` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside lock, design and bench of 1.1 on the patched copy, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; each step's log is in `build/ci` |
 | `make lint` | Verilator lint of the RTL |
-| `make bench` | the nine bench runs on the RTL through signoff |
+| `make bench` | 1.0's nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | one flow stage each; a stage reruns when its inputs change |
@@ -156,10 +192,14 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
 | `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
 | `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
-| `make signoff` | the flow to GDS from a clean checkout, `signoff run` whole (`SIGNOFF_FLAGS=--record` records its figures), the hand-off views and their readback, then the project's own checks; the steps and their logs are in `build/signoff/steps` |
+| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 ECO, then `signoff run` whole on 1.1 with the hand-off views and their readback, and the project's own checks on each database (`SIGNOFF_FLAGS` and `COUNTERS_SIGNOFF_FLAGS=--record` pass flags to each run); the steps and their logs are in `build/signoff/steps` and `build/signoff/counters_steps` |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
-| `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail |
-| `make views` | the hand-off views (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
+| `make views` | the hand-off views of 1.1 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make eco-src`, `eco-synth`, `eco-cones`, `eco-flow` | 1.1: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.0's final database with its reports and GDS |
+| `make eco-bench`, `eco-mutants` | 1.1's ten bench runs, and bench, coverage and mutants, on the patched RTL through signoff |
+| `make eco-picture` | the picture of the ECO's added cells in `runs/` |
+| `make eco-cones-selftest`, `eco-plan-selftest` | the changed-cones script on a netlist that lacks a register, and the ECO's plan check on a report that names a wrapping counter, both of which must fail |
 | `make views-readback`, `make views-selftest` | the readback of the last views alone, and on a copy with a stale pin in its constraints that must fail |
 | `python3 scripts/slack_table.py build/signoff/full` | worst setup, hold, recovery and removal slack of each clock, by mode and corner, from a signoff run's timing tables |
 | `ORIOLE_ODB=DB openroad -exit scripts/unit_area.tcl` | standard cells, flip-flops and area by unit of a database |
