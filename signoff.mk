@@ -93,3 +93,17 @@ views-selftest:
 	else \
 	    echo "views: the readback failed, but not on the func constraints alone"; exit 1; \
 	fi
+	@rm -rf $(VIEWS_BAD); mkdir -p $(VIEWS_BAD)
+	@for file in $(VIEWS_DIR)/oriole_qm*; do ln -s "$$(realpath $$file)" $(VIEWS_BAD)/; done
+	@rm $(VIEWS_BAD)/oriole_qm.v
+	@sed -f tests/cases/views_live_spare_clock.sed $(VIEWS_DIR)/oriole_qm.v >$(VIEWS_BAD)/oriole_qm.v
+	@cmp -s $(VIEWS_DIR)/oriole_qm.v $(VIEWS_BAD)/oriole_qm.v && { echo "views: the spare clock pin was not moved"; exit 1; } || true
+	@cd $(VIEWS_BAD) && sha256sum oriole_qm* >SHA256SUMS
+	@if scripts/views_readback.sh $(VIEWS_BAD); then \
+	    echo "views: the spare flop on a live clock net was not caught"; exit 1; \
+	elif grep -q "^FAIL  *sdc func .*1 are not tied to a constant: spare_000_flop/CLK" $(VIEWS_BAD)/readback.txt && \
+	    grep -q "^FAIL  *sdc shift .*1 are not tied to a constant: spare_000_flop/CLK" $(VIEWS_BAD)/readback.txt; then \
+	    echo "views: the spare flop on a live clock net was caught, as it must be"; \
+	else \
+	    echo "views: the readback failed, but not on the spare flop's clock"; exit 1; \
+	fi

@@ -248,7 +248,7 @@ Its plan was reviewed in the same way, against the requirements and the 1.0 proj
      - high
      - The patched copy has its own design description (``eco/design.json``).
        1.0's crossing, inserted and allow entries are in ``signoff/oriole_qm_design.toml``, which the configurations of both releases include.
-     - ``rtl``, ``gatesim``, ``equiv``, ``crossings`` and ``structure`` in the 1.1 sign-off run (see the run record)
+     - ``rtl``, ``gatesim``, ``equiv``, ``crossings`` and ``structure`` of 1.1 in run R10, all passing (``runs/eco_counters_R10.rst``)
      - fixed in the plan
    * - E2
      - A spare scan flip-flop with its clock tied off is a clock pin that 1.0's tree does not have, so the ``clock_tree`` item of ``frozen`` fails.
@@ -256,14 +256,14 @@ Its plan was reviewed in the same way, against the requirements and the 1.0 proj
      - medium
      - The spare flops are named under ``except`` of the [frozen] table, with the reason.
        ``scripts/clock_tree.tcl`` passes over clock pins tied to a constant, and its self-test keeps a live register without a clock as a case that must fail.
-     - ``frozen`` and the clock tree script, with its self-test, in the 1.1 sign-off run (see the run record)
+     - ``frozen`` of 1.1 and the clock tree script on its database in run R10, both passing, and ``make signoff-selftest``
      - fixed in the plan
    * - E3
      - ``frozen`` does not count fillers, so a filler that gives way to a new cell is no change.
        An ``except`` entry for fillers matches nothing, and its listed item fails.
      - medium
      - No filler entries under ``except``.
-     - ``frozen`` in the 1.1 sign-off run (see the run record)
+     - ``frozen`` of 1.1 in run R10, passing with no filler entry
      - fixed in the plan
    * - E4
      - Clock stops at a random level in 1.0's bench take one more random draw per stop, which moves every later draw of |stop_restart|.
@@ -271,12 +271,12 @@ Its plan was reviewed in the same way, against the requirements and the 1.0 proj
      - medium
      - Stops at a random level go into the patched bench only.
        1.0's bench still stops clocks low, and its record stands.
-     - |stop_restart| of the patched bench in the 1.1 sign-off run (see the run record)
+     - |stop_restart| of the patched bench in run R10 (17,887 cycles for 1.1), and the ``record`` check of 1.0 in R10, which passed on the 17,309 cycles of 1.0's bench
      - fixed in the plan
    * - E5
      - The ECO must route every macro-pin and port net again, as 1.0's ECO stage does (1,187 nets in run R9), because the router cannot read back its own wires to those pins.
        A bound on ``nets_rerouted`` counted from the changed counters, ID bits and spare ties therefore fails ``goals``.
      - medium
      - ``nets_rerouted`` is recorded without a bound.
-     - ``goals`` in the 1.1 sign-off run (see the run record)
+     - ``goals`` of 1.1 in run R10, passing with ``nets_rerouted`` at 1,626 and no bound on it
      - fixed in the plan

@@ -8,7 +8,10 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-Layout figures are those of run R9, a whole ``make signoff`` in a fresh clone of commit 0f42359, unless a figure names another run.
+The hand-off is release 1.1, made in run R10 as an ECO on the routed database of release 1.0 (run R9, a whole ``make signoff`` in a fresh clone of commit 0f42359).
+The ECO keeps 1.0's pins, pin order, outline, placement and clock tree, and adds 747 cells in free sites (the specification, Release 1.1).
+Layout figures are those of run R9 unless a figure names another run.
+The clock insertion delays, the IR drop and the typical power read on R10's 1.1 database equal R9's to the digits given here.
 
 
 Outline and layers
@@ -353,10 +356,11 @@ Timing models
 Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which is written with them as ``README.md``.
 
 Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
-The views of run R9 read back with all 26 checks passing.
+The 1.1 views of run R10, written from a clean checkout of commit 677d4bf, read back with all 26 checks passing.
+The readback passes over the 75 spare flip-flops' clock pins, which sit on tie cells' nets, and fails on a clock pin on any other unclocked net (``make views-selftest``).
 The readback also times the worst path of each interface in each model against its budget with ideal clocks:
 
-.. list-table:: Worst path in the R9 timing models, setup / hold slack in ns (``readback.txt``)
+.. list-table:: Worst path in the 1.1 timing models of run R10, setup / hold slack in ns (``readback.txt``)
    :header-rows: 1
    :widths: 22 22 19 19 18
 
@@ -372,18 +376,18 @@ The readback also times the worst path of each interface in each model against i
      - +6.229 / +0.406
    * - Scheduler input
      - 4.3 ns, ``core_clk``
-     - +1.038 / +0.793
-     - +2.332 / +0.475
-     - +3.004 / +0.293
+     - +1.038 / +0.767
+     - +2.333 / +0.460
+     - +3.004 / +0.285
    * - Scheduler output
      - 3.9 ns, ``core_clk``
-     - +3.328 / +1.026
-     - +3.837 / +0.618
-     - +4.125 / +0.391
+     - +3.330 / +1.026
+     - +3.836 / +0.618
+     - +4.124 / +0.391
    * - Egress input
      - 3.6 ns, ``lan_clk``
      - +0.846 / +0.663
-     - +2.144 / +0.394
+     - +2.143 / +0.394
      - +2.888 / +0.239
    * - Egress output
      - 3.6 ns, ``lan_clk``
@@ -397,9 +401,11 @@ The readback also times the worst path of each interface in each model against i
      - +10.975 / +0.158
    * - APB output
      - 8.0 ns, ``apb_clk``
-     - +10.586 / +0.570
+     - +10.587 / +0.571
      - +10.903 / +0.337
      - +11.086 / +0.208
+
+The models of 1.0 (run R9) differ from these by at most 0.026 ns, on the scheduler input's hold.
 
 Note the following limits when you time the chip with them:
 

@@ -6,8 +6,9 @@ with ideal clocks up to placement and with the built tree and extracted parasiti
 Area is the placed standard-cell area. Runs P1 to P9 were made while the flow was brought up, with the placement results
 read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder. R1 and R3 start from P11's
 placed database. From R4 on each run takes the flow from synthesis (R7 from the floorplan) on the frozen outline and RTL;
-the timing of R4 and R6 to R9 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
-empty build folder in a fresh clone. A commit of "this record"
+the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
+empty build folder in a fresh clone. T3 and R10 are release 1.1, an ECO on R9's routed database, and their cells include the
+ECO's added cells; trials T1, T2 and T4 are described in their record. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -217,3 +218,28 @@ is the commit that adds the row.
      - 47,649
      - 980,393
      - signoff_whole_R9.rst
+   * - T3
+     - before 2865a38
+     - 48
+     - 1.1 trial ECO on R9's database, partial signoff
+     - +0.278
+     - 0
+     - +0.055
+     - not read
+     - 0 (signoff drc)
+     - 48,414
+     - 991,483
+     - eco_counters_R10.rst
+   * - R10
+     - 9284883
+     - 48
+     - 1.1 ECO on R9's database, ``make signoff`` whole (1.0 signed off again, unchanged)
+     - +0.278
+     - 0
+     - +0.055
+     - 0
+     - 0 (signoff drc)
+     - 48,401
+     - 991,357
+     - eco_counters_R10.rst
+

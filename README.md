@@ -7,8 +7,9 @@ to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler req
 
 ![oriole_qm routed, run R9](runs/oriole_qm_routed.png)
 
-The picture is the routed and filled design of run R9: the four banks in two rows of macros, the logic band between them,
-and the control logic in the centre. `runs/oriole_qm_placed.png` shows the placed run R5.
+The picture is the routed and filled design of release 1.0 (run R9): the four banks in two rows of macros, the logic band
+between them, and the control logic in the centre. Release 1.1 keeps that layout and adds 747 cells in free sites, which
+`runs/oriole_qm_counters_eco.png` marks (run R10). `runs/oriole_qm_placed.png` shows the placed run R5.
 
 ## Release 1.1
 
@@ -57,57 +58,65 @@ Hand-off to chip integration (release 1.1):
 
 ## Targets and results
 
-Every figure is from run R9 (commit 0f42359, `make signoff` from a clean checkout) unless the row says otherwise. Timing
-is signoff's, with its extraction at the slow (capacitance x1.12) and fast (x0.88) corners and 5% OCV.
+Every figure is release 1.1's from run R10 (`make signoff` in a fresh clone of commit 9284883; 1.1 signed off with
+`--record`) unless the row says otherwise. Timing is signoff's, with its extraction at the slow (capacitance x1.12) and
+fast (x0.88) corners and 5% OCV. Release 1.0's figures in R10 equal those of R9 (`runs/signoff_whole_R9.rst`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, every clock, both modes, slow corner | met | +0.278 ns (core_clk, `func`) | R9 |
-| Hold, every clock, both modes, every corner | met | +0.057 ns (core_clk, fast) | R9 |
-| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.919 ns, removal +0.296 ns (worst of both modes) | R9 |
-| Slew, capacitance, fanout | within limits | no pin over | R9 |
-| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.464 ns, line_clk 0.136 ns, lan_clk 0.044 ns, apb_clk 0.020 ns (slow corner, both modes; fast corner 0.231, 0.086, 0.026, 0.015 ns) | R9, `scripts/clock_tree.sh` |
-| Insertion delay per domain | at most 2.7 ns | at most 2.320 ns (core_clk, slow corner) | R9, `scripts/clock_tree.sh` |
-| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.25%, 47,649 cells of 980,393 um2 (signoff's placement figures) | R9, `scripts/utilization.sh` |
-| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R9, signoff goals |
-| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0 (main and extra rules), lvs, antenna and routing pass | R9 |
-| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 74 to 602 flops; the shift simulation passes through all 16 chains, and no chain ends on a synchronizer's first stage (signoff crossings) | R9, `scripts/scan_shift.py` |
-| Four-state reset: no control output unknown | pass | 41 checks pass | R9, `scripts/reset_xcheck.sh` |
-| Floorplan and scan targets | met | all targets met | R9, `scripts/check_floorplan.sh` |
-| Static IR drop | 2% per rail | 0.082% (0.979 mV) on VSS, 0.075% on VDD | R9 |
-| Power, typical | reported | 42.1 mW, 19.7 mW of it in the clock tree (an estimate: typical corner, SRAM model) | R9 |
-| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R9 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | R9 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,309 lan_clk cycles (under 50,000) | R9, `runs/stop_restart.rst` |
-| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R9 |
-| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `tb/mutants.rst` | R9 |
-| Hand-off views read back | every check | 26 of 26 checks pass (LEF and GDS in OpenROAD and KLayout, netlist, SPEF, Liberty and SDC in OpenSTA, one path of each interface against its budget) | R9, `scripts/views_readback.sh` |
-| CI | about 20 minutes | 15.6 minutes in a fresh clone (commit 1207e1e) | `.ci/run` |
+| Setup, every clock, both modes, slow corner | met | +0.278 ns (core_clk, `func`; 1.0: +0.278) | R10 |
+| Hold, every clock, both modes, every corner | met | +0.055 ns (core_clk, fast; 1.0: +0.057) | R10 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.918 ns, removal +0.296 ns (worst of both modes) | R10 |
+| Slew, capacitance, fanout | within limits | no pin over | R10 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.466 ns, line_clk 0.136 ns, lan_clk 0.044 ns, apb_clk 0.020 ns (slow corner, both modes; fast corner 0.231, 0.086, 0.026, 0.015 ns); the 75 spare flops' tied clock pins are passed over | R10, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.322 ns (core_clk, slow corner) | R10, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.51%, 48,401 cells of 991,357 um2 (signoff's placement figures; 1.0: 53.25%) | R10, `scripts/utilization.sh` |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R10, signoff goals |
+| 1.0 kept: pins, pin order, outline, placement, clock tree | no change | no change in any; 75 added clock pins, the spare flops', listed under `except` | R10, signoff frozen |
+| Cells added by the ECO | at most 752 (plan of 747 and the trial's 5 antenna diodes) | 747: 147 of changed logic, 600 in spare groups; no cell removed, moved or resized | R10, signoff frozen and goals |
+| Nets rerouted by the ECO | recorded | 1,626 (signoff's count; the ECO unrouted 1,702) | R10, signoff frozen |
+| Spare cells | about 1%, every logic cell within about 150 um of a group | 450 spare cells (0.95%) in 75 groups, every logic cell within 149.4 um | R10, `eco/counters.tcl` |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to the resynthesized patched copy; against the RTL, 1 of 27,708 points rests on random runs (`u_dequeue.current_queue[6]`, as in 1.0) | R10, signoff equiv and rtl |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R10 |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 74 to 602 flops, unchanged by the ECO; the shift simulation passes through all 16 chains | R10, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass on the patched RTL | R10, `scripts/reset_xcheck.sh` |
+| Floorplan and scan targets | met | all targets met | R10, `scripts/check_floorplan.sh` |
+| Static IR drop | 2% per rail | 0.082% (0.979 mV) on VSS | R10 |
+| Power, typical | reported | 42.1 mW, 19.7 mW of it in the clock tree (an estimate: typical corner, SRAM model) | R10 |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R10 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R10 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000), about half of the stops left high | R10 |
+| Counters that hold at 0xFFFF in the saturation run | at least 3 | 4 (DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD, DROP_LINE_FULL), while PACKETS_ENQUEUED and PACKETS_DEQUEUED wrap | R10 |
+| Bench time on the RTL, ten runs | about 40 s | 32.5 s (the saturation run 13.9 s for 2.17 ms simulated); on the routed netlist 46.8 s from one start, the saturation run 14.5 to 22.6 s | R10 |
+| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R10 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `eco/mutants.rst` | R10 |
+| Hand-off views read back | every check | @VIEWS@ | @VIEWS_RUN@ |
+| CI | about 20 minutes | @CI@ | `.ci/run` |
 
-Worst slack of each clock in both modes, from R9's signoff timing tables (`python3 scripts/slack_table.py
-build/signoff/full`, which generates this table; ns):
+Worst slack of each clock in both modes for 1.1, from R10's signoff timing tables (`python3 scripts/slack_table.py
+build/signoff/counters`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
 | core_clk | setup | 0.278 | 2.674 | 5.373 | 7.078 |
-| core_clk | hold | 0.258 | 0.057 | 0.258 | 0.057 |
-| core_clk | recovery | 3.919 | 6.676 | 24.253 | 27.063 |
-| core_clk | removal | 0.851 | 0.296 | 2.170 | 2.009 |
+| core_clk | hold | 0.252 | 0.055 | 0.252 | 0.055 |
+| core_clk | recovery | 3.918 | 6.676 | 24.256 | 27.063 |
+| core_clk | removal | 0.851 | 0.296 | 2.167 | 2.008 |
 | line_clk | setup | 5.255 | 6.105 | 7.085 | 7.647 |
 | line_clk | hold | 0.332 | 0.098 | 0.332 | 0.098 |
-| line_clk | recovery | 7.289 | 7.726 | 25.229 | 27.413 |
-| line_clk | removal | 0.939 | 0.315 | 2.538 | 2.189 |
+| line_clk | recovery | 7.288 | 7.726 | 25.232 | 27.414 |
+| line_clk | removal | 0.935 | 0.314 | 2.539 | 2.189 |
 | lan_clk | setup | 0.589 | 2.786 | 5.594 | 7.122 |
 | lan_clk | hold | 0.466 | 0.154 | 0.466 | 0.154 |
-| lan_clk | recovery | 4.430 | 6.483 | 25.119 | 27.363 |
-| lan_clk | removal | 1.577 | 0.519 | 3.055 | 2.358 |
-| apb_clk | setup | 6.639 | 7.486 | 6.639 | 7.486 |
+| lan_clk | recovery | 4.432 | 6.484 | 25.038 | 27.322 |
+| lan_clk | removal | 1.574 | 0.518 | 3.128 | 2.395 |
+| apb_clk | setup | 6.622 | 7.481 | 6.622 | 7.481 |
 | apb_clk | hold | 0.403 | 0.129 | 0.453 | 0.152 |
-| apb_clk | recovery | 7.563 | 7.832 | 27.003 | 28.095 |
-| apb_clk | removal | 0.979 | 0.349 | 2.294 | 2.081 |
-| max delay (reset inputs) | setup | 7.025 | 7.606 | none | none |
+| apb_clk | recovery | 7.566 | 7.832 | 27.006 | 28.095 |
+| apb_clk | removal | 0.979 | 0.349 | 2.291 | 2.080 |
+| max delay (reset inputs) | setup | 6.945 | 7.566 | none | none |
 
-`runs/signoff.csv` holds R9's figures as `signoff run --record` wrote them.
+`runs/signoff.csv` holds R9's figures for 1.0 and R10's for 1.1, as `signoff run --record` wrote them.
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
