@@ -76,6 +76,26 @@ The project's own checks passed on 1.1's database: utilization 53.51%, clock tre
 The views step of 1.1 failed in R10 on a fault of ``scripts/views.sh``: it joined the checksums of every database that signoff's report names, and an ECO's report also names its frozen start.
 The script now takes the entry of the variant's own database, and the views were written again from a clean checkout of the fixed commit (below).
 
+Release run
+-----------
+
+After R10's record was committed (commit fa0d047), ``signoff run -j 13 signoff/oriole_qm_counters.toml --release`` ran alone in a fresh clone of that commit on R10's build, in 46 minutes::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS oriole_qm_counters: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures equal R10's: setup +0.278 ns, hold +0.055 ns, 17,887 cycles of the stop and restart run and four saturated counters.
+
+Views
+-----
+
+R10's views step failed on two faults of the views scripts, not of the layout.
+``scripts/views.sh`` refused signoff's extraction because it joined the checksums of both databases that an ECO's report names (fixed in commit fa0d047).
+The readback of both modes' constraints then failed on ``check_setup``'s 75 unclocked register pins, which are the spare flops' clock pins on tie nets.
+``scripts/views_readback_sdc.tcl`` now passes over pins on a tie cell's net and still fails on any other (commit 677d4bf).
+``make views`` in a clean checkout of 677d4bf then wrote the 1.1 views from R10's database and extraction, and all 26 readback checks passed.
+``make views-selftest`` caught both planted faults: a stale pin in the ``func`` constraints, and a spare flop's clock moved onto a live register's output.
+
 Cells added
 -----------
 

@@ -30,7 +30,12 @@ of changed logic and 600 spare cells to 1.0's final database without moving a 1.
 the same limits, a `[frozen]` table that keeps 1.0's pins, pin order, outline, placement and clock tree, and its own
 goals.
 
-Status: @STATUS_1_1@
+Status: release 1.1 is **signed off**. Run R10, `make signoff` from a clean checkout of commit 9284883, ended in
+SIGNOFF PASS for both `signoff/oriole_qm.toml` and `signoff/oriole_qm_counters.toml` (1.1 with `--record`), and every
+project script passed on both databases except the views step of 1.1, which failed on two faults of the views scripts.
+Both were fixed (commits fa0d047 and 677d4bf), and the 1.1 views written from a clean checkout of 677d4bf read back with
+all 26 checks passing. `signoff run signoff/oriole_qm_counters.toml --release`, a separate run after the record, ended in
+SIGNOFF PASS (31 passed) on commit fa0d047. `signoff/pending` is empty. The record is `runs/eco_counters_R10.rst`.
 
 ## Release 1.0
 
@@ -90,8 +95,8 @@ fast (x0.88) corners and 5% OCV. Release 1.0's figures in R10 equal those of R9 
 | Bench time on the RTL, ten runs | about 40 s | 32.5 s (the saturation run 13.9 s for 2.17 ms simulated); on the routed netlist 46.8 s from one start, the saturation run 14.5 to 22.6 s | R10 |
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R10 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `eco/mutants.rst` | R10 |
-| Hand-off views read back | every check | @VIEWS@ | @VIEWS_RUN@ |
-| CI | about 20 minutes | @CI@ | `.ci/run` |
+| Hand-off views read back | every check | 26 of 26 checks pass on 1.1's views, written from R10's database and extraction in a clean checkout of commit 677d4bf after two fixes to the views scripts (see Release 1.1) | R10, `scripts/views_readback.sh` |
+| CI | about 20 minutes | 16.5 minutes (990 s) in a fresh clone with an empty HOME (commit fa0d047), beside a sign-off run on the same machine | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.1, from R10's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/counters`, which generates this table; ns):
@@ -215,6 +220,6 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit 1207e1e it passed in 15.6 minutes (936 s) in a
-fresh clone with an empty HOME on this machine, nearly all of it in the mutants step, whose three bench builds each spend
-about 12 minutes compiling the bench; the landing before the CI change took 41 minutes in CI.
+CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit fa0d047 it passed in 16.5 minutes (990 s) in a
+fresh clone with an empty HOME on this machine, while a sign-off run shared the cores. The mutants step of 1.0 and the
+bench of 1.1 each spend most of their time compiling a bench (962 s and 990 s side by side).
