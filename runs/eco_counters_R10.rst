@@ -96,6 +96,15 @@ The readback of both modes' constraints then failed on ``check_setup``'s 75 uncl
 ``make views`` in a clean checkout of 677d4bf then wrote the 1.1 views from R10's database and extraction, and all 26 readback checks passed.
 ``make views-selftest`` caught both planted faults: a stale pin in the ``func`` constraints, and a spare flop's clock moved onto a live register's output.
 
+Run R11
+-------
+
+Run R11 is ``make signoff SIGNOFF_THREADS=6`` in a fresh clone of commit a4a5047, which holds both views fixes, on R10's build folder.
+Neither release was rebuilt, since every stage's inputs were unchanged.
+Both sign-offs ended in SIGNOFF PASS (1.0: 30 passed; 1.1: 31 passed, with its record check against R10's figures), with setup +0.278 ns, hold +0.055 ns, 747 cells added and 1,626 nets rerouted for 1.1.
+Every project script passed on both databases, and the 1.1 views were written and read back with all 26 checks passing.
+1.1's sign-off took 92 minutes beside 1.0's 77, and the whole make ended with exit status 0.
+
 Cells added
 -----------
 

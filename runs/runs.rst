@@ -7,7 +7,7 @@ Area is the placed standard-cell area. Runs P1 to P9 were made while the flow wa
 read from their own logs; P10 and P11 are from ``make flow-place`` in a clean build folder. R1 and R3 start from P11's
 placed database. From R4 on each run takes the flow from synthesis (R7 from the floorplan) on the frozen outline and RTL;
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
-empty build folder in a fresh clone. T3 and R10 are release 1.1, an ECO on R9's routed database, and their cells include the
+empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
 ECO's added cells; trials T1, T2 and T4 are described in their record. A commit of "this record"
 is the commit that adds the row.
 
@@ -242,4 +242,15 @@ is the commit that adds the row.
      - 48,401
      - 991,357
      - eco_counters_R10.rst
-
+   * - R11
+     - a4a5047
+     - 48
+     - ``make signoff`` again on R10's build, both releases signed off, every own script passing
+     - +0.278
+     - 0
+     - +0.055
+     - 0
+     - 0 (signoff drc)
+     - 48,401
+     - 991,357
+     - eco_counters_R10.rst

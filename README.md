@@ -36,6 +36,9 @@ project script passed on both databases except the views step of 1.1, which fail
 Both were fixed (commits fa0d047 and 677d4bf), and the 1.1 views written from a clean checkout of 677d4bf read back with
 all 26 checks passing. `signoff run signoff/oriole_qm_counters.toml --release`, a separate run after the record, ended in
 SIGNOFF PASS (31 passed) on commit fa0d047. `signoff/pending` is empty. The record is `runs/eco_counters_R10.rst`.
+Run R11, `make signoff` again from a clean checkout of commit a4a5047 (after both fixes) on the same build folder, ended
+in SIGNOFF PASS for both configurations (1.1: 31 passed, its record check included) with the same figures, and every
+project script passed on both databases, the 1.1 views and their readback among them.
 
 ## Release 1.0
 
@@ -95,7 +98,7 @@ fast (x0.88) corners and 5% OCV. Release 1.0's figures in R10 equal those of R9 
 | Bench time on the RTL, ten runs | about 40 s | 32.5 s (the saturation run 13.9 s for 2.17 ms simulated); on the routed netlist 46.8 s from one start, the saturation run 14.5 to 22.6 s | R10 |
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R10 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `eco/mutants.rst` | R10 |
-| Hand-off views read back | every check | 26 of 26 checks pass on 1.1's views, written from R10's database and extraction in a clean checkout of commit 677d4bf after two fixes to the views scripts (see Release 1.1) | R10, `scripts/views_readback.sh` |
+| Hand-off views read back | every check | 26 of 26 checks pass on 1.1's views, written in a clean checkout of commit 677d4bf after two fixes to the views scripts, and again in R11's `make signoff` (see Release 1.1) | R10, R11, `scripts/views_readback.sh` |
 | CI | about 20 minutes | 16.5 minutes (990 s) in a fresh clone with an empty HOME (commit fa0d047), beside a sign-off run on the same machine | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.1, from R10's signoff timing tables (`python3 scripts/slack_table.py
