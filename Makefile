@@ -4,13 +4,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG = signoff/oriole_qm.toml
-SIGNOFF_THREADS ?= 8
+
+# Signoff threads
+# make signoff runs one sign-off beside an 8-thread ECO, and later three side
+# by side, so 5 threads each keep it within the machine's 15 cores.
+SIGNOFF_THREADS ?= 5
+BENCH_THREADS ?= 2
+
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include lowpower/lowpower.mk
 include signoff.mk
 
 .PHONY: help lint bench mutants ci clean
@@ -22,13 +29,15 @@ help:
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
 	@echo "make flow-picture the layout picture of the placed design"
-	@echo "make signoff    the flow to GDS, signoff whole, then the project's own checks"
+	@echo "make signoff    1.0 to GDS and both ECOs, signoff whole on 1.0, 1.1 and 1.2, then the project's own checks"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
-	@echo "make views      the hand-off views in build/views"
+	@echo "make views      the hand-off views of 1.2 in build/views"
 	@echo "make eco-flow   release 1.1: the counters ECO on the routed 1.0 design (eco-src, eco-synth, eco-cones first)"
 	@echo "make eco-bench  the patched bench on the patched RTL, through signoff"
 	@echo "make eco-mutants bench, coverage and mutants of the patched RTL"
 	@echo "make eco-picture the layout picture of the ECO's added cells"
+	@echo "make lowpower-flow release 1.2: the clock power ECO on the routed 1.1 design"
+	@echo "make lowpower-design lock and design description of 1.2, through signoff"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
@@ -40,20 +49,27 @@ lint:
 
 # Run the bench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run -j $(BENCH_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
+# Give 1.1's bench a thread count
+# eco/eco.mk is an input of 1.1's ECO stamp and stays as it is, so the count
+# goes in front of the configuration that its bench rule passes.
+eco-bench: COUNTERS_CONFIG := -j $(BENCH_THREADS) $(COUNTERS_CONFIG)
+
 # CI steps side by side, each with its own log in build/ci
-# Give signoff 12 cores for the mutants step. It books 4 for each of its three
-# bench builds while one long file keeps a single core busy for most of the
-# build, and below 9 the third build waits for the first to end. Each step
-# clears MAKEFLAGS, so that the flow's own make never inherits -j or -k.
-CI_STEPS = mutants eco-bench reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+# At most three steps run at once, so that mutants (5 threads), a bench or a
+# design check (2) and the flow (8) book no more than the 15 cores. Below 9
+# threads the mutants step builds its third bench only after the first, which
+# makes that step longer. 1.2's RTL is 1.1's, so CI checks 1.2's lock and
+# design description and runs no bench of it. Each step clears MAKEFLAGS, so
+# that the flow's own make never inherits -j or -k.
+CI_STEPS = eco-src mutants eco-bench lowpower-design reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
 CI_LOGS = build/ci
-CI_JOBS = 4
-CI_SIGNOFF_THREADS = 12
+CI_JOBS = 3
+CI_SIGNOFF_THREADS = 5
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 # Run one step into its log and keep its exit status and time
@@ -89,8 +105,17 @@ ci-steps: $(addprefix ci-,$(CI_STEPS))
 ci-mutants:
 	$(call ci_step,mutants,mutants SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS))
 
-ci-eco-bench:
-	$(call ci_step,eco-bench,eco-bench)
+# Patch 1.1's copy once for the two steps that read it
+# Both take the copy as it stands, so that neither rewrites its stamp while
+# the other reads it.
+ci-eco-src:
+	$(call ci_step,eco-src,eco-src)
+
+ci-eco-bench: ci-eco-src
+	$(call ci_step,eco-bench,-o $(ECO_SRC)/applied eco-bench)
+
+ci-lowpower-design: ci-eco-src
+	$(call ci_step,lowpower-design,-o $(ECO_SRC)/applied lowpower-design)
 
 ci-reset-xcheck:
 	$(call ci_step,reset-xcheck,reset-xcheck)

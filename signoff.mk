@@ -27,34 +27,52 @@ $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/
 endef
 
 # Write the hand-off views and read them back
-views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(COUNTERS_RESULTS) $(COUNTERS_PARASITICS) $(VIEWS_DIR)
+views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(LOWPOWER_RESULTS) $(LOWPOWER_PARASITICS) $(VIEWS_DIR)
 
-# Rebuild 1.0 to GDS, then sign off 1.0 and the 1.1 ECO side by side
-# 1.0's run starts at once, while the ECO is built. Every later step runs even
-# when an earlier one fails, so that one pass lists all the work.
+# Rebuild 1.0 to GDS, then sign off 1.0, 1.1 and 1.2 side by side
+# 1.0's run starts at once, while the two ECOs are built. Every later step runs
+# even when an earlier one fails, so that one pass lists all the work.
 signoff: $(ECO_RESULTS)/6_final.gds
-	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS)
-	@MAKEFLAGS= $(MAKE) --no-print-directory -j 2 signoff-base signoff-counters; \
+	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS) $(LOWPOWER_STEPS)
+	@MAKEFLAGS= $(MAKE) --no-print-directory -j 2 signoff-base signoff-ecos; \
 	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff $(SIGNOFF_SCRIPTS); base=$$?; \
-	python3 scripts/signoff_summary.py $(COUNTERS_STEPS) signoff views $(SIGNOFF_SCRIPTS); counters=$$?; \
-	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS)"; \
-	[ $$base -eq 0 ] && [ $$counters -eq 0 ]
+	python3 scripts/signoff_summary.py $(COUNTERS_STEPS) signoff $(SIGNOFF_SCRIPTS); counters=$$?; \
+	python3 scripts/signoff_summary.py $(LOWPOWER_STEPS) signoff views $(SIGNOFF_SCRIPTS); lowpower=$$?; \
+	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS), 1.2 in $(LOWPOWER_STEPS)"; \
+	[ $$base -eq 0 ] && [ $$counters -eq 0 ] && [ $$lowpower -eq 0 ]
 
-.PHONY: signoff-base signoff-counters
+.PHONY: signoff-base signoff-ecos signoff-counters signoff-lowpower
 
 # Sign off 1.0 and run the own checks on its database
 signoff-base: $(ECO_RESULTS)/6_final.gds
 	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
 	$(signoff_scripts)
 
-# Sign off the 1.1 ECO, write its views, and run the own checks on its database
+# Build the 1.1 and 1.2 ECOs one after the other, then sign both off side by side
+# 1.1's sign-off waits for 1.2's ECO, so that an 8-thread ECO never runs beside
+# more than one sign-off. A failed 1.2 ECO still lets 1.1 be signed off, and
+# its own steps then show as not run.
+signoff-ecos: $(COUNTERS_RESULTS)/6_final.gds
+	@if MAKEFLAGS= $(MAKE) --no-print-directory lowpower-flow; then releases="signoff-counters signoff-lowpower"; \
+	else echo "signoff: the 1.2 ECO failed, so only 1.1 is signed off here"; releases=signoff-counters; fi; \
+	MAKEFLAGS= $(MAKE) --no-print-directory -j 2 $$releases
+
+# Sign off the 1.1 ECO and run the own checks on its database
 COUNTERS_SIGNOFF_FLAGS ?=
 COUNTERS_SCRIPTS = FINAL_RESULTS=$(COUNTERS_RESULTS) PARASITICS=$(COUNTERS_PARASITICS) SIGNOFF_STEPS=$(COUNTERS_STEPS) \
     RESET_XCHECK_DESIGN=eco/design.json
 signoff-counters: $(COUNTERS_RESULTS)/6_final.gds
 	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(COUNTERS_SIGNOFF_FLAGS) $(COUNTERS_CONFIG) --out $(COUNTERS_SIGNOFF_OUT),$(COUNTERS_STEPS))
-	$(call signoff_step,views,$(views_command),$(COUNTERS_STEPS))
 	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only $(COUNTERS_SCRIPTS)
+
+# Sign off the 1.2 ECO, write its views, and run the own checks on its database
+LOWPOWER_SIGNOFF_FLAGS ?=
+LOWPOWER_SCRIPTS = FINAL_RESULTS=$(LOWPOWER_RESULTS) PARASITICS=$(LOWPOWER_PARASITICS) SIGNOFF_STEPS=$(LOWPOWER_STEPS) \
+    RESET_XCHECK_DESIGN=eco/design.json
+signoff-lowpower: $(LOWPOWER_RESULTS)/6_final.gds
+	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(LOWPOWER_SIGNOFF_FLAGS) $(LOWPOWER_CONFIG) --out $(LOWPOWER_SIGNOFF_OUT),$(LOWPOWER_STEPS))
+	$(call signoff_step,views,$(views_command),$(LOWPOWER_STEPS))
+	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only $(LOWPOWER_SCRIPTS)
 
 # Rerun the own checks on the last results
 signoff-scripts:
@@ -67,8 +85,8 @@ signoff-scripts:
 signoff-scripts-only:
 	$(signoff_scripts)
 
-# Write the hand-off views of release 1.1 from its routed design and signoff's parasitics
-views: $(COUNTERS_RESULTS)/6_final.gds
+# Write the hand-off views of release 1.2 from its routed design and signoff's parasitics
+views: $(LOWPOWER_RESULTS)/6_final.gds
 	$(views_command)
 
 # Read the last views back alone

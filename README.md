@@ -49,17 +49,27 @@ script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes
 08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
 low only; the random-level stops are in 1.1's bench.
 
-To build and sign off both releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage if
-needed, then signs 1.0 off while it builds the 1.1 ECO, and then signs 1.1 off, each followed by the project's own
-checks on its database. The steps and logs are in `build/signoff/steps` (1.0) and `build/signoff/counters_steps` (1.1).
-To build 1.0 alone, run `make flow-eco`, and `signoff run signoff/oriole_qm.toml` signs it off.
+To build and sign off all three releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage
+if needed and signs 1.0 off, while it builds the 1.1 ECO and then the 1.2 ECO. Once both ECOs are built, it signs 1.1
+and 1.2 off beside 1.0. Each sign-off is followed by the project's own checks on its database, and 1.2's also by the
+hand-off views. The steps and logs are in `build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and
+`build/signoff/lowpower_steps` (1.2). Each sign-off takes 5 threads (`SIGNOFF_THREADS`), so that three sign-offs, or one
+beside an 8-thread ECO, fit the 15 cores. To build 1.0 alone, run `make flow-eco`, and `signoff run
+signoff/oriole_qm.toml` signs it off.
 
-Hand-off to chip integration (release 1.1):
+Release 1.2 is an ECO on the routed database of 1.1, with 1.1's RTL, bench and design description (`eco/design.json`),
+so it has no patch or synthesis step. `make lowpower-flow` copies 1.1's final database into the flow variant
+`lowpower`, runs the stage `lowpower/clock_power.tcl` on it, which resizes and removes clock buffers, and writes the
+final reports, netlist and GDS there. The stage reruns when the content of `lowpower/clock_power.tcl` or
+`lowpower/lowpower.mk` changes. `signoff run signoff/oriole_qm_lowpower.toml` signs 1.2 off, and `make lowpower-design`
+checks its lock and design description alone, as CI does.
+
+Hand-off to chip integration:
 - `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
-  corners, the pin order and standalone `func` and `shift` constraints of 1.1, and reads every view back
-  (`scripts/views_README.md` describes them).
+  corners, the pin order and standalone `func` and `shift` constraints of release 1.2 (of 1.1 up to run R11), and reads
+  every view back (`scripts/views_README.md` describes them).
 - The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
-  in both releases.
+  in every release.
 - `doc/integration.rst` is the integrator's guide: outline, pins, supplies and IR share, clocks, resets, port budgets,
   scan chains and the limits of the timing models.
 - `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
@@ -197,7 +207,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside lock, design and bench of 1.1 on the patched copy, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; each step's log is in `build/ci` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most three steps run at once, and each step's log is in `build/ci` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | 1.0's nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
@@ -209,13 +219,15 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
 | `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
 | `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
-| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 ECO, then `signoff run` whole on 1.1 with the hand-off views and their readback, and the project's own checks on each database (`SIGNOFF_FLAGS` and `COUNTERS_SIGNOFF_FLAGS=--record` pass flags to each run); the steps and their logs are in `build/signoff/steps` and `build/signoff/counters_steps` |
+| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 and 1.2 ECOs, then `signoff run` whole on 1.1, and on 1.2 with the hand-off views and their readback, and the project's own checks on each database (`SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS` and `LOWPOWER_SIGNOFF_FLAGS`, for example `--record`, pass flags to each run); the steps and their logs are in `build/signoff/steps`, `build/signoff/counters_steps` and `build/signoff/lowpower_steps` |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
 | `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
-| `make views` | the hand-off views of 1.1 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make views` | the hand-off views of 1.2 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
 | `make eco-src`, `eco-synth`, `eco-cones`, `eco-flow` | 1.1: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.0's final database with its reports and GDS |
 | `make eco-bench`, `eco-mutants` | 1.1's ten bench runs, and bench, coverage and mutants, on the patched RTL through signoff |
 | `make eco-picture` | the picture of the ECO's added cells in `runs/` |
+| `make lowpower-flow` | 1.2: the clock power stage on 1.1's final database, its final reports and GDS |
+| `make lowpower-design` | lock and design description of 1.2 through signoff |
 | `make eco-cones-selftest`, `eco-plan-selftest` | the changed-cones script on a netlist that lacks a register, and the ECO's plan check on a report that names a wrapping counter, both of which must fail |
 | `make views-readback`, `make views-selftest` | the readback of the last views alone, and on a copy with a stale pin in its constraints that must fail |
 | `python3 scripts/slack_table.py build/signoff/full` | worst setup, hold, recovery and removal slack of each clock, by mode and corner, from a signoff run's timing tables |
@@ -225,4 +237,8 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit fa0d047 it passed in 16.5 minutes (990 s) in a
 fresh clone with an empty HOME on this machine, while a sign-off run shared the cores. The mutants step of 1.0 and the
-bench of 1.1 each spend most of their time compiling a bench (962 s and 990 s side by side).
+bench of 1.1 each spend most of their time compiling a bench (962 s and 990 s side by side). Since then CI also checks
+the lock and design description of 1.2, and runs no bench of 1.2, whose RTL is 1.1's. It runs at most three steps at
+once, with 5 signoff threads for mutants and 2 for the 1.1 bench and the 1.2 check, so that beside the flow's 8 it books
+no more than 15 cores. At 5 threads the mutants step builds its third bench only after the first, and CI's time with
+these settings has not been measured.
