@@ -38,6 +38,7 @@ help:
 	@echo "make eco-picture the layout picture of the ECO's added cells"
 	@echo "make lowpower-flow release 1.2: the clock power ECO on the routed 1.1 design"
 	@echo "make lowpower-design lock and design description of 1.2, through signoff"
+	@echo "make lowpower-picture the layout and clock network pictures of 1.2 in runs/"
 	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
@@ -154,6 +155,15 @@ flow-picture-routed: $(ECO_RESULTS)/6_final.gds
 	mkdir -p build/picture
 	DB=$(ECO_RESULTS)/6_final.odb DEF=build/picture/6_final.def openroad -exit -no_init scripts/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture/6_final.def runs/oriole_qm_routed.png $(PICTURE_LEFS)
+
+# Draw release 1.2's clock network for its run record
+.PHONY: lowpower-picture
+lowpower-picture: $(LOWPOWER_RESULTS)/6_final.gds
+	mkdir -p build/picture
+	DB=$(LOWPOWER_RESULTS)/6_final.odb DEF=build/picture/lowpower.def openroad -exit -no_init scripts/write_def.tcl
+	$(PYTHON_EXE) scripts/clock_tree_picture.py build/picture/lowpower.def runs/oriole_qm_lowpower_clock_tree.png $(PICTURE_LEFS) \
+	    --title "ORIOLE-QM release 1.2, clock network"
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/lowpower.def runs/oriole_qm_lowpower_routed.png $(PICTURE_LEFS)
 
 # Four-state reset check, and its run on a bad input that must fail
 .PHONY: reset-xcheck reset-xcheck-selftest
