@@ -51,17 +51,17 @@ Plan for release 1.2
 The specification's targets for release 1.2 are at most 34.0 mW in all and at most 12.0 mW in the clock network, on the same workload, mode and corner.
 Release 1.2 takes three measures in this order.
 
-1. Size the clock buffers to their loads: H1 buffers become ``sg13g2_buf_4`` and H2 buffers ``sg13g2_buf_8``, and the buffers from H3 up stay ``sg13g2_buf_16``.
-   The four macro branch buffers (``clkbuf_tap_bank*_macros``), H1 by height, stay ``sg13g2_buf_16`` so that the macros' clock pins keep their slew, and their branches are delayed with the flip-flops, by about 0.16 ns at the slow corner, so that each macro keeps its lead on its bank's registers.
-   Estimated saving: about 9.0 mW.
-   Trial C below saves 9.77 mW, of which about 0.67 mW comes from the dummy buffers of measure 2, and the strong macro branches give back about 0.1 mW.
+1. Size the free-running clock buffers to their loads: H1 buffers to flip-flops and gates become ``sg13g2_buf_4``, the four H1 buffers to the macros (``clkbuf_tap_bank*_macros``) and every H2 buffer become ``sg13g2_buf_8``, and the buffers from H3 up stay ``sg13g2_buf_16``.
+   Buffers behind a clock gate keep their sizes, because they switch rarely and their branches are the latest in 1.1, so the skew does not grow with them.
+   The macros keep their lead on the flip-flops through the last buffer of each macro delay chain of ``clock_macros.tcl``, which becomes ``sg13g2_dlygate4sd1_1`` and adds about 0.1 ns at the slow corner, as the smaller leaves add to the flip-flops.
+   Estimated saving: about 9.0 mW (trial C2 with the delay cells, below, less measure 2).
 2. Remove the 47 ``clkload`` buffers (24 ``sg13g2_buf_16`` and 23 ``sg13g2_buf_8``), whose outputs drive nothing.
    Estimated saving: 0.69 mW, their own power and that of their input pins.
 3. In a later implementation from synthesis, gate the clocks of the registers that load under an enable.
    Estimated saving: about 4.8 mW for the 1,015 that change Q in under 1% of cycles, from their internal power and clock pins less one gate for eight registers.
    This needs RTL or synthesis changes, a new placement and a new clock tree.
 
-Measures 1 and 2 together are estimated at about 32.5 mW in all and 10.2 mW in the clock network, both within the targets.
+Measures 1 and 2 together are estimated at 32.55 mW in all and 10.29 mW in the clock network (trial C2 with the delay cells), both within the targets.
 Release 1.2 is therefore an ECO on 1.1's routed database that sizes the clock buffers in place and removes the 47 dummy buffers.
 It keeps 1.1's placement, pins and function, and sizing alone reaches both targets by the estimate.
 Gating would need a new synthesis and a full implementation with a new tree, and stays for a later release.
@@ -161,10 +161,35 @@ The trials' scripts are not part of the repository.
      -
      -
      -
+   * - C2 (free-running only, macro leaves ``buf_8``)
+     - ``buf_4``
+     - ``buf_8``
+     - ``buf_16``
+     - removed
+     - 32.55
+     - 10.28
+     - 0.623
+     - 2.441
+     - 0.052
+     -
+   * - C2 with the macro delay cells (release 1.2's plan)
+     - ``buf_4``
+     - ``buf_8``
+     - ``buf_16``
+     - removed
+     - 32.55
+     - 10.29
+     - 0.520
+     - 2.441
+     - 0.052
+     - 0.106
 
 Trial C is the smallest sizing whose timing stays near the limits, but it misses two of them.
-Its ``core_clk`` skew of 0.618 ns is over the 0.6 ns limit, because the latest register comes 0.157 ns later while the earliest sink moves by 0.005 ns, and its worst clock-pin slew of 0.152 ns at a macro is over sign-off's 150 ps.
-In 1.1 the earliest sinks are the macros (1.856 ns at the slow corner against 2.322 ns for the latest register, read with ``scripts/clock_tree.tcl`` on R11's database), so keeping the macro branch buffers strong and delaying them with the flip-flops is expected to answer both, but it has not been run.
+Its ``core_clk`` skew of 0.618 ns is over the 0.6 ns limit, and its worst clock-pin slew of 0.152 ns at a macro is over sign-off's 150 ps.
+In trial C the latest registers are those behind the queue table's row gates, whose branches were sized down too, and the earliest sinks are the macros (1.856 ns at the slow corner in 1.1 against 2.322 ns for the latest register).
+Trial C2 therefore sizes only the free-running buffers and keeps the macro leaves at ``sg13g2_buf_8``: the slew is then met, but the lighter trunk moves the macros 0.038 ns earlier and the skew is still 0.623 ns.
+With the last buffer of each macro delay chain made a delay cell, the macros move 0.103 ns later and the skew falls to 0.520 ns, with the latest register unchanged at 2.441 ns, setup at +0.265 ns (slow) and hold at +0.052 ns (fast).
+That is release 1.2's plan.
 Trials D and E save more but take the skew to 0.74 and 0.80 ns, and D's slew to 0.28 ns.
 The upper levels hold little power (trial G saves 0.27 mW over B) and set the insertion delay, so they stay strong.
 
@@ -179,14 +204,14 @@ The measured savings will be filled in from release 1.2's sign-off.
    * - Measure
      - Estimated saving
      - Measured saving
-   * - Measure 1: clock buffers sized to their loads, macro branches strong and delayed
+   * - Measure 1: free-running clock buffers sized to their loads, macro branches delayed
      - 9.0
      - not yet run
    * - Measure 2: removal of the 47 ``clkload`` buffers
      - 0.69
      - not yet run
    * - Measures 1 and 2 together (release 1.2)
-     - 9.7
+     - 9.58
      - not yet run
    * - Measure 3: clock gating of the registers that load under an enable (later, from synthesis)
      - 4.8
@@ -219,7 +244,6 @@ On a copy of R11's output whose ``instances.tsv`` was cut in the middle of a lin
 Not checked
 -----------
 
-- Trial C with the macro branches kept strong and delayed has not been run, so measure 1's skew, hold and slew are not known yet.
 - The trials keep 1.1's extraction, so the pins of the new cells count but no wire changes, and nothing was legalized or routed. Their worst clock-pin slew was read at the typical corner only.
 - The gating estimate counts only the flip-flops' internal power and clock pins, less the gates. It leaves out the gates' own trees, the smaller leaf trees and the D pins, which would then see the data that the enable mux now holds off.
 - The enable search misses registers whose hold path is longer than three cells, and logic shared by two units is given to the first one reached.

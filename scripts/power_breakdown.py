@@ -9,6 +9,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import types
 
 DOMAINS = ["core_clk", "line_clk", "lan_clk", "apb_clk"]
 NO_CLOCK = "no clock"
@@ -334,16 +335,7 @@ def section(title, text=""):
     return f"{title}\n{'-' * len(title)}\n\n{text}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Power of a signed-off layout by domain, class, unit and clock net")
-    parser.add_argument("signoff_out", help="a signoff run's output folder, such as build/signoff/counters")
-    parser.add_argument("--output", help="write the tables here instead of to standard output")
-    parser.add_argument("--netlist", help="the helper's dump: read it if it exists, else write it there")
-    parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"), help="the RTL, for register names")
-    parser.add_argument("--top", type=int, default=20, help="rows of the largest clock nets and cells")
-    arguments = parser.parse_args()
-    folder = os.path.abspath(arguments.signoff_out)
-
+def breakdown(folder, netlist, rtl, top):
     # Read sign-off's output
     if not os.path.isdir(folder):
         fail(f"no folder {folder}")
@@ -355,13 +347,13 @@ def main():
     progress(f"reading {folder}/activity/activity.tcl")
     activity = read_activity(need(os.path.join(folder, "activity", "activity.tcl")))
     odb = need(os.path.join(folder, "layout", "final.odb"))
-    if not os.path.isdir(arguments.rtl):
-        fail(f"no RTL folder {arguments.rtl}")
-    wire_units, bank_inputs = read_wire_units(arguments.rtl)
+    if not os.path.isdir(rtl):
+        fail(f"no RTL folder {rtl}")
+    wire_units, bank_inputs = read_wire_units(rtl)
 
     # Dump the database unless a dump of it is at hand
     with tempfile.TemporaryDirectory() as scratch:
-        dump = arguments.netlist or os.path.join(scratch, "netlist.tsv")
+        dump = netlist or os.path.join(scratch, "netlist.tsv")
         if not os.path.isfile(dump):
             run_helper(odb, spef, libraries, dump)
         progress(f"reading {dump}")
@@ -865,7 +857,7 @@ def main():
         if net and net in net_split:
             clock_nets.append((instances[cell][2], net, cell))
     rows = []
-    for switching, net, cell in sorted(clock_nets, reverse=True)[:arguments.top]:
+    for switching, net, cell in sorted(clock_nets, reverse=True)[:top]:
         capacitance, all_pins = net_split[net]
         counts_below = sinks_of(cell)
         words = {"sink": "clock pin", "gate": "gate", "buffer": "buffer", "dummy": "dummy load"}
@@ -877,15 +869,15 @@ def main():
                      f"{megahertz(density(cell, output_pin(cell))):.1f}",
                      milliwatts(switching)])
     out.append(section("Largest clock nets", table(
-        f"The {arguments.top} clock nets with the most switching power",
+        f"The {top} clock nets with the most switching power",
         ["Net", "Driver", "Clock", "Loads", "Load (pF)", "Wire (pF)", "Rate (MHz)", "Switching (mW)"], rows)))
     rows = []
-    for cell in sorted(clock_cells, key=lambda cell: -instances[cell][4])[:arguments.top]:
+    for cell in sorted(clock_cells, key=lambda cell: -instances[cell][4])[:top]:
         master, internal, switching, leakage, total = instances[cell]
         rows.append([f"``{cell}``", f"``{master.replace('sg13g2_', '')}``", classes[cell].lower(), domain_of[cell],
                      str(heights.get(cell, "")), milliwatts(internal), milliwatts(switching), milliwatts(total)])
     out.append(section("Largest clock cells", table(
-        f"The {arguments.top} clock cells with the most power",
+        f"The {top} clock cells with the most power",
         ["Cell", "Master", "Class", "Clock", "Height", "Internal (mW)", "Switching (mW)", "Total (mW)"], rows)))
 
     # Registers
@@ -983,7 +975,151 @@ def main():
         ["Master", "Clock", "Cells", "Output drives a load", "Own", "Input pins", "Total"], rows)
     out.append(section("Balancing cells and dummy loads", text))
 
-    document = "\n".join(out)
+    return types.SimpleNamespace(
+        folder=folder, name=name, corner=corner, figures=figures, instances=instances, cells=cells,
+        clock_cells=clock_cells, classes=classes, power=power, counts=counts,
+        counted=sum(unit_cells.values()), connected={cell for cell in cells if pins[cell]},
+        document="\n".join(out))
+
+
+def difference(value):
+    text = f"{value:+.3f}"
+    return "0.000" if text in ("+0.000", "-0.000") else text
+
+
+def compare(before, after, labels):
+    runs = (before, after)
+
+    # Hold both runs to one corner and to sign-off's internal and switching figures
+    if before.corner != after.corner:
+        fail(f"{before.folder} was signed off at {before.corner} and {after.folder} at {after.corner}")
+    for run in runs:
+        for part, index in (("internal", 1), ("switching", 2)):
+            key = f"{part}_power_mw"
+            if key not in run.figures:
+                fail(f"{run.folder}/report.json lacks the figure {key}")
+            found = sum(entry[index] for entry in run.instances.values()) * 1e3
+            if abs(run.figures[key] - found) > 1e-4 * max(run.figures[key], 1e-3):
+                fail(f"{part} power of {run.folder} adds up to {found:.4f} mW, and signoff reports "
+                     f"{run.figures[key]:.4f} mW")
+
+    progress("writing the comparison")
+    out = [f".. Generated by scripts/power_breakdown.py from {before.name} ({os.path.basename(before.folder)}) "
+           f"and {after.name} ({os.path.basename(after.folder)}), corner {after.corner}.\n"]
+
+    # Sign-off's parts
+    parts = [("Total", "power_mw"), ("Clock network", "clock_power_mw"),
+             ("Sequential (flip-flops)", "sequential_power_mw"), ("Combinational", "combinational_power_mw"),
+             ("Macros", "macro_power_mw"), ("Leakage", "leakage_power_mw"), ("Internal", "internal_power_mw"),
+             ("Switching", "switching_power_mw")]
+    rows = [[title, f"{before.figures[key]:.3f}", f"{after.figures[key]:.3f}",
+             difference(after.figures[key] - before.figures[key])] for title, key in parts]
+    out.append(section("Power by sign-off's part", table(
+        "Sign-off's power figures, mW", ["Part", labels[0], labels[1], "Change"], rows)))
+
+    # Classes
+    uncounted = ("Leakage", "Clock pins of the leaf nets", "Clock wire of the leaf nets")
+    rows = []
+    for row in ROWS:
+        old, new = (sum(run.power[row].values()) for run in runs)
+        cell_counts = ["" if row in uncounted else str(sum(run.counts[row].values())) for run in runs]
+        rows.append([row] + cell_counts + [milliwatts(old), milliwatts(new), difference((new - old) * 1e3)])
+    old, new = (sum(sum(run.power[row].values()) for row in ROWS) for run in runs)
+    rows.append(["Total", str(before.counted), str(after.counted), milliwatts(old), milliwatts(new),
+                 difference((new - old) * 1e3)])
+    out.append(section("Power by class", table(
+        "Power by class, each run's classes from its own clock network, mW (internal and switching; leakage on "
+        "its own row)",
+        ["Class", f"Cells, {labels[0]}", f"Cells, {labels[1]}", labels[0], labels[1], "Change"], rows)))
+
+    # Domains
+    columns = DOMAINS + ([NO_CLOCK] if any(run.power[row][NO_CLOCK] for run in runs for row in ROWS) else [])
+    rows = []
+    for column in columns + ["Total"]:
+        domains = columns if column == "Total" else [column]
+        clock = [sum(run.power[row][domain] for row in CLOCK_ROWS for domain in domains) for run in runs]
+        whole = [sum(run.power[row][domain] for row in ROWS for domain in domains) for run in runs]
+        rows.append([f"``{column}``" if column in DOMAINS else column,
+                     milliwatts(clock[0]), milliwatts(clock[1]), difference((clock[1] - clock[0]) * 1e3),
+                     milliwatts(whole[0]), milliwatts(whole[1]), difference((whole[1] - whole[0]) * 1e3)])
+    out.append(section("Power by domain", table(
+        "Power by domain, mW (the clock network without its leakage, and the total with every cell's leakage)",
+        ["Clock", f"Clock network, {labels[0]}", f"Clock network, {labels[1]}", "Change",
+         f"Total, {labels[0]}", f"Total, {labels[1]}", "Change"], rows)))
+
+    # Clock cells by class and master
+    usage = collections.defaultdict(lambda: [0, 0, 0.0, 0.0])
+    for side, run in enumerate(runs):
+        for cell in run.clock_cells:
+            entry = usage[(run.classes[cell], run.cells[cell][0])]
+            entry[side] += 1
+            entry[2 + side] += run.instances[cell][4]
+    rows = []
+    for (row, master), (old_count, new_count, old, new) in sorted(
+            usage.items(), key=lambda item: (ROWS.index(item[0][0]), item[0][1])):
+        rows.append([row, f"``{master}``", str(old_count), str(new_count), milliwatts(old), milliwatts(new),
+                     difference((new - old) * 1e3)])
+    old, new = (sum(entry[side] for entry in usage.values()) for side in (2, 3))
+    rows.append(["Total", "", str(len(before.clock_cells)), str(len(after.clock_cells)), milliwatts(old),
+                 milliwatts(new), difference((new - old) * 1e3)])
+    out.append(section("Clock cells by master", table(
+        "Clock cells by class and master, with their own power and the switching of the net each drives, mW",
+        ["Class", "Master", f"Cells, {labels[0]}", f"Cells, {labels[1]}", labels[0], labels[1], "Change"], rows)))
+
+    # Instances matched by name
+    common = set(before.instances) & set(after.instances)
+    only_before = set(before.instances) - common
+    only_after = set(after.instances) - common
+    either_clock = before.clock_cells | after.clock_cells
+    either_connected = before.connected | after.connected
+    resized = {cell for cell in common if before.instances[cell][0] != after.instances[cell][0]}
+    moved = {cell for cell in common & either_clock if before.classes.get(cell) != after.classes.get(cell)}
+    rows = []
+    for title, found, connected, clock in [
+            ("In both", common, either_connected, either_clock),
+            (f"Only in {labels[0]}", only_before, before.connected, before.clock_cells),
+            (f"Only in {labels[1]}", only_after, after.connected, after.clock_cells),
+            ("In both with another master", resized, either_connected, either_clock)]:
+        rows.append([title, str(len(found)), str(len(found & connected)), str(len(found & clock))])
+    rows.append(["In both, on one clock network only or in another class", "", "", str(len(moved))])
+    out.append(section("Instances matched by name", table(
+        "Instances of the two power tables matched by name (clock cells are those of either run's clock network)",
+        ["Instances", "All", "With signal pins", "Clock cells"], rows)))
+    progress(f"{len(only_before)} instances only in {before.folder}, {len(only_after)} only in {after.folder}, "
+             f"{len(resized)} with another master")
+    return "\n".join(out)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Power of a signed-off layout by domain, class, unit and clock net, or of two layouts side by side")
+    parser.add_argument("signoff_out", help="a signoff run's output folder, such as build/signoff/counters")
+    parser.add_argument("--before", help="an earlier run's output folder: compare signoff_out with it")
+    parser.add_argument("--labels", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="names of the two runs in the comparison, by default their folder names")
+    parser.add_argument("--output", help="write the tables here instead of to standard output")
+    parser.add_argument("--netlist", help="the helper's dump: read it if it exists, else write it there")
+    parser.add_argument("--before-netlist", help="the same for the --before folder")
+    parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"), help="the RTL, for register names")
+    parser.add_argument("--top", type=int, default=20, help="rows of the largest clock nets and cells")
+    arguments = parser.parse_args()
+    folder = os.path.abspath(arguments.signoff_out)
+
+    if arguments.before is None:
+        if arguments.labels or arguments.before_netlist:
+            fail("--labels and --before-netlist need --before")
+        document = breakdown(folder, arguments.netlist, arguments.rtl, arguments.top).document
+    else:
+        # Refuse one dump for both runs, because the second would find the first one's dump and stop
+        earlier = os.path.abspath(arguments.before)
+        if (arguments.netlist and arguments.before_netlist
+                and os.path.abspath(arguments.netlist) == os.path.abspath(arguments.before_netlist)):
+            fail("--netlist and --before-netlist name the same file")
+        labels = arguments.labels or [os.path.basename(earlier), os.path.basename(folder)]
+        before = breakdown(earlier, arguments.before_netlist, arguments.rtl, arguments.top)
+        after = breakdown(folder, arguments.netlist, arguments.rtl, arguments.top)
+        document = compare(before, after, labels)
+
     if arguments.output:
         with open(arguments.output, "w") as handle:
             handle.write(document)
