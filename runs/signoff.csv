@@ -40,3 +40,24 @@ oriole_qm_counters,setup_slack_ns,0.278386
 oriole_qm_counters,synth_cells,44111
 oriole_qm_counters,timed_endpoints,47976
 oriole_qm_counters,wire_length_um,3.75335e+06
+oriole_qm_lowpower,bench_core_clock_restarts,22
+oriole_qm_lowpower,bench_dequeue_latency_max_cycles,7
+oriole_qm_lowpower,bench_dequeue_words_per_kcycle,1000
+oriole_qm_lowpower,bench_enqueue_words_per_kcycle,996
+oriole_qm_lowpower,bench_lan_clock_restarts,22
+oriole_qm_lowpower,bench_line_clock_restarts,22
+oriole_qm_lowpower,bench_saturated_counters,4
+oriole_qm_lowpower,bench_stop_restart_cycles,17887
+oriole_qm_lowpower,cell_area_um2,970352
+oriole_qm_lowpower,core_area_um2,4.10461e+06
+oriole_qm_lowpower,die_area_um2,4.22597e+06
+oriole_qm_lowpower,excepted_endpoints,988
+oriole_qm_lowpower,exceptions,25
+oriole_qm_lowpower,hold_slack_ns,0.052903
+oriole_qm_lowpower,max_delays_ns,8
+oriole_qm_lowpower,period_ns,8.695
+oriole_qm_lowpower,power_mw,32.5032
+oriole_qm_lowpower,setup_slack_ns,0.256485
+oriole_qm_lowpower,synth_cells,44111
+oriole_qm_lowpower,timed_endpoints,47976
+oriole_qm_lowpower,wire_length_um,3.75503e+06
