@@ -6,6 +6,7 @@ The plan of ORIOLE-QM was reviewed before design work by working concrete cases 
 Every row below is a fault that was shown with a failing case, together with the change that fixed it and the test or run that covers it.
 Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a second review of the plan.
 Rows E1 to E5 come from the review of the plan of release 1.1, an ECO on the routed design of release 1.0, and stand in section Release 1.1 below.
+Rows F1 to F5 come from the review of the plan of release 1.2, which lowers the clock power, and stand in section Release 1.2.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
 The status column uses two values:
@@ -279,4 +280,56 @@ Its plan was reviewed in the same way, against the requirements and the 1.0 proj
      - medium
      - ``nets_rerouted`` is recorded without a bound.
      - ``goals`` of 1.1 in run R10, passing with ``nets_rerouted`` at 1,626 and no bound on it
+     - fixed in the plan
+
+
+Release 1.2
+===========
+
+Release 1.2 lowers the power of release 1.1, mostly in the clock network, with 1.1's function, outline and pins.
+Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 project, and the plan was fixed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - A clock power of 10 mW needs the lowest three levels of the ``core_clk`` tree sized down (an estimated 9.75 mW), which adds about 0.15 ns to every flip-flop branch at the slow corner.
+       ``core_clk``'s skew then goes from 0.464 ns to about 0.61 ns with the macros' branches unchanged, and an added gate level takes the latest sink to about 2.70 ns.
+     - high
+     - The clock target is 12.0 mW, reached by sizing the leaves and the level above them.
+       The upper levels stay ``sg13g2_buf_16``, the macros' branches are delayed with the flip-flops', and hold is read at the fast corner after each trial.
+     - ``goals`` of 1.2 in run R12 (clock network 10.236 mW), and the clock tree script on R12's database (``core_clk`` skew 0.525 ns and latest sink 2.452 ns at the slow corner), with hold at +0.053 ns at the fast corner (``runs/lowpower_R12.rst``)
+     - fixed in the plan
+   * - F2
+     - Cloned clock gates cannot drive eight flip-flops within the slew limit: ``sg13g2_slgcp_1`` reaches 155 ps at 36 fF at the typical corner, against 150 ps, and leaves of ``sg13g2_buf_1`` fail the same way.
+     - medium
+     - No gate drives flip-flops directly in 1.2, and the smallest leaf is ``sg13g2_buf_4``.
+     - ``clocks`` and ``electrical`` of 1.2 in run R12, both passing, with the worst register clock-pin slew at 96 ps at the typical corner (``scripts/clock_tree_summary.py``)
+     - fixed in the plan
+   * - F3
+     - The power check's workload, window, mode and corner sat in the unlocked configuration, and 1.1's bench is built from every patch in ``eco/patches/``, so a changed bench or workload could meet the power target.
+     - high
+     - The locked limits of 1.2 set ``[power]`` and hold ``workload_ns`` to 149,560 to 149,860 ns.
+       ``signoff validate`` refuses a configuration that sets another power corner (``power.corner is already set, to another value, by an included file``).
+       The testbench files and 1.1's bench patch are in the lock, and 1.2, an ECO, has no patch of its own, so it runs 1.1's bench exactly.
+     - ``lock``, ``power`` and ``goals`` of 1.2 in run R12 (the whole workload run of 149,711 ns in ``func`` at ``typ_1p20V_25C``), and ``signoff validate`` on a configuration that sets another corner, which stopped with the message above
+     - fixed in the plan
+   * - F4
+     - A power patch in ``eco/patches/`` changes 1.1's content stamp, resynthesizes 1.1 and stops its ECO at the plan check, which expects 99 changed registers.
+     - high
+     - Release 1.2 has its own folder (``lowpower/``), flow variant, configuration and stamp, and nothing of it goes into ``eco/``.
+     - Run R12, in which make rebuilt only the 1.2 stage, and run R13, which rebuilt all three releases from an empty build folder and reproduced 1.1's final database byte for byte
+     - fixed in the plan
+   * - F5
+     - CI took 990 s with two bench compiles beside an 8-thread placement, already more threads than the 15 cores, and a third compile of the same bench would add to it.
+     - medium
+     - CI checks only 1.2's lock and design description, since 1.2's RTL is 1.1's, every signoff step in CI has an explicit thread count, and at most three steps run at once.
+     - F5_COVER
      - fixed in the plan

@@ -8,10 +8,11 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-The hand-off is release 1.1, made in run R10 as an ECO on the routed database of release 1.0 (run R9, a whole ``make signoff`` in a fresh clone of commit 0f42359).
-The ECO keeps 1.0's pins, pin order, outline, placement and clock tree, and adds 747 cells in free sites (the specification, Release 1.1).
-Layout figures are those of run R9 unless a figure names another run.
-The clock insertion delays, the IR drop and the typical power read on R10's 1.1 database equal R9's to the digits given here.
+The hand-off is release 1.2, made in run R12 as an ECO on the routed database of release 1.1 (run R10, itself an ECO on release 1.0 of run R9).
+Release 1.2 has 1.1's function, registers, ID, outline, pins and pin order, and resizes 1.1's clock buffers in place to lower the power (the specification, Release 1.2).
+It replaces 1.1 at the top without change to the pins, the floorplan or the software, and ID still reads 0x0A510002, so software cannot tell the two apart.
+Its clock insertion delays, IR drop, power and timing models differ from 1.1's, and the figures below are R12's.
+Other layout figures are those of run R9 unless a figure names another run.
 
 
 Outline and layers
@@ -91,7 +92,7 @@ It holds for the whole chip, from the supply pads to every cell, and the drop in
 The block's share is the drop that signoff measured inside it, from its TopMetal1 pins to the cells.
 What is left of each rail's 24 mV is the budget for your grid from the pads down to those pins.
 
-.. list-table:: IR-drop share per rail (run R9, commit 0f42359, signoff's static IR check)
+.. list-table:: IR-drop share per rail (run R12, commit 278866c, signoff's static IR check)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -101,12 +102,12 @@ What is left of each rail's 24 mV is the budget for your grid from the pads down
      - Left for the chip
    * - ``VDD``
      - 2% (24 mV)
-     - 0.075% (0.90 mV)
-     - 1.925% (23.10 mV)
+     - 0.058% (0.69 mV)
+     - 1.942% (23.31 mV)
    * - ``VSS``
      - 2% (24 mV)
-     - 0.082% (0.98 mV)
-     - 1.918% (23.02 mV)
+     - 0.066% (0.79 mV)
+     - 1.934% (23.21 mV)
 
 The analysis fed each rail at all 60 pin straps with an ideal supply and used the power of the workload run at the typical corner, so the figures are estimates (see Estimates).
 Connect every strap, because the block's figure assumes that all 60 of each rail are fed.
@@ -125,30 +126,30 @@ The four clocks are mutually asynchronous, and every crossing between them is sy
      - Pin
      - Period
      - Source and gating
-     - Mean insertion delay, slow / fast (R9)
+     - Mean insertion delay, slow / fast (R12)
    * - ``core_clk``
      - south
      - 8.695 ns (115 MHz)
      - chip clock pad, gated by the power manager
-     - 2.194 / 0.984 ns
+     - 2.269 / 0.998 ns
    * - ``line_clk``
      - north
      - 12.860 ns (77.76 MHz)
      - recovered by the PON transceiver, stops on loss of signal
-     - 1.238 / 0.532 ns
+     - 1.364 / 0.567 ns
    * - ``lan_clk``
      - south
      - 8.000 ns (125 MHz)
      - LAN switch, stops while the switch sleeps
-     - 0.724 / 0.303 ns
+     - 0.733 / 0.296 ns
    * - ``apb_clk``
      - west
      - 20.000 ns (50 MHz)
      - host bus
-     - 0.478 / 0.205 ns
+     - 0.489 / 0.203 ns
 
 The insertion delay is the mean arrival of the clock at the block's registers, which is also the point from which the port budgets count (see Port budgets).
-The figures are signoff's clock arrivals in ``func`` at the slow and fast corners, read on its own extraction of run R9, and ``shift`` has the same arrivals.
+The figures are the clock arrivals in ``func`` at the slow and fast corners, read by the project's clock tree script on signoff's extraction of run R12, and ``shift`` has the same arrivals.
 The block was timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps, and your clock sources' jitter must fit within that.
 
 Any of the four clocks can stop and restart at any phase, and no reset is needed afterwards.
@@ -356,11 +357,11 @@ Timing models
 Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which is written with them as ``README.md``.
 
 Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
-The 1.1 views of run R10, written from a clean checkout of commit 677d4bf, read back with all 26 checks passing.
+The 1.2 views of run R12 read back with all 26 checks passing.
 The readback passes over the 75 spare flip-flops' clock pins, which sit on tie cells' nets, and fails on a clock pin on any other unclocked net (``make views-selftest``).
 The readback also times the worst path of each interface in each model against its budget with ideal clocks:
 
-.. list-table:: Worst path in the 1.1 timing models of run R10, setup / hold slack in ns (``readback.txt``)
+.. list-table:: Worst path in the 1.2 timing models of run R12, setup / hold slack in ns (``readback.txt``)
    :header-rows: 1
    :widths: 22 22 19 19 18
 
@@ -371,41 +372,41 @@ The readback also times the worst path of each interface in each model against i
      - Fast
    * - Ingress input
      - 5.8 ns, ``line_clk``
-     - +5.522 / +0.981
-     - +5.973 / +0.607
-     - +6.229 / +0.406
+     - +5.542 / +1.114
+     - +5.980 / +0.685
+     - +6.227 / +0.450
    * - Scheduler input
      - 4.3 ns, ``core_clk``
-     - +1.038 / +0.767
-     - +2.333 / +0.460
-     - +3.004 / +0.285
+     - +1.000 / +0.865
+     - +2.309 / +0.516
+     - +2.986 / +0.304
    * - Scheduler output
      - 3.9 ns, ``core_clk``
-     - +3.330 / +1.026
-     - +3.836 / +0.618
-     - +4.124 / +0.391
+     - +3.410 / +0.945
+     - +3.881 / +0.568
+     - +4.137 / +0.354
    * - Egress input
      - 3.6 ns, ``lan_clk``
-     - +0.846 / +0.663
-     - +2.143 / +0.394
-     - +2.888 / +0.239
+     - +0.869 / +0.730
+     - +2.151 / +0.429
+     - +2.886 / +0.254
    * - Egress output
      - 3.6 ns, ``lan_clk``
-     - +3.415 / +0.589
-     - +3.699 / +0.348
-     - +3.863 / +0.216
+     - +3.479 / +0.611
+     - +3.737 / +0.359
+     - +3.888 / +0.219
    * - APB input
      - 8.0 ns, ``apb_clk``
-     - +10.347 / +0.450
-     - +10.748 / +0.257
-     - +10.975 / +0.158
+     - +10.364 / +0.445
+     - +10.756 / +0.253
+     - +10.978 / +0.153
    * - APB output
      - 8.0 ns, ``apb_clk``
-     - +10.587 / +0.571
-     - +10.903 / +0.337
-     - +11.086 / +0.208
+     - +10.568 / +0.591
+     - +10.890 / +0.346
+     - +11.077 / +0.211
 
-The models of 1.0 (run R9) differ from these by at most 0.026 ns, on the scheduler input's hold.
+The models of 1.1 (run R10) differ from these by at most 0.133 ns, on the ingress input's hold at the slow corner, where 1.2 is the better, because its clock arrives later at the registers.
 
 Note the following limits when you time the chip with them:
 
@@ -429,13 +430,13 @@ These figures rest on typical or abstract models and are estimates:
      - Value
      - Basis
    * - Power, typical
-     - 42.1 mW (R9)
-     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 19.7 mW is clock power and 0.81 mW is the macros'.
+     - 32.5 mW (R12)
+     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 10.2 mW is clock power and 0.81 mW is the macros'. Release 1.1 draws 42.1 mW on the same run (R11).
    * - Macro power
-     - 0.81 mW (R9)
+     - 0.81 mW (R12)
      - The kit's typical SRAM model. The kit's per-access energies give about 18 mW at one bank write and one bank read per cycle (the specification, Power grid), so the macros' share may be low.
    * - IR drop
-     - 0.082% (R9, ``VSS``)
+     - 0.066% (R12, ``VSS``)
      - The typical power above, so it carries the same uncertainty.
    * - SRAM timing
      - every corner

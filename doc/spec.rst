@@ -1489,6 +1489,62 @@ The project's clock tree script passes over clock pins tied to a constant, so th
 The faults that led to these entries are rows E1 to E5 of the ORIOLE-QM design review.
 
 
+Release 1.2
+===========
+
+Release 1.2 lowers the block's power, mostly in the clock network, and has 1.1's function, registers, outline, pins and pin order, so it can replace 1.1 without change at the top.
+Its ID stays 0x0A510002, the value that the testbench checks, so software cannot tell release 1.2 from release 1.1 by reading ID.
+It is made as an ECO on the routed database of release 1.1, and its RTL, testbench and design description are 1.1's (``eco/design.json``).
+There is no patch of its own, so 1.2 runs 1.1's bench exactly.
+
+Clock buffers
+-------------
+
+In 1.1 every clock buffer but the balancing cells is ``sg13g2_buf_16``, and the buffers that switch in every cycle take most of the clock network's power.
+``lowpower/clock_power.tcl`` walks the clock network from each clock port and sizes each free-running ``sg13g2_buf_16`` by its height above its sinks.
+A buffer that lies behind a clock gate switches only when its gate opens and keeps its size.
+
+.. list-table:: Clock buffer sizes in release 1.2
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Free-running clock buffer
+     - 1.1
+     - 1.2
+   * - Leaf to flip-flops and clock gates
+     - ``sg13g2_buf_16``
+     - ``sg13g2_buf_4``
+   * - Leaf to the macros
+     - ``sg13g2_buf_16``
+     - ``sg13g2_buf_8``
+   * - Buffer that drives leaves
+     - ``sg13g2_buf_16``
+     - ``sg13g2_buf_8``
+   * - Last buffer of each macro delay chain
+     - ``sg13g2_buf_1``
+     - ``sg13g2_dlygate4sd1_1``
+   * - Dummy loads that drive nothing (``clkload``, 24 ``sg13g2_buf_16`` and 23 ``sg13g2_buf_8``)
+     - present
+     - removed
+
+A leaf drives at most eight clock pins and a short wire, about 36 fF.
+``sg13g2_buf_4`` keeps the slew at those pins well under the 150 ps limit at the typical corner, where ``sg13g2_buf_2`` and ``sg13g2_buf_1`` come close to it or over it at the heaviest leaves.
+The smaller leaves add about 0.1 ns to each flip-flop branch at the slow corner.
+The macros' leaves stay stronger, because the macros' clock pins carry more load, and the delay cell at the end of each macro delay chain adds about as much delay, so the macros keep their lead of 0.1 to 0.3 ns on the flip-flops and the skew of ``core_clk`` stays within its 0.6 ns.
+The trunk and the levels above the leaves' drivers keep ``sg13g2_buf_16``.
+
+The ECO moves no cell of 1.1 except the four delay cells, which are wider than the buffers that they replace and are legalized into free sites nearby.
+It routes again every net whose pins changed, repairs antennas and fills.
+It repairs hold only where the resized leaves leave less than 0.03 ns, and adds no other cell.
+
+Sign-off
+--------
+
+``signoff/oriole_qm_lowpower.toml`` signs off release 1.2 with 1.0's limits and the power limits of 1.2, which fix the power check on the whole workload run in ``func`` mode at the typical corner.
+It names 1.1's design description and 1.1's synthesized netlist as the reference of ``equiv``.
+Its [frozen] table starts from 1.1's final database and keeps the pins, the pin order and the outline.
+
+
 Sources of the figures
 ======================
 

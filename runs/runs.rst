@@ -8,7 +8,8 @@ read from their own logs; P10 and P11 are from ``make flow-place`` in a clean bu
 placed database. From R4 on each run takes the flow from synthesis (R7 from the floorplan) on the frozen outline and RTL;
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
 empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
-ECO's added cells; trials T1, T2 and T4 are described in their record. A commit of "this record"
+ECO's added cells; trials T1, T2 and T4 are described in their record. R12 is release 1.2, an ECO on R10's routed database
+that resizes clock buffers, and R13 rebuilds and signs off all three releases from an empty build folder. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -254,3 +255,15 @@ is the commit that adds the row.
      - 48,401
      - 991,357
      - eco_counters_R10.rst
+   * - R12
+     - 278866c
+     - 48
+     - 1.2 clock power ECO on R10's database, 1.2 signed off with ``--record``
+     - +0.256
+     - 0
+     - +0.053
+     - 0
+     - 0 (signoff drc)
+     - 48,355
+     - 970,352
+     - lowpower_R12.rst
