@@ -7,7 +7,8 @@ The scheduler learns of every stored packet on the scheduler port, and the host 
 Each port belongs to one of four asynchronous clock domains, and each domain has its own reset.
 
 This document gives what you see at the ports and registers, fully enough to verify the block from outside.
-It describes release 1.1.
+It describes releases 1.1 and 1.2, which are the same at the ports and registers.
+Release 1.2 lowers the power inside and keeps 1.1's ID, so software cannot tell the two apart by reading ID.
 Release 1.0 differs only in the ID register and the drop and error counters, as the Registers section states.
 How the block works inside is in the ORIOLE-QM specification.
 Every output is driven from a register, and every input is registered before it is used, except as stated for ``sch_req_ready``.
@@ -452,13 +453,13 @@ Every register of the core domain is reset by the core reset only, except DROP_L
      - 0x0A51
    * - 15:0
      - revision
-     - 0x0002 in release 1.1, 0x0001 in release 1.0
+     - 0x0002 in releases 1.1 and 1.2, 0x0001 in release 1.0
 
 Release 1.0
 -----------
 
 In release 1.0 ID reads 0x0A510001, and all nine counters from 0x020 to 0x040 wrap from 0xFFFF to 0, DROP_LINE_FULL included.
-Everything else in this document holds for both releases.
+Everything else in this document holds for every release.
 
 
 Resets and clock stops
