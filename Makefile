@@ -6,7 +6,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/oriole_qm.toml
 
 # Signoff threads
-# make signoff runs one sign-off beside an 8-thread ECO, and later three side
+# make signoff runs one sign-off beside an 8-thread ECO, or two sign-offs side
 # by side, so 5 threads each keep it within the machine's 15 cores.
 SIGNOFF_THREADS ?= 5
 BENCH_THREADS ?= 2

@@ -29,33 +29,31 @@ endef
 # Write the hand-off views and read them back
 views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(LOWPOWER_RESULTS) $(LOWPOWER_PARASITICS) $(VIEWS_DIR)
 
-# Rebuild 1.0 to GDS, then sign off 1.0, 1.1 and 1.2 side by side
-# 1.0's run starts at once, while the two ECOs are built. Every later step runs
-# even when an earlier one fails, so that one pass lists all the work.
+# Rebuild 1.0 to GDS, then sign off 1.0, 1.1 and 1.2, two at a time
+# 1.0's sign-off starts at once, while the two ECOs are built, and 1.2's
+# starts beside it when its ECO is done. 1.1's waits for 1.0's to end, because
+# three sign-offs side by side need more memory than the machine has (one was
+# killed for memory in run R13). Every later step runs even when an earlier
+# one fails, so that one pass lists all the work.
 signoff: $(ECO_RESULTS)/6_final.gds
 	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS) $(LOWPOWER_STEPS)
-	@MAKEFLAGS= $(MAKE) --no-print-directory -j 2 signoff-base signoff-ecos; \
+	@MAKEFLAGS= $(MAKE) --no-print-directory -k -j 2 signoff-base signoff-lowpower signoff-counters-after-base; \
 	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff $(SIGNOFF_SCRIPTS); base=$$?; \
 	python3 scripts/signoff_summary.py $(COUNTERS_STEPS) signoff $(SIGNOFF_SCRIPTS); counters=$$?; \
 	python3 scripts/signoff_summary.py $(LOWPOWER_STEPS) signoff views $(SIGNOFF_SCRIPTS); lowpower=$$?; \
 	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS), 1.2 in $(LOWPOWER_STEPS)"; \
 	[ $$base -eq 0 ] && [ $$counters -eq 0 ] && [ $$lowpower -eq 0 ]
 
-.PHONY: signoff-base signoff-ecos signoff-counters signoff-lowpower
+.PHONY: signoff-base signoff-counters signoff-counters-after-base signoff-lowpower
 
 # Sign off 1.0 and run the own checks on its database
 signoff-base: $(ECO_RESULTS)/6_final.gds
 	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
 	$(signoff_scripts)
 
-# Build the 1.1 and 1.2 ECOs one after the other, then sign both off side by side
-# 1.1's sign-off waits for 1.2's ECO, so that an 8-thread ECO never runs beside
-# more than one sign-off. A failed 1.2 ECO still lets 1.1 be signed off, and
-# its own steps then show as not run.
-signoff-ecos: $(COUNTERS_RESULTS)/6_final.gds
-	@if MAKEFLAGS= $(MAKE) --no-print-directory lowpower-flow; then releases="signoff-counters signoff-lowpower"; \
-	else echo "signoff: the 1.2 ECO failed, so only 1.1 is signed off here"; releases=signoff-counters; fi; \
-	MAKEFLAGS= $(MAKE) --no-print-directory -j 2 $$releases
+# Sign off 1.1 once 1.0's sign-off has ended
+signoff-counters-after-base: $(COUNTERS_RESULTS)/6_final.gds | signoff-base
+	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-counters
 
 # Sign off the 1.1 ECO and run the own checks on its database
 COUNTERS_SIGNOFF_FLAGS ?=
