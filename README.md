@@ -9,7 +9,48 @@ to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler req
 
 The picture is the routed and filled design of release 1.0 (run R9): the four banks in two rows of macros, the logic band
 between them, and the control logic in the centre. Release 1.1 keeps that layout and adds 747 cells in free sites, which
-`runs/oriole_qm_counters_eco.png` marks (run R10). `runs/oriole_qm_placed.png` shows the placed run R5.
+`runs/oriole_qm_counters_eco.png` marks (run R10). Release 1.2 keeps 1.1's layout and resizes its clock buffers in place
+(`runs/oriole_qm_lowpower_routed.png` and the clock network in `runs/oriole_qm_lowpower_clock_tree.png`, run R12).
+`runs/oriole_qm_placed.png` shows the placed run R5.
+
+## Release 1.2
+
+Release 1.2 cuts the block's power from 42.1 mW to 32.5 mW on the bench's workload run (typical corner), almost all of
+it in the clock network, which falls from 19.7 mW to 10.2 mW. It has 1.1's function, registers, ID (0x0A510002),
+outline, pins and pin order, and replaces 1.1 without change at the top. Software cannot tell 1.2 from 1.1 by ID.
+
+It is an ECO on 1.1's routed database, with 1.1's RTL, bench and design description. `lowpower/clock_power.tcl` resizes
+the clock buffers that switch in every cycle: the 565 leaves to flip-flops and clock gates go from `sg13g2_buf_16` to
+`sg13g2_buf_4`, the 87 buffers that drive leaves and the four macro leaves to `sg13g2_buf_8`, and the last buffer of each
+macro delay chain becomes a delay cell, so that the macros keep their lead on the flip-flops. The 47 dummy buffers that
+drive nothing are removed. Branches behind clock gates keep their sizes, and no other cell moves
+(`runs/power_analysis_1_1.rst` is the analysis and plan, `runs/lowpower_R12.rst` the run record).
+`signoff/oriole_qm_lowpower.toml` signs it off with 1.0's limits and the power limits of 1.2.
+
+| Target (run R12, commit 278866c) | Limit | 1.1 (R11) | 1.2 (R12) |
+|---|---|---|---|
+| Power, workload run, typical | at most 34.0 mW | 42.13 mW | 32.50 mW |
+| Clock network power | at most 12.0 mW | 19.75 mW | 10.24 mW |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
+| Setup, worst (func, slow) | at least 0 | +0.278 ns | +0.256 ns |
+| Hold, worst (func, fast) | at least 0 | +0.055 ns | +0.053 ns |
+| `core_clk` skew, slow (project script) | at most 0.6 ns | 0.466 ns | 0.525 ns |
+| Latest clock sink, slow (project script) | at most 2.7 ns | 2.322 ns | 2.452 ns |
+| Worst register clock-pin slew, typical | at most 150 ps | 74 ps | 96 ps |
+| IR drop, worst rail | at most 2% | 0.082% | 0.066% |
+| Utilization of the frozen outline (signoff) | reported | 53.51% | 53.00% |
+| Lines and branches covered, mutants caught | 90%, 90%, 85% | 98.6%, 97.8%, 90% | 98.6%, 97.8%, 90% |
+
+Status: release 1.2 passes sign-off, and the issue of a clean rebuild of all three releases in one run is open. Run
+R12 (`make lowpower-flow`, then `make signoff-lowpower LOWPOWER_SIGNOFF_FLAGS=--record`, in a fresh clone of commit
+278866c on R11's databases of 1.0 and 1.1) ended in SIGNOFF PASS for `signoff/oriole_qm_lowpower.toml` (30 passed),
+with the hand-off views reading back 26 of 26 and every project script passing on its database. `signoff run
+signoff/oriole_qm_lowpower.toml --release`, run separately on commit 2b85bf1, which adds R12's record, ended in SIGNOFF
+PASS (31 passed, record 23 of 23). Run R13, `make signoff` from an empty build folder in a fresh clone of 278866c,
+rebuilt all three databases equal byte for byte to R9's, R10's and R12's, and signed 1.0 off (SIGNOFF PASS), but its
+1.1 sign-off was killed for lack of memory while four sign-offs ran at once, and its 1.2 sign-off was stopped by hand
+(`runs/lowpower_R12.rst`). `make signoff` now runs two sign-offs at a time, and one clean run of it from an empty build
+folder is still to be made: by R13's stage times it takes about 4.7 hours. `signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -50,11 +91,12 @@ script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes
 low only; the random-level stops are in 1.1's bench.
 
 To build and sign off all three releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage
-if needed and signs 1.0 off, while it builds the 1.1 ECO and then the 1.2 ECO. Once both ECOs are built, it signs 1.1
-and 1.2 off beside 1.0. Each sign-off is followed by the project's own checks on its database, and 1.2's also by the
-hand-off views. The steps and logs are in `build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and
-`build/signoff/lowpower_steps` (1.2). Each sign-off takes 5 threads (`SIGNOFF_THREADS`), so that three sign-offs, or one
-beside an 8-thread ECO, fit the 15 cores. To build 1.0 alone, run `make flow-eco`, and `signoff run
+if needed and signs 1.0 off, while it builds the 1.1 ECO and then the 1.2 ECO. It signs 1.2 off beside 1.0 once 1.2's
+ECO is built, and 1.1 once 1.0's sign-off has ended, so that at most two sign-offs run at once: three side by side need
+more memory than the machine's 47 GB, and in run R13 one of them was killed for memory. Each sign-off is followed by
+the project's own checks on its database, and 1.2's also by the hand-off views. The steps and logs are in
+`build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and `build/signoff/lowpower_steps` (1.2). Each
+sign-off takes 5 threads (`SIGNOFF_THREADS`), so that two sign-offs, or one beside an 8-thread ECO, fit the 15 cores. To build 1.0 alone, run `make flow-eco`, and `signoff run
 signoff/oriole_qm.toml` signs it off.
 
 Release 1.2 is an ECO on the routed database of 1.1, with 1.1's RTL, bench and design description (`eco/design.json`),
@@ -147,7 +189,9 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
   CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
-  bench that must stay near 40 seconds; they saturate through the same logic form, which the equivalence check proves.
+  bench that must stay near 40 seconds. The six core counts use one expression in the RTL, which was read for these
+  three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
+  holds at 0xFFFF.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
@@ -168,8 +212,12 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   tree (the specification, Header check).
 - The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
   chains of 1.0, which the ECO does not change.
-- CI's mutants step runs signoff at 12 threads beside the 8-thread flow, which books more threads than the machine has
-  cores while the bench compiles; its times were measured on this machine, not on the CI machine.
+- CI's times were measured on this machine, not on the CI machine.
+- Release 1.2 sizes only the clock buffers. Gating the clocks of the registers that load under an enable (about 4.8 mW,
+  estimated in `runs/power_analysis_1_1.rst`) needs new synthesis and a new implementation and was not made, and logic
+  on paths with slack was not downsized.
+- Release 1.2's worst setup path is the scheduler's request length from its input port to `sch_req_ready` (+0.256 ns at
+  the slow corner, +0.303 ns in 1.1), whose input delay counts from a gated branch that the resized buffers made later.
 - `make model` needs rumur and runs outside CI.
 
 ### RTL freeze
@@ -190,9 +238,10 @@ specification, Size.
 | `doc/` | specification, interface description, integration notes and review table (reStructuredText) |
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
 | `eco/` | release 1.1: the RTL and bench patches, the copy's design description, the ECO stage and its make rules, and the notes on its surviving mutants |
-| `signoff/` | sign-off configurations of 1.0 and 1.1, the entries that they share, and the specification's limits; `signoff/pending` lists every open item with its figure |
+| `lowpower/` | release 1.2: the clock power ECO stage and its make rules |
+| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, the entries that they share, and the specification's limits of 1.0 and 1.2; `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
-| `runs/` | table of runs, a record of each run that decided something, and the layout picture |
+| `runs/` | table of runs, a record of each run that decided something, the layout pictures and the clock network picture of 1.2 |
 | `tests/cases/` | bad inputs that the project's checks must reject |
 
 ## Tools
@@ -219,7 +268,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
 | `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
 | `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
-| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 and 1.2 ECOs, then `signoff run` whole on 1.1, and on 1.2 with the hand-off views and their readback, and the project's own checks on each database (`SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS` and `LOWPOWER_SIGNOFF_FLAGS`, for example `--record`, pass flags to each run); the steps and their logs are in `build/signoff/steps`, `build/signoff/counters_steps` and `build/signoff/lowpower_steps` |
+| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 and 1.2 ECOs, then `signoff run` whole on 1.2 with the hand-off views and their readback, and on 1.1 after 1.0, and the project's own checks on each database (`SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS` and `LOWPOWER_SIGNOFF_FLAGS`, for example `--record`, pass flags to each run); the steps and their logs are in `build/signoff/steps`, `build/signoff/counters_steps` and `build/signoff/lowpower_steps` |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
 | `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
 | `make views` | the hand-off views of 1.2 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
