@@ -41,7 +41,7 @@ drive nothing are removed. Branches behind clock gates keep their sizes, and no 
 | Utilization of the frozen outline (signoff) | reported | 53.51% | 53.00% |
 | Lines and branches covered, mutants caught | 90%, 90%, 85% | 98.6%, 97.8%, 90% | 98.6%, 97.8%, 90% |
 
-Status: release 1.2 passes sign-off, and the issue of a clean rebuild of all three releases in one run is open. Run
+Status: release 1.2 passes sign-off, and a clean rebuild of all three releases in one run is still open. Run
 R12 (`make lowpower-flow`, then `make signoff-lowpower LOWPOWER_SIGNOFF_FLAGS=--record`, in a fresh clone of commit
 278866c on R11's databases of 1.0 and 1.1) ended in SIGNOFF PASS for `signoff/oriole_qm_lowpower.toml` (30 passed),
 with the hand-off views reading back 26 of 26 and every project script passing on its database. `signoff run
