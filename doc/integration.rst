@@ -357,7 +357,7 @@ Timing models
 Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which is written with them as ``README.md``.
 
 Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
-The 1.2 views of run R12 read back with all 26 checks passing.
+The 1.2 views of run R12, written again from a clean checkout of commit 4002765, read back with all 26 checks passing.
 The readback passes over the 75 spare flip-flops' clock pins, which sit on tie cells' nets, and fails on a clock pin on any other unclocked net (``make views-selftest``).
 The readback also times the worst path of each interface in each model against its budget with ideal clocks:
 

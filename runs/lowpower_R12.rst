@@ -88,6 +88,29 @@ Hold at the fast corner lost 2 ps.
 
 After the sign-off, ``make signoff-lowpower`` wrote the hand-off views, which read back with all 26 checks passing, and ran the project's own scripts on R12's database, all passing: utilization 53.00% of the frozen outline (target 53% within 1 point), the clock tree script (24 readings within 0.6 ns of skew and 2.7 ns of insertion), the scan shift simulation through all 16 chains of the routed netlist, the four-state reset check on 1.1's patched RTL (41 checks), and the floorplan and scan targets.
 
+Release run
+-----------
+
+``signoff run -j 6 signoff/oriole_qm_lowpower.toml --release`` ran separately, in a fresh clone of commit 2b85bf1, which adds R12's rows to ``runs/signoff.csv``, on R12's build folder.
+It ended in SIGNOFF PASS, 31 passed, in 66 minutes, with ``record`` passing 23 of 23 figures against R12's rows and ``rebuilt``, ``levels`` and ``faults`` not applicable.
+
+R12's views name a commit with uncommitted changes, because ``--record`` rewrites ``runs/signoff.csv``.
+``make views`` was therefore run again in a fresh clone of commit 4002765 on R12's build folder: the views' ``source.txt`` names that commit with no local changes, all 26 readback checks passed with the same interface slacks, and ``make views-selftest`` caught both planted faults.
+
+Run R13, a rebuild from an empty build folder
+---------------------------------------------
+
+Run R13 is ``make signoff`` in a fresh clone of commit 278866c with an empty build folder, started at the same time as R12 and with its default 5 threads a sign-off.
+It rebuilt 1.0 in 81 minutes, the 1.1 ECO in 21 and the 1.2 ECO in 22, and each database came out equal byte for byte to R9's, R10's and R12's (``cmp`` of ``1_2_yosys.v``, ``3_place.odb`` and the final ``.odb`` of each release; the GDS files differ only in their time stamps).
+1.0's sign-off ended in SIGNOFF PASS (30 passed) in 96 minutes, and all five own scripts passed on 1.0's database.
+
+R13 did not end with every step passing, and it is not the clean run that closes release 1.2.
+Its three sign-offs ran side by side, beside R12's sign-off and later 1.2's release run, and the machine's 47 GB ran out: the kernel killed 1.1's sign-off after 40 minutes (exit 137).
+1.2's sign-off in R13 was then stopped by hand after 46 minutes (exit 143), to keep the release run from the same fate, so R13 also wrote no views.
+The own scripts passed on R13's 1.1 and 1.2 databases (utilization, clock tree, scan shift, four-state reset, floorplan and scan targets).
+``make signoff`` now runs at most two sign-offs at once (1.1's after 1.0's), which no run has yet taken from an empty build folder.
+R13B_TEXT
+
 Power
 -----
 

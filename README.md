@@ -46,7 +46,8 @@ R12 (`make lowpower-flow`, then `make signoff-lowpower LOWPOWER_SIGNOFF_FLAGS=--
 278866c on R11's databases of 1.0 and 1.1) ended in SIGNOFF PASS for `signoff/oriole_qm_lowpower.toml` (30 passed),
 with the hand-off views reading back 26 of 26 and every project script passing on its database. `signoff run
 signoff/oriole_qm_lowpower.toml --release`, run separately on commit 2b85bf1, which adds R12's record, ended in SIGNOFF
-PASS (31 passed, record 23 of 23). Run R13, `make signoff` from an empty build folder in a fresh clone of 278866c,
+PASS (31 passed, record 23 of 23). The 1.2 views, written again from a clean checkout of commit 4002765 on R12's
+database, read back 26 of 26. Run R13, `make signoff` from an empty build folder in a fresh clone of 278866c,
 rebuilt all three databases equal byte for byte to R9's, R10's and R12's, and signed 1.0 off (SIGNOFF PASS), but its
 1.1 sign-off was killed for lack of memory while four sign-offs ran at once, and its 1.2 sign-off was stopped by hand
 (`runs/lowpower_R12.rst`). `make signoff` now runs two sign-offs at a time, and one clean run of it from an empty build
