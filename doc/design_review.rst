@@ -331,5 +331,5 @@ Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 pr
      - CI took 990 s with two bench compiles beside an 8-thread placement, already more threads than the 15 cores, and a third compile of the same bench would add to it.
      - medium
      - CI checks only 1.2's lock and design description, since 1.2's RTL is 1.1's, every signoff step in CI has an explicit thread count, and at most three steps run at once.
-     - F5_COVER
+     - ``.ci/run`` in a fresh clone of commit 4002765 with an empty HOME: all 9 steps passed in 1,658 s, while a 5-thread sign-off shared the cores; the mutants step is the longest, and CI is above its former 990 s
      - fixed in the plan

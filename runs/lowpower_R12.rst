@@ -116,7 +116,7 @@ Power
 
 The measured saving is 9.63 mW against the 9.58 mW that the trial estimated.
 Nearly all of it is internal power of the clock buffers (8.21 mW less internal and 1.42 mW less switching in all).
-The flip-flops clocked in every cycle draw 0.115 mW less, because their clock edges are slower.
+The flip-flops clocked in every cycle draw 0.115 mW less, with the slower clock edges at their pins (in the kit's Liberty a flip-flop's clock-pin internal power is about 3% lower at 97 ps of slew than at 19 ps).
 
 .. list-table:: Estimated and measured saving of each measure, mW
    :header-rows: 1

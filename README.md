@@ -213,7 +213,9 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   tree (the specification, Header check).
 - The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
   chains of 1.0, which the ECO does not change.
-- CI's times were measured on this machine, not on the CI machine.
+- CI's times were measured on this machine, not on the CI machine. With every step's threads within the 15 cores, CI
+  took 27.6 minutes at commit 4002765 beside a sign-off, above the 20 minutes that it should stay near, because the
+  mutants step builds its benches one after another at 5 threads.
 - Release 1.2 sizes only the clock buffers. Gating the clocks of the registers that load under an enable (about 4.8 mW,
   estimated in `runs/power_analysis_1_1.rst`) needs new synthesis and a new implementation and was not made, and logic
   on paths with slack was not downsized.
@@ -285,10 +287,10 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit fa0d047 it passed in 16.5 minutes (990 s) in a
-fresh clone with an empty HOME on this machine, while a sign-off run shared the cores. The mutants step of 1.0 and the
-bench of 1.1 each spend most of their time compiling a bench (962 s and 990 s side by side). Since then CI also checks
-the lock and design description of 1.2, and runs no bench of 1.2, whose RTL is 1.1's. It runs at most three steps at
-once, with 5 signoff threads for mutants and 2 for the 1.1 bench and the 1.2 check, so that beside the flow's 8 it books
-no more than 15 cores. At 5 threads the mutants step builds its third bench only after the first, and CI's time with
-these settings has not been measured.
+CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit 4002765 it passed in 27.6 minutes (1,658 s)
+in a fresh clone with an empty HOME on this machine, while a 5-thread sign-off shared the cores. It runs at most three
+steps at once, with 5 signoff threads for the mutants step and 2 for the 1.1 bench and the 1.2 check, so that beside
+the flow's 8 it books no more than the 15 cores. It checks the lock and design description of 1.2 and runs no bench of
+1.2, whose RTL is 1.1's. The mutants step is the longest (1,658 s): at 5 threads signoff builds its mutant bench only
+after the bench and coverage builds (821 s). CI therefore takes longer than the 990 s of commit fa0d047, when the
+mutants step booked 12 threads beside the flow's 8, and longer than the 20 minutes that it should stay near.
