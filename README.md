@@ -97,8 +97,9 @@ ECO is built, and 1.1 once 1.0's sign-off has ended, so that at most two sign-of
 more memory than the machine's 47 GB, and in run R13 one of them was killed for memory. Each sign-off is followed by
 the project's own checks on its database, and 1.2's also by the hand-off views. The steps and logs are in
 `build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and `build/signoff/lowpower_steps` (1.2). Each
-sign-off takes 5 threads (`SIGNOFF_THREADS`), so that two sign-offs, or one beside an 8-thread ECO, fit the 15 cores. To build 1.0 alone, run `make flow-eco`, and `signoff run
-signoff/oriole_qm.toml` signs it off.
+sign-off takes 5 threads (`SIGNOFF_THREADS`), so that two sign-offs, or one beside an 8-thread ECO, fit the 15 cores.
+To build 1.0 alone, run `make flow-eco`, and `signoff run signoff/oriole_qm.toml` signs it off. To build 1.1 alone, run
+`make eco-flow`, and `signoff run signoff/oriole_qm_counters.toml` signs it off.
 
 Release 1.2 is an ECO on the routed database of 1.1, with 1.1's RTL, bench and design description (`eco/design.json`),
 so it has no patch or synthesis step. `make lowpower-flow` copies 1.1's final database into the flow variant
