@@ -109,7 +109,8 @@ Its three sign-offs ran side by side, beside R12's sign-off and later 1.2's rele
 1.2's sign-off in R13 was then stopped by hand after 46 minutes (exit 143), to keep the release run from the same fate, so R13 also wrote no views.
 The own scripts passed on R13's 1.1 and 1.2 databases (utilization, clock tree, scan shift, four-state reset, floorplan and scan targets).
 ``make signoff`` now runs at most two sign-offs at once (1.1's after 1.0's), which no run has yet taken from an empty build folder.
-R13B_TEXT
+Afterwards ``make signoff-counters`` in R13's clone, on R13's build folder, beside the last 13 minutes of the release run and then a CI run, signed off R13's 1.1 database alone: SIGNOFF PASS, 31 passed, its record check included, in 94 minutes.
+So each release's database built from an empty folder has passed sign-off, 1.2's through R12 on the identical database, but not in one ``make signoff``.
 
 Power
 -----

@@ -50,7 +50,7 @@ PASS (31 passed, record 23 of 23). The 1.2 views, written again from a clean che
 database, read back 26 of 26. Run R13, `make signoff` from an empty build folder in a fresh clone of 278866c,
 rebuilt all three databases equal byte for byte to R9's, R10's and R12's, and signed 1.0 off (SIGNOFF PASS), but its
 1.1 sign-off was killed for lack of memory while four sign-offs ran at once, and its 1.2 sign-off was stopped by hand
-(`runs/lowpower_R12.rst`). `make signoff` now runs two sign-offs at a time, and one clean run of it from an empty build
+(`runs/lowpower_R12.rst`). R13's 1.1 database, signed off again alone afterwards, passed (31 passed). `make signoff` now runs two sign-offs at a time, and one clean run of it from an empty build
 folder is still to be made: by R13's stage times it takes about 4.7 hours. `signoff/pending` is empty.
 
 ## Release 1.1
