@@ -20,12 +20,14 @@ include eco/eco.mk
 include lowpower/lowpower.mk
 include signoff.mk
 
-.PHONY: help lint bench mutants ci clean
+.PHONY: help lint bench mutants coverage mutants-alone ci clean
 
 help:
 	@echo "make lint       Verilator lint of the RTL"
 	@echo "make bench      the testbench on the RTL, through signoff"
 	@echo "make mutants    bench, coverage and mutants, through signoff"
+	@echo "make coverage   coverage alone, through signoff"
+	@echo "make mutants-alone the mutants alone, through signoff"
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
 	@echo "make flow-picture the layout picture of the placed design"
@@ -55,22 +57,35 @@ bench:
 mutants:
 	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
+# Run coverage and mutants alone
+# Each bench build spends about 12 minutes compiling one large file on one
+# core, and one signoff run below 9 threads builds its benches one after
+# another, so CI runs bench, coverage and mutants as three runs side by side.
+MUTANTS_THREADS ?= 4
+coverage:
+	signoff run -j $(BENCH_THREADS) $(SIGNOFF_CONFIG) --only lock,design,coverage --out build/signoff/coverage
+
+mutants-alone:
+	signoff run -j $(MUTANTS_THREADS) $(SIGNOFF_CONFIG) --only lock,design,mutants --out build/signoff/mutants_alone
+
 # Give 1.1's bench a thread count
 # eco/eco.mk is an input of 1.1's ECO stamp and stays as it is, so the count
 # goes in front of the configuration that its bench rule passes.
 eco-bench: COUNTERS_CONFIG := -j $(BENCH_THREADS) $(COUNTERS_CONFIG)
 
 # CI steps side by side, each with its own log in build/ci
-# At most three steps run at once, so that mutants (5 threads), a bench or a
-# design check (2) and the flow (8) book no more than the 15 cores. Below 9
-# threads the mutants step builds its third bench only after the first, which
-# makes that step longer. 1.2's RTL is 1.1's, so CI checks 1.2's lock and
-# design description and runs no bench of it. Each step clears MAKEFLAGS, so
-# that the flow's own make never inherits -j or -k.
-CI_STEPS = eco-src mutants eco-bench lowpower-design reset-xcheck reset-xcheck-selftest flow-place flow-check flow-early
+# At most five steps run at once: the flow (8 threads), mutants (4), and the
+# 1.0 bench, its coverage and 1.1's bench (1 each), which books the 15 cores.
+# Once the flow is placed, the short steps take its place. 1.2's RTL is 1.1's,
+# so CI checks 1.2's lock and design description and runs no bench of it.
+# Each step clears MAKEFLAGS, so that the flow's own make never inherits -j or
+# -k.
+CI_STEPS = eco-src bench coverage mutants flow-place eco-bench lowpower-design reset-xcheck reset-xcheck-selftest \
+    flow-check flow-early
 CI_LOGS = build/ci
-CI_JOBS = 3
-CI_SIGNOFF_THREADS = 5
+CI_JOBS = 5
+CI_MUTANTS_THREADS = 4
+CI_BENCH_THREADS = 1
 CI_PLACED = $(FLOW_RESULTS)/3_place.odb
 
 # Run one step into its log and keep its exit status and time
@@ -103,8 +118,14 @@ ci:
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
+ci-bench:
+	$(call ci_step,bench,bench BENCH_THREADS=$(CI_BENCH_THREADS))
+
+ci-coverage:
+	$(call ci_step,coverage,coverage BENCH_THREADS=$(CI_BENCH_THREADS))
+
 ci-mutants:
-	$(call ci_step,mutants,mutants SIGNOFF_THREADS=$(CI_SIGNOFF_THREADS))
+	$(call ci_step,mutants,mutants-alone MUTANTS_THREADS=$(CI_MUTANTS_THREADS))
 
 # Patch 1.1's copy once for the two steps that read it
 # Both take the copy as it stands, so that neither rewrites its stamp while
@@ -113,7 +134,7 @@ ci-eco-src:
 	$(call ci_step,eco-src,eco-src)
 
 ci-eco-bench: ci-eco-src
-	$(call ci_step,eco-bench,-o $(ECO_SRC)/applied eco-bench)
+	$(call ci_step,eco-bench,-o $(ECO_SRC)/applied eco-bench BENCH_THREADS=$(CI_BENCH_THREADS))
 
 ci-lowpower-design: ci-eco-src
 	$(call ci_step,lowpower-design,-o $(ECO_SRC)/applied lowpower-design)
