@@ -325,11 +325,13 @@ Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 pr
      - A power patch in ``eco/patches/`` changes 1.1's content stamp, resynthesizes 1.1 and stops its ECO at the plan check, which expects 99 changed registers.
      - high
      - Release 1.2 has its own folder (``lowpower/``), flow variant, configuration and stamp, and nothing of it goes into ``eco/``.
-     - Run R12, in which make rebuilt only the 1.2 stage, and run R13, which rebuilt all three releases from an empty build folder and reproduced 1.1's final database byte for byte
+     - Run R12, in which make rebuilt only the 1.2 stage, and runs R13 and R14, which rebuilt all three releases from an empty build folder and reproduced 1.1's final database byte for byte
      - fixed in the plan
    * - F5
      - CI took 990 s with two bench compiles beside an 8-thread placement, already more threads than the 15 cores, and a third compile of the same bench would add to it.
      - medium
-     - CI checks only 1.2's lock and design description, since 1.2's RTL is 1.1's, every signoff step in CI has an explicit thread count, and at most three steps run at once.
-     - ``.ci/run`` in a fresh clone of commit 4002765 with an empty HOME: all 9 steps passed in 1,658 s, while a 5-thread sign-off shared the cores; the mutants step is the longest, and CI is above its former 990 s
+     - CI checks only 1.2's lock and design description, since 1.2's RTL is 1.1's, and every signoff step in CI has an explicit thread count.
+       The bench, coverage and mutants of 1.0 run as three signoff runs side by side, so that their bench builds overlap, and the threads of the steps that run at once add up to the 15 cores.
+     - ``.ci/run`` in a fresh clone of commit 4002765 with an empty HOME: all 9 steps passed in 1,658 s, with the mutants step the longest.
+       With the split, in a fresh clone of commit aef2b70: all 11 steps passed in 925 s, both times while a 5-thread sign-off shared the cores
      - fixed in the plan

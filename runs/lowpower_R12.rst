@@ -108,9 +108,43 @@ R13 did not end with every step passing, and it is not the clean run that closes
 Its three sign-offs ran side by side, beside R12's sign-off and later 1.2's release run, and the machine's 47 GB ran out: the kernel killed 1.1's sign-off after 40 minutes (exit 137).
 1.2's sign-off in R13 was then stopped by hand after 46 minutes (exit 143), to keep the release run from the same fate, so R13 also wrote no views.
 The own scripts passed on R13's 1.1 and 1.2 databases (utilization, clock tree, scan shift, four-state reset, floorplan and scan targets).
-``make signoff`` now runs at most two sign-offs at once (1.1's after 1.0's), which no run has yet taken from an empty build folder.
+``make signoff`` was then changed to run at most two sign-offs at once (1.1's after 1.0's), which R14 took from an empty build folder.
 Afterwards ``make signoff-counters`` in R13's clone, on R13's build folder, beside the last 13 minutes of the release run and then a CI run, signed off R13's 1.1 database alone: SIGNOFF PASS, 31 passed, its record check included, in 94 minutes.
 So each release's database built from an empty folder has passed sign-off, 1.2's through R12 on the identical database, but not in one ``make signoff``.
+
+Run R14, the clean rebuild that closes release 1.2
+--------------------------------------------------
+
+Run R14 is ``make signoff`` in a fresh clone of commit 7978b6a with an empty build folder and the default 5 threads a sign-off, with no other sign-off on the machine.
+It rebuilt 1.0 with its ECO in 74 minutes, then the 1.1 ECO in 20 and the 1.2 ECO in 18, and every database came out equal byte for byte to R12's build folder (``cmp`` of ``1_2_yosys.v``, ``3_place.odb`` and the final ``.odb`` of each release).
+1.0's sign-off started when its ECO ended, 1.2's beside it when 1.2's ECO ended, and 1.1's when 1.0's sign-off and its scripts had ended, so that no more than two sign-offs ran at once and none was killed.
+The whole run took 4 hours 9 minutes and ended with exit status 0.
+
+.. list-table:: Sign-offs of run R14
+   :header-rows: 1
+
+   * - Release
+     - Verdict
+     - Time
+     - Own steps
+   * - 1.0, ``signoff/oriole_qm.toml``
+     - SIGNOFF PASS, 30 passed, ``record`` 22 of 22
+     - 76 min
+     - 6 of 6 passed
+   * - 1.1, ``signoff/oriole_qm_counters.toml``
+     - SIGNOFF PASS, 31 passed, ``record`` 23 of 23
+     - 90 min
+     - 6 of 6 passed
+   * - 1.2, ``signoff/oriole_qm_lowpower.toml``
+     - SIGNOFF PASS, 31 passed, ``record`` 23 of 23
+     - 88 min
+     - 7 of 7 passed, the views among them (26 of 26 read back)
+
+The own steps are utilization, the clock tree script (24 readings within 0.6 ns of skew and 2.7 ns of insertion delay in each release), the scan shift simulation through all 16 chains, the four-state reset check (41 checks) and the floorplan and scan targets.
+1.2's figures equal R12's: 32.503 mW in all and 10.236 mW in the clock network, setup +0.256 ns at the slow corner, hold +0.053 ns at the fast corner, IR drop 0.066% and utilization 53.00%.
+1.1's equal R10's (setup +0.278 ns, hold +0.055 ns, 42.13 mW) and 1.0's equal R9's.
+The views' ``source.txt`` names commit 7978b6a with no local changes.
+R14 passes every release in one ``make signoff`` from an empty build folder, so release 1.2 is signed off.
 
 Power
 -----

@@ -196,7 +196,8 @@ The upper levels hold little power (trial G saves 0.27 mW over B) and set the in
 Measured
 --------
 
-The measured savings will be filled in from release 1.2's sign-off.
+Release 1.2's sign-off measured these savings in run R12, and again in run R14 on the same database (``runs/lowpower_R12.rst``).
+Measure 3 is not part of release 1.2 and was not made.
 
 .. list-table:: Savings against 1.1's 42.13 mW (mW)
    :header-rows: 1
@@ -206,16 +207,16 @@ The measured savings will be filled in from release 1.2's sign-off.
      - Measured saving
    * - Measure 1: free-running clock buffers sized to their loads, macro branches delayed
      - 9.0
-     - not yet run
+     - 8.94
    * - Measure 2: removal of the 47 ``clkload`` buffers
      - 0.69
-     - not yet run
+     - 0.69
    * - Measures 1 and 2 together (release 1.2)
      - 9.58
-     - not yet run
+     - 9.63
    * - Measure 3: clock gating of the registers that load under an enable (later, from synthesis)
      - 4.8
-     - not yet run
+     - not made
 
 How the tables are made
 -----------------------

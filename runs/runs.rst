@@ -9,7 +9,7 @@ placed database. From R4 on each run takes the flow from synthesis (R7 from the 
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
 empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
 ECO's added cells; trials T1, T2 and T4 are described in their record. R12 is release 1.2, an ECO on R10's routed database
-that resizes clock buffers, and R13 rebuilds and signs off all three releases from an empty build folder. A commit of "this record"
+that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -259,6 +259,30 @@ is the commit that adds the row.
      - 278866c
      - 48
      - 1.2 clock power ECO on R10's database, 1.2 signed off with ``--record``
+     - +0.256
+     - 0
+     - +0.053
+     - 0
+     - 0 (signoff drc)
+     - 48,355
+     - 970,352
+     - lowpower_R12.rst
+   * - R13
+     - 278866c
+     - 48
+     - make signoff from an empty build folder; 1.0 signed off, 1.1's sign-off killed for memory, 1.2's stopped by hand
+     - not read (database equal to R12's)
+     - not read
+     - not read
+     - 0
+     - not read
+     - 48,355
+     - 970,352
+     - lowpower_R12.rst
+   * - R14
+     - 7978b6a
+     - 48
+     - make signoff from an empty build folder; 1.0, 1.1 and 1.2 signed off
      - +0.256
      - 0
      - +0.053

@@ -41,17 +41,16 @@ drive nothing are removed. Branches behind clock gates keep their sizes, and no 
 | Utilization of the frozen outline (signoff) | reported | 53.51% | 53.00% |
 | Lines and branches covered, mutants caught | 90%, 90%, 85% | 98.6%, 97.8%, 90% | 98.6%, 97.8%, 90% |
 
-Status: release 1.2 passes sign-off, and a clean rebuild of all three releases in one run is still open. Run
-R12 (`make lowpower-flow`, then `make signoff-lowpower LOWPOWER_SIGNOFF_FLAGS=--record`, in a fresh clone of commit
-278866c on R11's databases of 1.0 and 1.1) ended in SIGNOFF PASS for `signoff/oriole_qm_lowpower.toml` (30 passed),
-with the hand-off views reading back 26 of 26 and every project script passing on its database. `signoff run
-signoff/oriole_qm_lowpower.toml --release`, run separately on commit 2b85bf1, which adds R12's record, ended in SIGNOFF
-PASS (31 passed, record 23 of 23). The 1.2 views, written again from a clean checkout of commit 4002765 on R12's
-database, read back 26 of 26. Run R13, `make signoff` from an empty build folder in a fresh clone of 278866c,
-rebuilt all three databases equal byte for byte to R9's, R10's and R12's, and signed 1.0 off (SIGNOFF PASS), but its
-1.1 sign-off was killed for lack of memory while four sign-offs ran at once, and its 1.2 sign-off was stopped by hand
-(`runs/lowpower_R12.rst`). R13's 1.1 database, signed off again alone afterwards, passed (31 passed). `make signoff` now runs two sign-offs at a time, and one clean run of it from an empty build
-folder is still to be made: by R13's stage times it takes about 4.7 hours. `signoff/pending` is empty.
+Status: release 1.2 is **signed off**. Run R14, `make signoff` from an empty build folder in a fresh clone of commit
+7978b6a, rebuilt 1.0, 1.1 and 1.2 to GDS and ended in SIGNOFF PASS for all three configurations
+(`signoff/oriole_qm.toml` 30 passed, `signoff/oriole_qm_counters.toml` 31 and `signoff/oriole_qm_lowpower.toml` 31, each
+with its record check), with every project script passing on each database and 1.2's hand-off views reading back 26 of
+26, in 4 hours 9 minutes (`runs/lowpower_R12.rst`). The figures above are R12's, and R14's equal them, since its
+databases are equal byte for byte to R12's. Run R12 (`make lowpower-flow`, then `make signoff-lowpower
+LOWPOWER_SIGNOFF_FLAGS=--record` in a fresh clone of commit 278866c on R11's databases of 1.0 and 1.1) wrote the record
+in `runs/signoff.csv`, and `signoff run signoff/oriole_qm_lowpower.toml --release` on commit 2b85bf1 ended in SIGNOFF
+PASS (31 passed, record 23 of 23). The commits after 7978b6a change CI's steps and the documents only.
+`signoff/pending` is empty.
 
 ## Release 1.1
 
@@ -80,21 +79,24 @@ all 26 checks passing. `signoff run signoff/oriole_qm_counters.toml --release`, 
 SIGNOFF PASS (31 passed) on commit fa0d047. `signoff/pending` is empty. The record is `runs/eco_counters_R10.rst`.
 Run R11, `make signoff` again from a clean checkout of commit a4a5047 (after both fixes) on the same build folder, ended
 in SIGNOFF PASS for both configurations (1.1: 31 passed, its record check included) with the same figures, and every
-project script passed on both databases, the 1.1 views and their readback among them.
+project script passed on both databases, the 1.1 views and their readback among them. Run R14 rebuilt 1.1 from an empty build
+folder, equal byte for byte to R10's database, and signed it off again (SIGNOFF PASS, 31 passed).
 
 ## Release 1.0
 
 Release 1.0 is the design of commit 0f42359 (run R9). It stays **signed off**, and `make signoff` still rebuilds its
 database from the frozen RTL and flow when its inputs change, and signs it off with `signoff/oriole_qm.toml`. In run R10
 1.0's stage inputs were unchanged, so make kept R9's database and signed it off again: SIGNOFF PASS, with every project
-script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). The RTL is frozen at commit
+script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). Run R14 rebuilt it from an empty build
+folder, equal byte for byte to R9's database, and signed it off again (SIGNOFF PASS, 30 passed). The RTL is frozen at commit
 08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
 low only; the random-level stops are in 1.1's bench.
 
 To build and sign off all three releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage
 if needed and signs 1.0 off, while it builds the 1.1 ECO and then the 1.2 ECO. It signs 1.2 off beside 1.0 once 1.2's
 ECO is built, and 1.1 once 1.0's sign-off has ended, so that at most two sign-offs run at once: three side by side need
-more memory than the machine's 47 GB, and in run R13 one of them was killed for memory. Each sign-off is followed by
+more memory than the machine's 47 GB, and in run R13 one of them was killed for memory. In run R14 the whole target
+took 4 hours 9 minutes from an empty build folder. Each sign-off is followed by
 the project's own checks on its database, and 1.2's also by the hand-off views. The steps and logs are in
 `build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and `build/signoff/lowpower_steps` (1.2). Each
 sign-off takes 5 threads (`SIGNOFF_THREADS`), so that two sign-offs, or one beside an 8-thread ECO, fit the 15 cores.
@@ -153,7 +155,7 @@ fast (x0.88) corners and 5% OCV. Release 1.0's figures in R10 equal those of R9 
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R10 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `eco/mutants.rst` | R10 |
 | Hand-off views read back | every check | 26 of 26 checks pass on 1.1's views, written in a clean checkout of commit 677d4bf after two fixes to the views scripts, and again in R11's `make signoff` (see Release 1.1) | R10, R11, `scripts/views_readback.sh` |
-| CI | about 20 minutes | 16.5 minutes (990 s) in a fresh clone with an empty HOME (commit fa0d047), beside a sign-off run on the same machine | `.ci/run` |
+| CI | about 20 minutes | 15.4 minutes (925 s) in a fresh clone with an empty HOME (commit aef2b70), beside a 5-thread sign-off on the same machine | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.1, from R10's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/counters`, which generates this table; ns):
@@ -214,9 +216,8 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   tree (the specification, Header check).
 - The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
   chains of 1.0, which the ECO does not change.
-- CI's times were measured on this machine, not on the CI machine. With every step's threads within the 15 cores, CI
-  took 27.6 minutes at commit 4002765 beside a sign-off, above the 20 minutes that it should stay near, because the
-  mutants step builds its benches one after another at 5 threads.
+- CI's times were measured on this machine, not on the CI machine, and beside a 5-thread sign-off. The split of the
+  bench, coverage and mutants into three runs (commit aef2b70) was measured once, at 925 s.
 - Release 1.2 sizes only the clock buffers. Gating the clocks of the registers that load under an enable (about 4.8 mW,
   estimated in `runs/power_analysis_1_1.rst`) needs new synthesis and a new implementation and was not made, and logic
   on paths with slack was not downsized.
@@ -260,10 +261,11 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most three steps run at once, and each step's log is in `build/ci` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | 1.0's nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
+| `make coverage`, `make mutants-alone` | coverage alone and mutants alone through signoff, as CI runs them beside `make bench` |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
 | `make flow-synth`, `flow-floorplan`, `flow-place` | one flow stage each; a stage reruns when its inputs change |
 | `make flow-check` | `scripts/check_floorplan.sh` on the placed database |
@@ -288,10 +290,12 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit 4002765 it passed in 27.6 minutes (1,658 s)
-in a fresh clone with an empty HOME on this machine, while a 5-thread sign-off shared the cores. It runs at most three
-steps at once, with 5 signoff threads for the mutants step and 2 for the 1.1 bench and the 1.2 check, so that beside
-the flow's 8 it books no more than the 15 cores. It checks the lock and design description of 1.2 and runs no bench of
-1.2, whose RTL is 1.1's. The mutants step is the longest (1,658 s): at 5 threads signoff builds its mutant bench only
-after the bench and coverage builds (821 s). CI therefore takes longer than the 990 s of commit fa0d047, when the
-mutants step booked 12 threads beside the flow's 8, and longer than the 20 minutes that it should stay near.
+CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit aef2b70 it passed in 15.4 minutes (925 s)
+in a fresh clone with an empty HOME on this machine, while a 5-thread sign-off shared the cores. It runs at most five
+steps at once: the flow through placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.1's
+bench with 1 each, so that together they book the 15 cores. Once the flow is placed, the short steps (1.2's lock and
+design description, the four-state reset check and its self-test, the floorplan and scan check and `signoff run
+--early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
+bench build spends about 12 minutes compiling one large file on one core, and a single run below 9 threads builds its
+benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). The mutants step is now the
+longest (925 s), ahead of 1.1's bench (847 s). CI runs no bench of 1.2, whose RTL is 1.1's.
