@@ -40,6 +40,7 @@ help:
 	@echo "make eco-picture the layout picture of the ECO's added cells"
 	@echo "make lowpower-flow release 1.2: the clock power ECO on the routed 1.1 design"
 	@echo "make lowpower-design lock and design description of 1.2, through signoff"
+	@echo "make check-patches no patch of 1.2 changes the bench (check-patches-selftest: a bad patch must fail)"
 	@echo "make lowpower-picture the layout and clock network pictures of 1.2 in runs/"
 	@echo "make ci         what CI runs"
 
@@ -80,8 +81,8 @@ eco-bench: COUNTERS_CONFIG := -j $(BENCH_THREADS) $(COUNTERS_CONFIG)
 # so CI checks 1.2's lock and design description and runs no bench of it.
 # Each step clears MAKEFLAGS, so that the flow's own make never inherits -j or
 # -k.
-CI_STEPS = eco-src bench coverage mutants flow-place eco-bench lowpower-design reset-xcheck reset-xcheck-selftest \
-    flow-check flow-early
+CI_STEPS = eco-src bench coverage mutants flow-place eco-bench lowpower-design check-patches check-patches-selftest \
+    reset-xcheck reset-xcheck-selftest flow-check flow-early
 CI_LOGS = build/ci
 CI_JOBS = 5
 CI_MUTANTS_THREADS = 4
@@ -138,6 +139,12 @@ ci-eco-bench: ci-eco-src
 
 ci-lowpower-design: ci-eco-src
 	$(call ci_step,lowpower-design,-o $(ECO_SRC)/applied lowpower-design)
+
+ci-check-patches:
+	$(call ci_step,check-patches,check-patches)
+
+ci-check-patches-selftest:
+	$(call ci_step,check-patches-selftest,check-patches-selftest)
 
 ci-reset-xcheck:
 	$(call ci_step,reset-xcheck,reset-xcheck)
@@ -196,6 +203,18 @@ reset-xcheck-selftest:
 	    echo "reset_xcheck: the LAN reset held off was not caught"; exit 1; \
 	else \
 	    echo "reset_xcheck: the LAN reset held off was caught, as it must be"; \
+	fi
+
+# Bench rule of 1.2's patches, and its run on a patch that must fail
+.PHONY: check-patches check-patches-selftest
+check-patches:
+	scripts/check_patches.sh
+
+check-patches-selftest:
+	@if scripts/check_patches.sh tests/cases/lowpower_bench_id.patch; then \
+	    echo "check_patches: the 1.2 patch to the bench was not caught"; exit 1; \
+	else \
+	    echo "check_patches: the 1.2 patch to the bench was caught, as it must be"; \
 	fi
 
 # Own routed checks on bad inputs that must fail

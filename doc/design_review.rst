@@ -319,6 +319,7 @@ Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 pr
      - The locked limits of 1.2 set ``[power]`` and hold ``workload_ns`` to 149,560 to 149,860 ns.
        ``signoff validate`` refuses a configuration that sets another power corner (``power.corner is already set, to another value, by an included file``).
        The testbench files and 1.1's bench patch are in the lock, and 1.2, an ECO, has no patch of its own, so it runs 1.1's bench exactly.
+       ``scripts/check_patches.sh`` in CI refuses a patch under ``lowpower/`` that changes ``tb/``, and a second bench patch in ``eco/patches/``.
      - ``lock``, ``power`` and ``goals`` of 1.2 in run R12 (the whole workload run of 149,711 ns in ``func`` at ``typ_1p20V_25C``), and ``signoff validate`` on a configuration that sets another corner, which stopped with the message above
      - fixed in the plan
    * - F4

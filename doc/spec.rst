@@ -1495,7 +1495,7 @@ Release 1.2
 Release 1.2 lowers the block's power, mostly in the clock network, and has 1.1's function, registers, outline, pins and pin order, so it can replace 1.1 without change at the top.
 Its ID stays 0x0A510002, the value that the testbench checks, so software cannot tell release 1.2 from release 1.1 by reading ID.
 It is made as an ECO on the routed database of release 1.1, and its RTL, testbench and design description are 1.1's (``eco/design.json``).
-There is no patch of its own, so 1.2 runs 1.1's bench exactly.
+There is no patch of its own, so 1.2 runs 1.1's bench exactly, and a patch under ``lowpower/`` that changes the bench is refused by the patch check (``scripts/check_patches.sh``).
 
 Clock buffers
 -------------

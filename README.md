@@ -108,7 +108,10 @@ so it has no patch or synthesis step. `make lowpower-flow` copies 1.1's final da
 `lowpower`, runs the stage `lowpower/clock_power.tcl` on it, which resizes and removes clock buffers, and writes the
 final reports, netlist and GDS there. The stage reruns when the content of `lowpower/clock_power.tcl` or
 `lowpower/lowpower.mk` changes. `signoff run signoff/oriole_qm_lowpower.toml` signs 1.2 off, and `make lowpower-design`
-checks its lock and design description alone, as CI does.
+checks its lock and design description alone, as CI does. Because 1.2 has no patch step, `make check-patches`
+(`scripts/check_patches.sh`, in CI) holds the rule of one: it fails on any patch under `lowpower/` that changes `tb/`,
+and on any patch in `eco/patches/` other than 1.1's bench patch that changes `tb/`. `make check-patches-selftest` runs
+it on `tests/cases/lowpower_bench_id.patch`, a 1.2 patch to the bench's ID, which must fail.
 
 Hand-off to chip integration:
 - `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
@@ -261,7 +264,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the four-state reset check and its self-test and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the patch check and the four-state reset check with their self-tests and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | 1.0's nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
@@ -287,6 +290,7 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make views-readback`, `make views-selftest` | the readback of the last views alone, and on a copy with a stale pin in its constraints that must fail |
 | `python3 scripts/slack_table.py build/signoff/full` | worst setup, hold, recovery and removal slack of each clock, by mode and corner, from a signoff run's timing tables |
 | `ORIOLE_ODB=DB openroad -exit scripts/unit_area.tcl` | standard cells, flip-flops and area by unit of a database |
+| `make check-patches` | no patch of 1.2 changes the bench, and 1.1's bench comes from its one bench patch; `make check-patches-selftest` runs it on a bad patch that must fail |
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
@@ -294,8 +298,8 @@ CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit aef2b
 in a fresh clone with an empty HOME on this machine, while a 5-thread sign-off shared the cores. It runs at most five
 steps at once: the flow through placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.1's
 bench with 1 each, so that together they book the 15 cores. Once the flow is placed, the short steps (1.2's lock and
-design description, the four-state reset check and its self-test, the floorplan and scan check and `signoff run
---early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
+design description, the patch check and the four-state reset check with their self-tests, the floorplan and scan check
+and `signoff run --early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
 bench build spends about 12 minutes compiling one large file on one core, and a single run below 9 threads builds its
 benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). The mutants step is now the
 longest (925 s), ahead of 1.1's bench (847 s). CI runs no bench of 1.2, whose RTL is 1.1's.
