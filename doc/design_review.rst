@@ -334,5 +334,6 @@ Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 pr
      - CI checks only 1.2's lock and design description, since 1.2's RTL is 1.1's, and every signoff step in CI has an explicit thread count.
        The bench, coverage and mutants of 1.0 run as three signoff runs side by side, so that their bench builds overlap, and the threads of the steps that run at once add up to the 15 cores.
      - ``.ci/run`` in a fresh clone of commit 4002765 with an empty HOME: all 9 steps passed in 1,658 s, with the mutants step the longest.
-       With the split, in a fresh clone of commit aef2b70: all 11 steps passed in 925 s, both times while a 5-thread sign-off shared the cores
+       With the split, in a fresh clone of commit aef2b70: all 11 steps passed in 925 s, both times while a 5-thread sign-off shared the cores.
+       Alone on the machine, in a fresh clone of commit ab7f16a, all 13 steps passed in 857 s
      - fixed in the plan

@@ -49,7 +49,7 @@ with its record check), with every project script passing on each database and 1
 databases are equal byte for byte to R12's. Run R12 (`make lowpower-flow`, then `make signoff-lowpower
 LOWPOWER_SIGNOFF_FLAGS=--record` in a fresh clone of commit 278866c on R11's databases of 1.0 and 1.1) wrote the record
 in `runs/signoff.csv`, and `signoff run signoff/oriole_qm_lowpower.toml --release` on commit 2b85bf1 ended in SIGNOFF
-PASS (31 passed, record 23 of 23). The commits after 7978b6a change CI's steps and the documents only.
+PASS (31 passed, record 23 of 23). The commits after 7978b6a change only CI's steps, the new patch check among them, and the documents.
 `signoff/pending` is empty.
 
 ## Release 1.1
@@ -158,7 +158,7 @@ fast (x0.88) corners and 5% OCV. Release 1.0's figures in R10 equal those of R9 
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R10 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control; the survivors are explained in `eco/mutants.rst` | R10 |
 | Hand-off views read back | every check | 26 of 26 checks pass on 1.1's views, written in a clean checkout of commit 677d4bf after two fixes to the views scripts, and again in R11's `make signoff` (see Release 1.1) | R10, R11, `scripts/views_readback.sh` |
-| CI | about 20 minutes | 15.4 minutes (925 s) in a fresh clone with an empty HOME (commit aef2b70), beside a 5-thread sign-off on the same machine | `.ci/run` |
+| CI | about 20 minutes | 14.3 minutes (857 s) in a fresh clone with an empty HOME (commit ab7f16a), alone on the same machine; 925 s at commit aef2b70 beside a 5-thread sign-off | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.1, from R10's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/counters`, which generates this table; ns):
@@ -219,8 +219,7 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   tree (the specification, Header check).
 - The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
   chains of 1.0, which the ECO does not change.
-- CI's times were measured on this machine, not on the CI machine, and beside a 5-thread sign-off. The split of the
-  bench, coverage and mutants into three runs (commit aef2b70) was measured once, at 925 s.
+- CI's times were measured on this machine, not on the CI machine.
 - Release 1.2 sizes only the clock buffers. Gating the clocks of the registers that load under an enable (about 4.8 mW,
   estimated in `runs/power_analysis_1_1.rst`) needs new synthesis and a new implementation and was not made, and logic
   on paths with slack was not downsized.
@@ -294,12 +293,13 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit aef2b70 it passed in 15.4 minutes (925 s)
-in a fresh clone with an empty HOME on this machine, while a 5-thread sign-off shared the cores. It runs at most five
+CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit ab7f16a it passed all 13 steps in 14.3
+minutes (857 s) in a fresh clone with an empty HOME, alone on this machine, and at commit aef2b70 in 925 s while a
+5-thread sign-off shared the cores. It runs at most five
 steps at once: the flow through placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.1's
 bench with 1 each, so that together they book the 15 cores. Once the flow is placed, the short steps (1.2's lock and
 design description, the patch check and the four-state reset check with their self-tests, the floorplan and scan check
 and `signoff run --early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
 bench build spends about 12 minutes compiling one large file on one core, and a single run below 9 threads builds its
 benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). The mutants step is now the
-longest (925 s), ahead of 1.1's bench (847 s). CI runs no bench of 1.2, whose RTL is 1.1's.
+longest (857 s), ahead of 1.1's bench (805 s). CI runs no bench of 1.2, whose RTL is 1.1's.
