@@ -49,8 +49,8 @@ with its record check), with every project script passing on each database and 1
 databases are equal byte for byte to R12's. Run R12 (`make lowpower-flow`, then `make signoff-lowpower
 LOWPOWER_SIGNOFF_FLAGS=--record` in a fresh clone of commit 278866c on R11's databases of 1.0 and 1.1) wrote the record
 in `runs/signoff.csv`, and `signoff run signoff/oriole_qm_lowpower.toml --release` on commit 2b85bf1 ended in SIGNOFF
-PASS (31 passed, record 23 of 23). The commits after 7978b6a change only CI's steps, the new patch check among them, and the documents.
-`signoff/pending` is empty.
+PASS (31 passed, record 23 of 23). The commits after 7978b6a change only CI's steps, the new patch check among them,
+and the documents. `signoff/pending` is empty.
 
 ## Release 1.1
 
