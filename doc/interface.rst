@@ -7,9 +7,8 @@ The scheduler learns of every stored packet on the scheduler port, and the host 
 Each port belongs to one of four asynchronous clock domains, and each domain has its own reset.
 
 This document gives what you see at the ports and registers, fully enough to verify the block from outside.
-It describes releases 1.1 and 1.2, which are the same at the ports and registers.
-Release 1.2 lowers the power inside and keeps 1.1's ID, so software cannot tell the two apart by reading ID.
-Release 1.0 differs only in the ID register and the drop and error counters, as the Registers section states.
+It describes release 1.3.
+Releases 1.1 and 1.2 differ from it only in the ID register and in the response to the queue registers of absent queues, and release 1.0 also in the drop and error counters, as the section Earlier releases states.
 How the block works inside is in the ORIOLE-QM specification.
 Every output is driven from a register, and every input is registered before it is used, except as stated for ``sch_req_ready``.
 
@@ -317,9 +316,14 @@ Every access has at least one wait state, and ``apb_pready`` is high for one cyc
 With all clocks at their nominal rates an access takes about 8 ``apb_clk`` cycles from its setup phase to ``apb_pready``, and up to about 3 more when it follows another access closely.
 There is no time-out.
 
-``apb_pslverr`` is high only for an access that was carried out while the core domain was in reset or its side of the APB crossing was flushed.
+``apb_pslverr`` is high with ``apb_pready`` for two kinds of access, reads and writes alike:
+
+* an access to THRESHOLD[q] (0x400 + 4q) or OCCUPANCY[q] (0x800 + 4q) of a queue ``q`` at or above ``NUM_QUEUES``, which with 48 queues is an address from 0x4C0 to 0x5FF or from 0x8C0 to 0x9FF
+* an access that was carried out while the core domain was in reset or its side of the APB crossing was flushed
+
 Such an access has no effect, and a read returns 0.
-An access to an unmapped address completes without error, reads 0 and ignores a write.
+Software set up for more queues than the block has therefore sees a bus error instead of losing its thresholds.
+An access to any other unmapped address completes without error, reads 0 and ignores a write.
 A write to a read-only register is ignored.
 
 
@@ -341,7 +345,7 @@ Bits that a register does not define read 0, and writes to them are ignored.
    * - 0x000
      - ID
      - RO
-     - 0x0A510002
+     - 0x0A510003
      - block number and revision
    * - 0x004
      - NUM_QUEUES
@@ -429,7 +433,7 @@ Bits that a register does not define read 0, and writes to them are ignored.
      - 0
      - bits 11:0, queue ``q``'s occupancy in 64-bit words, for ``q`` below ``NUM_QUEUES``
 
-THRESHOLD and OCCUPANCY addresses of queues at or above ``NUM_QUEUES`` are unmapped.
+THRESHOLD and OCCUPANCY addresses of queues at or above ``NUM_QUEUES`` hold no register, and an access to them ends in an error, as the APB port section gives.
 A threshold of 0 admits nothing.
 Occupancy counts the words of every admitted packet of the queue whose read has not started, including packets not yet stored.
 
@@ -453,12 +457,28 @@ Every register of the core domain is reset by the core reset only, except DROP_L
      - 0x0A51
    * - 15:0
      - revision
-     - 0x0002 in releases 1.1 and 1.2, 0x0001 in release 1.0
+     - 0x0003
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-In release 1.0 ID reads 0x0A510001, and all nine counters from 0x020 to 0x040 wrap from 0xFFFF to 0, DROP_LINE_FULL included.
+You can tell release 1.3 from the earlier releases by reading ID.
+Releases 1.1 and 1.2 are the same at the ports and registers, because 1.2 lowers the power inside only, and you cannot tell them apart by reading ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Release
+     - ID
+     - Differences from release 1.3
+   * - 1.1, 1.2
+     - 0x0A510002
+     - An access to THRESHOLD or OCCUPANCY of a queue at or above ``NUM_QUEUES`` completes without error, like one to any other unmapped address.
+   * - 1.0
+     - 0x0A510001
+     - As in 1.1, and all nine counters from 0x020 to 0x040 wrap from 0xFFFF to 0, DROP_LINE_FULL included.
+
 Everything else in this document holds for every release.
 
 
