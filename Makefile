@@ -6,10 +6,12 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/oriole_qm.toml
 
 # Signoff threads
-# make signoff runs one sign-off beside an 8-thread ECO, or two sign-offs side
-# by side, so 5 threads each keep it within the machine's 15 cores.
+# make signoff runs one sign-off beside the 8-thread build chain, or two
+# sign-offs side by side, so 5 threads each keep it within the machine's 15
+# cores.
 SIGNOFF_THREADS ?= 5
 BENCH_THREADS ?= 2
+DESIGN_THREADS ?= 1
 
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -18,6 +20,7 @@ include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
+include metalfix/metalfix.mk
 include signoff.mk
 
 .PHONY: help lint bench mutants coverage mutants-alone ci clean
@@ -31,16 +34,23 @@ help:
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
 	@echo "make flow-picture the layout picture of the placed design"
-	@echo "make signoff    1.0 to GDS and both ECOs, signoff whole on 1.0, 1.1 and 1.2, then the project's own checks"
+	@echo "make signoff    1.0 to 1.3 to GDS, signoff whole on 1.3 and on each of 1.0, 1.1 and 1.2 that differs from its last pass"
+	@echo "make signoff-all the same, with signoff whole on all four releases"
+	@echo "make signoff-base, signoff-counters, signoff-lowpower, signoff-metalfix  one release built and signed off alone"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
-	@echo "make views      the hand-off views of 1.2 in build/views"
+	@echo "make release-checksums the checksums of 1.0, 1.1 and 1.2 from a run's build (CHECKSUMS_RUN, CHECKSUMS_BUILD)"
+	@echo "make checksums-selftest the release checksum comparison on a changed byte and a missing database, which must differ"
+	@echo "make views      the hand-off views of 1.3 in build/views"
 	@echo "make eco-flow   release 1.1: the counters ECO on the routed 1.0 design (eco-src, eco-synth, eco-cones first)"
+	@echo "make eco-design lock and design description of 1.1, through signoff"
 	@echo "make eco-bench  the patched bench on the patched RTL, through signoff"
 	@echo "make eco-mutants bench, coverage and mutants of the patched RTL"
 	@echo "make eco-picture the layout picture of the ECO's added cells"
 	@echo "make lowpower-flow release 1.2: the clock power ECO on the routed 1.1 design"
 	@echo "make lowpower-design lock and design description of 1.2, through signoff"
 	@echo "make check-patches no patch of 1.2 changes the bench (check-patches-selftest: a bad patch must fail)"
+	@echo "make metalfix-flow release 1.3: the metal-only ECO on the routed 1.2 design (metalfix-src, metalfix-synth, metalfix-cones first)"
+	@echo "make metalfix-design, metalfix-bench, metalfix-mutants  lock and design, bench, and mutants of 1.3, through signoff"
 	@echo "make lowpower-picture the layout and clock network pictures of 1.2 in runs/"
 	@echo "make ci         what CI runs"
 
@@ -74,15 +84,27 @@ mutants-alone:
 # goes in front of the configuration that its bench rule passes.
 eco-bench: COUNTERS_CONFIG := -j $(BENCH_THREADS) $(COUNTERS_CONFIG)
 
+# Check the lock and the design description of 1.1
+.PHONY: eco-design
+eco-design: $(ECO_SRC)/applied
+	signoff run -j $(DESIGN_THREADS) $(COUNTERS_CONFIG) --only lock,design --out build/signoff/counters_design
+
+# Run 1.2's design check on one thread
+# Its rule passes -j 2 and lowpower/lowpower.mk is a stamp input of 1.2, so a
+# second -j goes in front of the configuration. signoff takes the last one.
+lowpower-design: LOWPOWER_CONFIG := -j $(DESIGN_THREADS) $(LOWPOWER_CONFIG)
+
 # CI steps side by side, each with its own log in build/ci
 # At most five steps run at once: the flow (8 threads), mutants (4), and the
-# 1.0 bench, its coverage and 1.1's bench (1 each), which books the 15 cores.
-# Once the flow is placed, the short steps take its place. 1.2's RTL is 1.1's,
-# so CI checks 1.2's lock and design description and runs no bench of it.
-# Each step clears MAKEFLAGS, so that the flow's own make never inherits -j or
-# -k.
-CI_STEPS = eco-src bench coverage mutants flow-place eco-bench lowpower-design check-patches check-patches-selftest \
-    reset-xcheck reset-xcheck-selftest flow-check flow-early
+# 1.0 bench, its coverage and 1.3's bench (1 each), which books the 15 cores.
+# Once the flow is placed, the short steps take its place. 1.1's RTL and bench
+# are frozen, so CI checks only its lock and design description, and make
+# signoff-all runs its bench. 1.2's RTL is 1.1's, so CI checks 1.2's lock and
+# design description and runs no bench of it. The design checks take one
+# thread each. Each step clears MAKEFLAGS, so that the flow's own make never
+# inherits -j or -k.
+CI_STEPS = eco-src metalfix-src bench coverage mutants flow-place metalfix-bench eco-design lowpower-design metalfix-design \
+    check-patches check-patches-selftest reset-xcheck reset-xcheck-selftest flow-check flow-early
 CI_LOGS = build/ci
 CI_JOBS = 5
 CI_MUTANTS_THREADS = 4
@@ -134,11 +156,21 @@ ci-mutants:
 ci-eco-src:
 	$(call ci_step,eco-src,eco-src)
 
-ci-eco-bench: ci-eco-src
-	$(call ci_step,eco-bench,-o $(ECO_SRC)/applied eco-bench BENCH_THREADS=$(CI_BENCH_THREADS))
+ci-eco-design: ci-eco-src
+	$(call ci_step,eco-design,-o $(ECO_SRC)/applied eco-design)
 
 ci-lowpower-design: ci-eco-src
 	$(call ci_step,lowpower-design,-o $(ECO_SRC)/applied lowpower-design)
+
+# Patch 1.3's copy once for the two steps that read it
+ci-metalfix-src:
+	$(call ci_step,metalfix-src,metalfix-src)
+
+ci-metalfix-bench: ci-metalfix-src
+	$(call ci_step,metalfix-bench,-o $(METALFIX_SRC)/applied metalfix-bench BENCH_THREADS=$(CI_BENCH_THREADS))
+
+ci-metalfix-design: ci-metalfix-src
+	$(call ci_step,metalfix-design,-o $(METALFIX_SRC)/applied metalfix-design)
 
 ci-check-patches:
 	$(call ci_step,check-patches,check-patches)

@@ -1,5 +1,6 @@
 # ORIOLE-QM sign-off and hand-off views
 
+SIGNOFF_CMD ?= signoff
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_STEPS ?= build/signoff/steps
 SIGNOFF_FLAGS ?=
@@ -8,13 +9,27 @@ FINAL_REPORTS ?= $(FLOW_WORK)/reports/ihp-sg13g2/oriole_qm/base
 PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 VIEWS_DIR ?= build/views
 VIEWS_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+RELEASE_CHECKSUMS = signoff/release_checksums.txt
 
-.PHONY: signoff signoff-scripts views views-readback views-selftest
+.PHONY: signoff signoff-all signoff-scripts views views-readback views-selftest
 
 # Run one step, keep its log and exit status, and go on whatever it returns
-signoff_step = @steps=$(if $(3),$(3),$(SIGNOFF_STEPS)); mkdir -p $$steps; echo "signoff: step $(1) ($(2))"; start=$$SECONDS; \
-    { $(2); } 2>&1 | tee $$steps/$(1).log; \
-    echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $$steps/$(1).status
+signoff_step = @$(call signoff_step_command,$(1),$(2),$(if $(3),$(3),$(SIGNOFF_STEPS)))
+
+# Run a step only when the steps named in $(4) (folder/step) have passed
+# A step that is not run gets a log that says why and no status, so the
+# summary counts it as failed.
+signoff_step_after = @$(call signoff_step_command,$(1),$(2),$(3),$(4))
+
+step_passed = [ "$$(cut -d' ' -f1 $(1).status 2>/dev/null)" = 0 ]
+
+signoff_step_command = mkdir -p $(3); \
+    for needed in $(4); do \
+        $(call step_passed,$$needed) || { echo "signoff: step $(1) not run, because $$needed did not pass" | tee $(3)/$(1).log; exit 0; }; \
+    done; \
+    echo "signoff: step $(1) ($(2))"; start=$$SECONDS; \
+    { $(2); } 2>&1 | tee $(3)/$(1).log; \
+    echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $(3)/$(1).status
 
 # Run the project's own checks on the routed design
 SIGNOFF_SCRIPTS = utilization clock_tree scan_shift reset_xcheck check_floorplan
@@ -26,51 +41,115 @@ $(call signoff_step,reset_xcheck,RESET_XCHECK_DIR=$(SIGNOFF_STEPS)/reset_xcheck 
 $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/6_final.odb flow/oriole_qm.pins)
 endef
 
-# Write the hand-off views and read them back
-views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(LOWPOWER_RESULTS) $(LOWPOWER_PARASITICS) $(VIEWS_DIR)
+# Write the hand-off views of release 1.3 and read them back
+views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(METALFIX_RESULTS) $(METALFIX_PARASITICS) $(VIEWS_DIR)
 
-# Rebuild 1.0 to GDS, then sign off 1.0, 1.1 and 1.2, two at a time
-# 1.0's sign-off starts at once, while the two ECOs are built, and 1.2's
-# starts beside it when its ECO is done. 1.1's waits for 1.0's to end, because
-# three sign-offs side by side need more memory than the machine has (one was
-# killed for memory in run R13). Every later step runs even when an earlier
-# one fails, so that one pass lists all the work.
-signoff: $(ECO_RESULTS)/6_final.gds
-	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS) $(LOWPOWER_STEPS)
-	@MAKEFLAGS= $(MAKE) --no-print-directory -k -j 2 signoff-base signoff-lowpower signoff-counters-after-base; \
-	python3 scripts/signoff_summary.py $(SIGNOFF_STEPS) signoff $(SIGNOFF_SCRIPTS); base=$$?; \
-	python3 scripts/signoff_summary.py $(COUNTERS_STEPS) signoff $(SIGNOFF_SCRIPTS); counters=$$?; \
-	python3 scripts/signoff_summary.py $(LOWPOWER_STEPS) signoff views $(SIGNOFF_SCRIPTS); lowpower=$$?; \
-	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS), 1.2 in $(LOWPOWER_STEPS)"; \
-	[ $$base -eq 0 ] && [ $$counters -eq 0 ] && [ $$lowpower -eq 0 ]
+# Sign off one release and run the own checks on its database
+# Arguments: configuration with its flags, sign-off folder, steps folder,
+# results folder, design description.
+define release_signoff
+$(call signoff_step,signoff,$(SIGNOFF_CMD) run -j $(SIGNOFF_THREADS) $(1) --out $(2),$(3))
+@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only FINAL_RESULTS=$(4) PARASITICS=$(2)/parasitics \
+    SIGNOFF_STEPS=$(3) RESET_XCHECK_DESIGN=$(5)
+endef
 
-.PHONY: signoff-base signoff-counters signoff-counters-after-base signoff-lowpower
+.PHONY: signoff-base signoff-counters signoff-lowpower signoff-metalfix
 
-# Sign off 1.0 and run the own checks on its database
+# Sign off each release alone, building it first if needed
 signoff-base: $(ECO_RESULTS)/6_final.gds
-	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT))
-	$(signoff_scripts)
+	$(call release_signoff,$(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_STEPS),$(ECO_RESULTS),design.json)
 
-# Sign off 1.1 once 1.0's sign-off has ended
-signoff-counters-after-base: $(COUNTERS_RESULTS)/6_final.gds | signoff-base
-	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-counters
-
-# Sign off the 1.1 ECO and run the own checks on its database
 COUNTERS_SIGNOFF_FLAGS ?=
-COUNTERS_SCRIPTS = FINAL_RESULTS=$(COUNTERS_RESULTS) PARASITICS=$(COUNTERS_PARASITICS) SIGNOFF_STEPS=$(COUNTERS_STEPS) \
-    RESET_XCHECK_DESIGN=eco/design.json
 signoff-counters: $(COUNTERS_RESULTS)/6_final.gds
-	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(COUNTERS_SIGNOFF_FLAGS) $(COUNTERS_CONFIG) --out $(COUNTERS_SIGNOFF_OUT),$(COUNTERS_STEPS))
-	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only $(COUNTERS_SCRIPTS)
+	$(call release_signoff,$(COUNTERS_SIGNOFF_FLAGS) $(COUNTERS_CONFIG),$(COUNTERS_SIGNOFF_OUT),$(COUNTERS_STEPS),$(COUNTERS_RESULTS),eco/design.json)
 
-# Sign off the 1.2 ECO, write its views, and run the own checks on its database
 LOWPOWER_SIGNOFF_FLAGS ?=
-LOWPOWER_SCRIPTS = FINAL_RESULTS=$(LOWPOWER_RESULTS) PARASITICS=$(LOWPOWER_PARASITICS) SIGNOFF_STEPS=$(LOWPOWER_STEPS) \
-    RESET_XCHECK_DESIGN=eco/design.json
 signoff-lowpower: $(LOWPOWER_RESULTS)/6_final.gds
-	$(call signoff_step,signoff,signoff run -j $(SIGNOFF_THREADS) $(LOWPOWER_SIGNOFF_FLAGS) $(LOWPOWER_CONFIG) --out $(LOWPOWER_SIGNOFF_OUT),$(LOWPOWER_STEPS))
-	$(call signoff_step,views,$(views_command),$(LOWPOWER_STEPS))
-	@MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only $(LOWPOWER_SCRIPTS)
+	$(call release_signoff,$(LOWPOWER_SIGNOFF_FLAGS) $(LOWPOWER_CONFIG),$(LOWPOWER_SIGNOFF_OUT),$(LOWPOWER_STEPS),$(LOWPOWER_RESULTS),eco/design.json)
+
+METALFIX_SIGNOFF_FLAGS ?=
+signoff-metalfix: $(METALFIX_RESULTS)/6_final.gds
+	$(call release_signoff,$(METALFIX_SIGNOFF_FLAGS) $(METALFIX_CONFIG),$(METALFIX_SIGNOFF_OUT),$(METALFIX_STEPS),$(METALFIX_RESULTS),metalfix/design.json)
+	$(call signoff_step,views,$(views_command),$(METALFIX_STEPS))
+
+# Build every release, sign off 1.3, and sign off 1.0, 1.1 and 1.2 where they
+# differ from their last SIGNOFF PASS (make signoff) or in any case (make
+# signoff-all). Every job runs even when an earlier one fails, unless it needs
+# that one's result, so that one pass lists all the work.
+# Note that make -n runs these targets for real, because each level clears
+# MAKEFLAGS. To see the order of the jobs, set SIGNOFF_CMD and FLOW_HOME to
+# stand-ins instead.
+SIGNOFF_RELEASE_STEPS = build $(if $(filter yes,$(SIGNOFF_COMPARE)),checksums) signoff $(SIGNOFF_SCRIPTS)
+signoff: SIGNOFF_COMPARE = yes
+signoff-all: SIGNOFF_COMPARE = no
+signoff signoff-all:
+	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS) $(LOWPOWER_STEPS) $(METALFIX_STEPS)
+	@MAKEFLAGS= $(MAKE) --no-print-directory -k -j 2 signoff-jobs SIGNOFF_COMPARE=$(SIGNOFF_COMPARE); \
+	failed=0; \
+	python3 scripts/signoff_summary.py --title "release 1.0, $(SIGNOFF_CONFIG)" $(SIGNOFF_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
+	python3 scripts/signoff_summary.py --title "release 1.1, $(COUNTERS_CONFIG)" $(COUNTERS_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
+	python3 scripts/signoff_summary.py --title "release 1.2, $(LOWPOWER_CONFIG)" $(LOWPOWER_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
+	python3 scripts/signoff_summary.py --title "release 1.3, $(METALFIX_CONFIG)" $(METALFIX_STEPS) build signoff views $(SIGNOFF_SCRIPTS) || failed=1; \
+	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS), 1.2 in $(LOWPOWER_STEPS), 1.3 in $(METALFIX_STEPS)"; \
+	exit $$failed
+
+# Jobs of make signoff
+# Sign-offs, synthesis runs and ECO stages are large jobs, and at most two run
+# at once (make -j 2, one large job each), because three side by side need more
+# memory than the machine's 47 GB (run R13 lost a sign-off that way). The build
+# chain runs one stage at a time on 8 threads: 1.0 to GDS, then 1.1, 1.2 and 1.3
+# with their synthesis and ECO stages. A single slot beside it signs off 1.0 and
+# then 1.1 on 5 threads. Once 1.3 is at GDS, the chain's slot signs off 1.3 and
+# then 1.2, so the second sign-off never starts before 1.3 is built.
+.PHONY: signoff-jobs signoff-chain-base signoff-chain-counters signoff-chain-lowpower signoff-chain-metalfix \
+    signoff-release-base signoff-release-counters signoff-release-lowpower signoff-release-metalfix
+signoff-jobs: signoff-release-counters signoff-release-lowpower
+
+# Build chain
+signoff_build = MAKEFLAGS= $(MAKE) --no-print-directory $(1)/6_final.gds
+
+signoff-chain-base:
+	$(call signoff_step,build,$(call signoff_build,$(ECO_RESULTS)),$(SIGNOFF_STEPS))
+
+signoff-chain-counters: signoff-chain-base
+	$(call signoff_step_after,build,$(call signoff_build,$(COUNTERS_RESULTS)),$(COUNTERS_STEPS),$(SIGNOFF_STEPS)/build)
+
+signoff-chain-lowpower: signoff-chain-counters
+	$(call signoff_step_after,build,$(call signoff_build,$(LOWPOWER_RESULTS)),$(LOWPOWER_STEPS),$(COUNTERS_STEPS)/build)
+
+signoff-chain-metalfix: signoff-chain-lowpower
+	$(call signoff_step_after,build,$(call signoff_build,$(METALFIX_RESULTS)),$(METALFIX_STEPS),$(LOWPOWER_STEPS)/build)
+
+# Sign off a release unless its inputs equal those of its last SIGNOFF PASS
+# Arguments: release, configuration to compare (empty for 1.3), steps folder,
+# results folder, make target that signs it off. The target is run with its
+# database taken as it stands, so that no stamp is checked beside the chain.
+release_compared = $(if $(filter yes,$(SIGNOFF_COMPARE)),$(2))
+define release_job
+$(if $(release_compared),$(call signoff_step_after,checksums,python3 scripts/release_checksums.py --check $(RELEASE_CHECKSUMS) $(2),$(3),$(3)/build))
+@if ! $(call step_passed,$(3)/build); then \
+    echo "signoff: $(1) is not signed off, because it was not built"; \
+elif $(if $(release_compared),$(call step_passed,$(3)/checksums),false); then \
+    echo "signoff: $(1) is not signed off again, because its database and every sign-off input of $(2) equal those of its last SIGNOFF PASS ($(RELEASE_CHECKSUMS))"; \
+else \
+    $(if $(release_compared),echo "signoff: $(1) differs from its last SIGNOFF PASS and is signed off again";) \
+    MAKEFLAGS= $(MAKE) --no-print-directory -o $(4)/6_final.gds $(5); \
+fi
+endef
+
+# Sign-off slot beside the chain
+signoff-release-base: signoff-chain-base
+	$(call release_job,1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_STEPS),$(ECO_RESULTS),signoff-base)
+
+signoff-release-counters: signoff-release-base signoff-chain-counters
+	$(call release_job,1.1,$(COUNTERS_CONFIG),$(COUNTERS_STEPS),$(COUNTERS_RESULTS),signoff-counters)
+
+# The chain's slot once 1.3 is built
+signoff-release-metalfix: signoff-chain-metalfix
+	$(call release_job,1.3,,$(METALFIX_STEPS),$(METALFIX_RESULTS),signoff-metalfix)
+
+signoff-release-lowpower: signoff-release-metalfix signoff-chain-lowpower
+	$(call release_job,1.2,$(LOWPOWER_CONFIG),$(LOWPOWER_STEPS),$(LOWPOWER_RESULTS),signoff-lowpower)
 
 # Rerun the own checks on the last results
 signoff-scripts:
@@ -83,8 +162,8 @@ signoff-scripts:
 signoff-scripts-only:
 	$(signoff_scripts)
 
-# Write the hand-off views of release 1.2 from its routed design and signoff's parasitics
-views: $(LOWPOWER_RESULTS)/6_final.gds
+# Write the hand-off views of release 1.3 from its routed design and signoff's parasitics
+views: $(METALFIX_RESULTS)/6_final.gds
 	$(views_command)
 
 # Read the last views back alone
@@ -122,4 +201,47 @@ views-selftest:
 	    echo "views: the spare flop on a live clock net was caught, as it must be"; \
 	else \
 	    echo "views: the readback failed, but not on the spare flop's clock"; exit 1; \
+	fi
+
+# Write the checksums of 1.0, 1.1 and 1.2 from the build of a run in which
+# all three ended in SIGNOFF PASS
+CHECKSUMS_BUILD ?= build
+.PHONY: release-checksums checksums-selftest
+release-checksums:
+	@[ -n "$(CHECKSUMS_RUN)" ] || { echo "release_checksums: name the run (CHECKSUMS_RUN=...)"; exit 1; }
+	python3 scripts/release_checksums.py --run $(CHECKSUMS_RUN) --build $(CHECKSUMS_BUILD) --write $(RELEASE_CHECKSUMS) \
+	    $(SIGNOFF_CONFIG) $(COUNTERS_CONFIG) $(LOWPOWER_CONFIG)
+
+# Compare 1.0's inputs with a list of their own, then a copy of its
+# configuration with one byte changed and a build folder without its
+# database, both of which must differ
+# The copy turns the first space before '=' into a tab, which leaves the
+# configuration's meaning as it was. CHECKSUMS_BUILD must hold 1.0's database.
+CHECKSUMS_SELFTEST = build/checksums_selftest
+checksums-selftest:
+	@rm -rf $(CHECKSUMS_SELFTEST) && mkdir -p $(CHECKSUMS_SELFTEST)/empty_build
+	@python3 scripts/release_checksums.py --run selftest --build $(CHECKSUMS_BUILD) --write $(CHECKSUMS_SELFTEST)/checksums.txt \
+	    $(SIGNOFF_CONFIG)
+	@python3 scripts/release_checksums.py --check $(CHECKSUMS_SELFTEST)/checksums.txt --build $(CHECKSUMS_BUILD) $(SIGNOFF_CONFIG) \
+	    >$(CHECKSUMS_SELFTEST)/unchanged.log || { tail -3 $(CHECKSUMS_SELFTEST)/unchanged.log; \
+	    echo "release_checksums: the unchanged configuration was not found equal"; exit 1; }
+	@echo "release_checksums: the unchanged configuration was found equal, as it must be"
+	@sed '0,/ = /s// =\t/' $(SIGNOFF_CONFIG) >$(CHECKSUMS_SELFTEST)/oriole_qm.toml
+	@[ "$$(cmp -l $(SIGNOFF_CONFIG) $(CHECKSUMS_SELFTEST)/oriole_qm.toml | wc -l)" = 1 ] \
+	    || { echo "release_checksums: the copy does not differ in exactly one byte"; exit 1; }
+	@if python3 scripts/release_checksums.py --check $(CHECKSUMS_SELFTEST)/checksums.txt --build $(CHECKSUMS_BUILD) \
+	    --as $(SIGNOFF_CONFIG) $(CHECKSUMS_SELFTEST)/oriole_qm.toml >$(CHECKSUMS_SELFTEST)/changed_byte.log; then \
+	    echo "release_checksums: the changed byte was not caught"; exit 1; \
+	elif ! grep -q "^release_checksums: DIFFERS, 1 of .*: $(SIGNOFF_CONFIG) (differs)$$" $(CHECKSUMS_SELFTEST)/changed_byte.log; then \
+	    tail -1 $(CHECKSUMS_SELFTEST)/changed_byte.log; echo "release_checksums: the comparison failed, but not on the changed byte alone"; exit 1; \
+	else \
+	    echo "release_checksums: the changed byte was caught, as it must be"; \
+	fi
+	@if python3 scripts/release_checksums.py --check $(CHECKSUMS_SELFTEST)/checksums.txt --build $(CHECKSUMS_SELFTEST)/empty_build \
+	    $(SIGNOFF_CONFIG) >$(CHECKSUMS_SELFTEST)/missing_database.log; then \
+	    echo "release_checksums: the missing database was not caught"; exit 1; \
+	elif ! grep -q "^release_checksums: missing  *build/.*/6_final.odb$$" $(CHECKSUMS_SELFTEST)/missing_database.log; then \
+	    tail -1 $(CHECKSUMS_SELFTEST)/missing_database.log; echo "release_checksums: the comparison failed, but not on the missing database"; exit 1; \
+	else \
+	    echo "release_checksums: the missing database counts as a difference, as it must"; \
 	fi

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Sign-off step summary
 
+import argparse
 import os
 import re
 import sys
@@ -17,7 +18,7 @@ def judge(folder, step):
     status = read_lines(os.path.join(folder, step + ".status"))
     lines = read_lines(os.path.join(folder, step + ".log"))
     if not status:
-        return False, "-", "did not run"
+        return False, "-", lines[-1] if lines else "did not run"
     code, seconds = status[0].split()
     minutes, seconds = divmod(int(seconds), 60)
     elapsed = f"{minutes}m{seconds:02d}s"
@@ -31,34 +32,56 @@ def judge(folder, step):
         detail = verdicts[-1] if verdicts else "no verdict line"
         passed = passed and detail.startswith("SIGNOFF PASS")
 
-    if not passed and code != "0":
+    # Take the last line of the comparison and of the build
+    if step in ("checksums", "build"):
+        detail = lines[-1] if lines else "no output"
+
+    if not passed and code != "0" and step != "checksums":
         detail = f"exit {code}, {detail}"
     return passed, elapsed, detail
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: scripts/signoff_summary.py STEPS_DIR STEP...")
-    folder = sys.argv[1]
-    steps = sys.argv[2:]
+    parser = argparse.ArgumentParser(prog="scripts/signoff_summary.py")
+    parser.add_argument("--title", help="line printed above the table")
+    parser.add_argument("folder", metavar="STEPS_DIR")
+    parser.add_argument("steps", nargs="+", metavar="STEP")
+    args = parser.parse_args()
 
     # Print one row a step
+    # A passed checksums step means that the release equals its last SIGNOFF
+    # PASS, so the steps after it were not needed. A failed or missing one
+    # counts as a difference, and every later step must pass.
     print()
-    print(f"{'step':16} {'result':6} {'time':>8}  detail")
+    if args.title:
+        print(f"signoff: {args.title}")
+    print(f"{'step':16} {'result':7} {'time':>8}  detail")
     failed = 0
-    for step in steps:
-        passed, elapsed, detail = judge(folder, step)
-        if not passed:
-            failed += 1
+    equal = False
+    for step in args.steps:
+        passed, elapsed, detail = judge(args.folder, step)
+        if step == "checksums":
+            result = "EQUAL" if passed else "DIFFERS"
+            equal = passed
+        elif equal:
+            result = "SKIPPED"
+            detail = "not needed, the release equals its last SIGNOFF PASS"
+        else:
+            result = "PASS" if passed else "FAIL"
+            failed += 0 if passed else 1
         if len(detail) > 100:
             detail = detail[:97] + "..."
-        print(f"{step:16} {'PASS' if passed else 'FAIL':6} {elapsed:>8}  {detail}")
+        print(f"{step:16} {result:7} {elapsed:>8}  {detail}")
+    judged = len([step for step in args.steps if step != "checksums"])
     print()
-    print(f"signoff: logs in {folder}/")
+    print(f"signoff: logs in {args.folder}/")
     if failed:
-        print(f"signoff: FAIL, {failed} of {len(steps)} steps failed")
+        print(f"signoff: FAIL, {failed} of {judged} steps failed")
         sys.exit(1)
-    print(f"signoff: PASS, all {len(steps)} steps passed")
+    if equal:
+        print("signoff: PASS, not signed off again, since its inputs equal those of its last SIGNOFF PASS")
+    else:
+        print(f"signoff: PASS, all {judged} steps passed")
 
 
 if __name__ == "__main__":
