@@ -124,3 +124,11 @@ metalfix-routes-selftest: $(METALFIX_RESULTS)/6_final.gds
 	else \
 	    echo "compare_routes: the net left off the list was caught, as it must be"; \
 	fi
+
+# Draw the spares that 1.3 wired and its new wires, on the die and in a zoom
+.PHONY: metalfix-picture
+metalfix-picture: $(METALFIX_RESULTS)/6_final.gds
+	mkdir -p build/picture
+	cat $(METALFIX_RESULTS)/6_0_changed_nets.txt $(METALFIX_RESULTS)/6_0_removed_nets.txt > build/picture/metalfix_nets.txt
+	$(PYTHON_EXE) scripts/metalfix_picture.py $(METALFIX_RESULTS)/6_final.def build/picture/metalfix_nets.txt \
+	    runs/oriole_qm_metalfix_eco.png runs/oriole_qm_metalfix_eco_zoom.png $(PICTURE_LEFS)

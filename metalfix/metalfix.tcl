@@ -343,7 +343,7 @@ foreach net $changed {
 close $channel
 set channel [open $::env(RESULTS_DIR)/6_0_removed_nets.txt w]
 dict for {name pins} $before {
-    if {[$block findNet [db_name $name]] eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
         puts $channel $name
     }
 }
