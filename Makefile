@@ -48,7 +48,7 @@ help:
 	@echo "make eco-picture the layout picture of the ECO's added cells"
 	@echo "make lowpower-flow release 1.2: the clock power ECO on the routed 1.1 design"
 	@echo "make lowpower-design lock and design description of 1.2, through signoff"
-	@echo "make check-patches no patch of 1.2 changes the bench (check-patches-selftest: a bad patch must fail)"
+	@echo "make check-patches no patch of 1.2 changes the bench, and 1.3's bench patch keeps to its parts (check-patches-selftest: bad patches must fail)"
 	@echo "make metalfix-flow release 1.3: the metal-only ECO on the routed 1.2 design (metalfix-src, metalfix-synth, metalfix-cones first)"
 	@echo "make metalfix-design, metalfix-bench, metalfix-mutants  lock and design, bench, and mutants of 1.3, through signoff"
 	@echo "make lowpower-picture the layout and clock network pictures of 1.2 in runs/"
@@ -237,7 +237,7 @@ reset-xcheck-selftest:
 	    echo "reset_xcheck: the LAN reset held off was caught, as it must be"; \
 	fi
 
-# Bench rule of 1.2's patches, and its run on a patch that must fail
+# Bench rules of the release patches, and their runs on patches that must fail
 .PHONY: check-patches check-patches-selftest
 check-patches:
 	scripts/check_patches.sh
@@ -247,6 +247,17 @@ check-patches-selftest:
 	    echo "check_patches: the 1.2 patch to the bench was not caught"; exit 1; \
 	else \
 	    echo "check_patches: the 1.2 patch to the bench was caught, as it must be"; \
+	fi
+	@mkdir -p build/check_patches
+	@set -o pipefail; \
+	if scripts/check_patches.sh --metalfix-bench tests/cases/metalfix_bench_workload.patch \
+	    | tee build/check_patches/metalfix_bench_workload.log; then \
+	    echo "check_patches: the 1.3 bench patch that changes the workload was not caught"; exit 1; \
+	elif ! grep -q "^check_bench_patch: tb/oriole_qm_tb.sv line [0-9]* (task test_workload) is changed or removed" \
+	    build/check_patches/metalfix_bench_workload.log; then \
+	    echo "check_patches: the 1.3 bench patch failed, but not on its workload line"; exit 1; \
+	else \
+	    echo "check_patches: the 1.3 bench patch that changes the workload was caught, as it must be"; \
 	fi
 
 # Own routed checks on bad inputs that must fail
