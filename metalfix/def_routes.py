@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the routes of the named nets in a DEF as dbWireEncoder calls."""
+"""Write the routes of the named nets in a DEF as dbWireEncoder calls, or the
+patches (RECT) of every other net."""
 
 import argparse
 import re
@@ -66,17 +67,36 @@ def encode(name, entry):
     return lines, layers
 
 
+def write_patches(entries, names, path):
+    """List each patch of the nets not named as: net layer x1 y1 x2 y2."""
+    count = 0
+    with open(path, "w") as output:
+        for name, entry in entries.items():
+            if name in names:
+                continue
+            for layer, x, y, x1, y1, x2, y2 in re.findall(
+                    r"(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", entry):
+                x, y = int(x), int(y)
+                output.write(f"{{{name}}} {layer} {x + int(x1)} {y + int(y1)} {x + int(x2)} {y + int(y2)}\n")
+                count += 1
+    print(f"def_routes: {count} patches of the other nets")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("nets", help="file with one net name a line")
-    parser.add_argument("output", help="Tcl file of encoder calls")
+    parser.add_argument("output", help="Tcl file of encoder calls, or with --patches the list of patches")
+    parser.add_argument("--patches", action="store_true", help="list the patches of the nets not named")
     args = parser.parse_args()
 
     entries = net_entries(open(args.def_file).read())
     names = open(args.nets).read().split()
     if not names:
         fail(f"{args.nets} names no net")
+    if args.patches:
+        write_patches(entries, set(names), args.output)
+        return
     all_layers = set()
     with open(args.output, "w") as output:
         output.write(f"# Routes of {len(names)} nets from {args.def_file}, written by metalfix/def_routes.py\n")

@@ -66,6 +66,8 @@ $(METALFIX_RESULTS)/6_final.gds: $(LOWPOWER_RESULTS)/6_final.gds $(METALFIX_REPO
 	cp $(LOWPOWER_RESULTS)/5_route.sdc $(METALFIX_RESULTS)/
 	$(METALFIX_MAKE) run RUN_SCRIPT=$(CURDIR)/metalfix/metalfix.tcl RUN_LOG_NAME_STEM=6_0_metalfix \
 	    ORIOLE_ECO_SPEF=$(LOWPOWER_RESULTS)/6_final.spef ORIOLE_CHANGED_CONES=$(METALFIX_REPORTS)/changed_cones.txt
+	python3 metalfix/def_routes.py --patches $(METALFIX_RESULTS)/6_0_patched.def $(METALFIX_RESULTS)/6_0_changed_nets.txt \
+	    $(METALFIX_RESULTS)/6_0_patches.txt
 	$(METALFIX_MAKE) run RUN_SCRIPT=$(CURDIR)/metalfix/route_changed.tcl RUN_LOG_NAME_STEM=6_0_route
 	python3 metalfix/def_routes.py $(METALFIX_RESULTS)/6_0_routed.def $(METALFIX_RESULTS)/6_0_changed_nets.txt \
 	    $(METALFIX_RESULTS)/6_0_routes.tcl

@@ -73,6 +73,7 @@ proc near_change {net} {
 # keeps clear of. This session's database is thrown away.
 set held 0
 set copied 0
+set copies [dict create]
 set shapes 0
 set paths [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
@@ -89,6 +90,7 @@ foreach net [$block getNets] {
     }
     if {[near_change $net]} {
         set copy [odb::dbSWire_create $net ROUTED]
+        dict set copies [$net getName] $copy
         incr copied
         $paths begin $wire
         while {[$paths getNextPath $path]} {
@@ -110,7 +112,23 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
 }
-puts "ECO route: $held nets held, $copied of them near the change with $shapes shapes"
+# Copy the held nets' patches too, which the wire's paths leave out
+set tech [ord::get_db_tech]
+set channel [open $::env(RESULTS_DIR)/6_0_patches.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name layer_name box_x_min box_y_min box_x_max box_y_max
+    if {![dict exists $copies $name]} {
+        continue
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "ECO route: patch of $name on an unknown layer $layer_name"
+    }
+    odb::dbSBox_create [dict get $copies $name] $layer $box_x_min $box_y_min $box_x_max $box_y_max NONE
+    incr shapes
+}
+close $channel
+puts "ECO route: $held nets held, $copied of them near the change with $shapes shapes, patches included"
 
 # Route the changed nets on Metal2 and Metal3
 # The detailed router of this OpenROAD takes its layers from
