@@ -61,3 +61,24 @@ oriole_qm_lowpower,setup_slack_ns,0.256485
 oriole_qm_lowpower,synth_cells,44111
 oriole_qm_lowpower,timed_endpoints,47976
 oriole_qm_lowpower,wire_length_um,3.75503e+06
+oriole_qm_metalfix,bench_core_clock_restarts,22
+oriole_qm_metalfix,bench_dequeue_latency_max_cycles,7
+oriole_qm_metalfix,bench_dequeue_words_per_kcycle,1000
+oriole_qm_metalfix,bench_enqueue_words_per_kcycle,996
+oriole_qm_metalfix,bench_lan_clock_restarts,22
+oriole_qm_metalfix,bench_line_clock_restarts,22
+oriole_qm_metalfix,bench_saturated_counters,4
+oriole_qm_metalfix,bench_stop_restart_cycles,17887
+oriole_qm_metalfix,cell_area_um2,970352
+oriole_qm_metalfix,core_area_um2,4.10461e+06
+oriole_qm_metalfix,die_area_um2,4.22597e+06
+oriole_qm_metalfix,excepted_endpoints,988
+oriole_qm_metalfix,exceptions,25
+oriole_qm_metalfix,hold_slack_ns,0.052903
+oriole_qm_metalfix,max_delays_ns,8
+oriole_qm_metalfix,period_ns,8.695
+oriole_qm_metalfix,power_mw,32.5039
+oriole_qm_metalfix,setup_slack_ns,0.256446
+oriole_qm_metalfix,synth_cells,43967
+oriole_qm_metalfix,timed_endpoints,47976
+oriole_qm_metalfix,wire_length_um,3.75736e+06
