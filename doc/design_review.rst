@@ -7,12 +7,15 @@ Every row below is a fault that was shown with a failing case, together with the
 Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a second review of the plan.
 Rows E1 to E5 come from the review of the plan of release 1.1, an ECO on the routed design of release 1.0, and stand in section Release 1.1 below.
 Rows F1 to F5 come from the review of the plan of release 1.2, which lowers the clock power, and stand in section Release 1.2.
+Rows G1 to G5 come from the review of the plan of release 1.3, a metal-only ECO, and stand in section Release 1.3.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
 The status column uses two values:
 
 * fixed in the plan, where the plan was changed before design work
 * fixed in the RTL, where the RTL carries the scheme that the fix names
+
+Where the test or run that covers a fix has not been run yet, the status says so.
 
 
 Bench runs
@@ -337,3 +340,70 @@ Its plan was reviewed against the requirements, the kit's Liberty and the 1.1 pr
        With the split, in a fresh clone of commit aef2b70: all 11 steps passed in 925 s, both times while a 5-thread sign-off shared the cores.
        Alone on the machine, in a fresh clone of commit ab7f16a, all 13 steps passed in 857 s
      - fixed in the plan
+
+
+Release 1.3
+===========
+
+Release 1.3 ends accesses to the queue registers of absent queues with a bus error and changes ID to 0x0A510003, in metal and via layers only, on the routed database of release 1.2 with the spare cells of release 1.1.
+Its plan was reviewed against the requirements, the 1.2 project and signoff's documentation of ``frozen``, without running a flow or a simulation, and the plan was fixed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - 1.3's bench is built from a patch under ``metalfix/patches/`` that nothing locked, and the patch check let it through, while the power of 1.3 is judged on the workload run that this bench drives.
+       A lighter stimulus in that patch would pass ``lock``, the patch check and the locked band of 149,560 to 149,860 ns for the workload run.
+     - high
+     - The bench patch is written from the interface description before the RTL patch, and changes only the ID constant, the register test and the reference model's APB response, adding tasks where it needs them.
+       The patch check fails on a 1.3 bench patch that changes or removes any other line.
+       The run record compares 1.3's power by class with 1.2's on the workload run, and the patch joins the lock once it has landed.
+     - The interface description and the bench patch came first (commit c58a835), the RTL patch after them (commit 8e85332).
+       ``scripts/check_patches.sh`` (``make check-patches``, in CI) holds the bench patch to the ID constant, the register test and new tasks and functions, and ``make check-patches-selftest`` shows it failing on a 1.3 bench patch that raises the workload run's line gap from 5% to 40%.
+       The power comparison by class with 1.2 in the record of run R15 (32.504 mW against 32.503 mW, the difference from the new wires' coupling and the new cells).
+     - fixed in the plan, the patch not yet in the lock
+   * - G2
+     - The ECO stages of 1.0 and 1.1 route every macro-pin and port net again, and 1.2's detailed route changed 910 nets where it had unrouted 694.
+       A stage copied from them changes Metal4, Metal5 and their vias on nets that the ECO never touched, so a ``layers`` entry of the low layers fails ``frozen``, and an entry read from the result means more masks.
+     - medium
+     - Global and detailed routing of the changed nets is confined to Metal2 and Metal3 in a scratch session in which every other net is held, and only the changed nets' routes go back into the database.
+       A DEF comparison lists the nets and layers that changed, and ``layers`` is set from it to the layers that must stay unchanged (Via3 to TopMetal2), since ``frozen`` holds every layer that it names.
+     - ``scripts/compare_routes.py`` in the stage: every component, pin and special net and every net but the 26 listed unchanged, and ``make metalfix-routes-selftest``, in which a changed net left off the list is caught.
+       ``frozen`` in run R15: 13 of 13 items, with Via3 to TopMetal2 unchanged, and 0 cells added, removed, resized or moved.
+       ``routing`` in R15 passed only after the held nets' patches were copied into the scratch session as well (record of run R15).
+     - fixed in the plan
+   * - G3
+     - The flow step (8 threads), mutants (4) and three bench steps (1 each) already booked the 15 cores and five slots of CI, for 805 to 857 s.
+       1.3's bench is another 12-minute compile on one core, which would start only when a slot frees.
+     - medium
+     - 1.3's bench takes the slot of 1.1's bench, whose RTL and bench are frozen, and ``make signoff-all`` still runs 1.1's bench.
+       1.1's and 1.2's lock and design checks stay in CI.
+     - CI's list of steps (``make ci``).
+       CI's time with 1.3's bench has not been measured yet.
+     - fixed in the plan, not yet measured
+   * - G4
+     - Two sign-offs could run together, and the rule that started a second one would start it while 1.3's synthesis and 8-thread ECO stage still ran, which is 18 threads on 15 cores and three large jobs in 47 GB.
+       Run R13 lost a sign-off to memory with three side by side.
+     - medium
+     - Sign-offs, synthesis runs and ECO stages count together against a limit of two large jobs in ``make signoff`` and ``make signoff-all``, and 1.3 is built to GDS before a second sign-off starts.
+     - The job order of ``make signoff`` (two slots, 1.2's sign-off after 1.3's).
+       No clean ``make signoff`` or ``make signoff-all`` of the four releases has ended yet.
+     - fixed in the plan, not yet run
+   * - G5
+     - 1.2's final netlist holds scan, the clock tree, 1.1's added gates and the 75 spare flip-flops, and the changed-cone script stops on registers that only one netlist has, so comparing it with 1.3's synthesized copy cannot give the two cones.
+     - medium
+     - The stage compares 1.1's and 1.3's synthesized netlists, requires exactly ``apb_pslverr`` and ``cfg_rdata[0]`` to change, stops otherwise, and finds the two registers in 1.2's final netlist by name.
+     - The changed-cones report of 1.1 against 1.3 (10,927 points, 2 changed, 0 undecided) with the stage's plan check in run R15, and ``make metalfix-plan-selftest``, in which a report that also names ``cfg_rdata[1]`` stops the stage before it edits anything.
+     - fixed in the plan
+
+A lesser point was found as well.
+A release that ``make signoff`` skips on a database checksum alone would miss a change to its other sign-off inputs, such as a new entry in the shared design entries.
+The checksums of 1.0, 1.1 and 1.2 therefore cover the configuration, every file that it includes, the design description and the files that it names, the constraints, the synthesized netlist and the final database.
+``make checksums-selftest`` is the comparison's self-test, in which a configuration with one byte changed and a missing database must both count as differences.

@@ -8,11 +8,79 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-The hand-off is release 1.2, made in run R12 as an ECO on the routed database of release 1.1 (run R10, itself an ECO on release 1.0 of run R9).
-Release 1.2 has 1.1's function, registers, ID, outline, pins and pin order, and resizes 1.1's clock buffers in place to lower the power (the specification, Release 1.2).
-It replaces 1.1 at the top without change to the pins, the floorplan or the software, and ID still reads 0x0A510002, so software cannot tell the two apart.
-Its clock insertion delays, IR drop, power and timing models differ from 1.1's, and the figures below are R12's.
+The hand-off is release 1.3, made in run R15 as a metal-only ECO on the routed database of release 1.2 (run R12, rebuilt unchanged in R14).
+Release 1.2 resized 1.1's clock buffers in place to lower the power (the specification, Release 1.2), and 1.1 was itself an ECO on release 1.0 of run R9.
+Release 1.3 keeps every cell of 1.2 in its place, with 1.2's outline, pins, pin order and clock tree, and changes two things that software sees (section Release 1.3).
+It replaces 1.2 at the top without change to the pins or the floorplan, and only the masks of Metal1 to Metal3, Via1 and Via2 differ.
+The clock insertion delays and the timing models below were read on 1.2 in run R12, because 1.3 keeps the clock tree and its wires and its own views have not been read yet.
+The IR drop and power figures are R15's.
 Other layout figures are those of run R9 unless a figure names another run.
+
+
+Release 1.3
+===========
+
+Release 1.3 differs from 1.2 in two ways, both given in the interface description, sections APB port and Registers:
+
+* An access, read or write, to THRESHOLD[q] (0x400 + 4q) or OCCUPANCY[q] (0x800 + 4q) of a queue ``q`` at or above ``NUM_QUEUES`` ends with ``apb_pslverr`` high. With 48 queues these are the addresses 0x4C0 to 0x5FF and 0x8C0 to 0x9FF. The access has no effect, and a read returns 0, as before.
+* ID reads 0x0A510003 (1.1 and 1.2: 0x0A510002, 1.0: 0x0A510001).
+
+Every other access behaves as in 1.2, so other unmapped addresses still complete without error.
+Driver software that was set up for more queues than the block has now sees a bus error on the queues that are missing, so check that your bus master handles ``apb_pslverr`` on those addresses.
+
+The change is made with ten spare cells of 1.1 and new wires on Metal2 and Metal3, with their vias.
+Each new or removed Via1 has its Metal1 enclosure at a cell pin, so Metal1 changes as well, although no Metal1 wire was added.
+
+.. list-table:: Masks of release 1.3 against release 1.2 (run R15, signoff's frozen check and the stage's DEF comparison)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Against 1.2
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - remade, with the wires and vias of the 26 nets that the ECO rerouted
+   * - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - unchanged
+   * - Every layer below Metal1 (the base layers)
+     - unchanged, with every cell, fill cell and place of 1.2
+
+Spare cells remain for later metal-only changes.
+The ECO used four cells of each of groups 028 and 048, the NAND2 of group 029 and the inverter of group 008.
+
+.. list-table:: Spare cells left in release 1.3
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Placed in 1.1
+     - Used in 1.3
+     - Left
+   * - ``sg13g2_inv_2``
+     - 75
+     - 3
+     - 72
+   * - ``sg13g2_buf_2``
+     - 75
+     - 0
+     - 75
+   * - ``sg13g2_nand2_1``
+     - 75
+     - 3
+     - 72
+   * - ``sg13g2_nor2_1``
+     - 75
+     - 2
+     - 73
+   * - ``sg13g2_mux2_1``
+     - 75
+     - 2
+     - 73
+   * - ``sg13g2_sdfrbpq_1`` (flip-flop)
+     - 75
+     - 0
+     - 75
+
+The groups stand one in each of the 75 tiles of the core that hold logic, so that every logic cell of 1.1 has one within 149.4 um (the specification, Spare cells).
 
 
 Outline and layers
@@ -92,7 +160,7 @@ It holds for the whole chip, from the supply pads to every cell, and the drop in
 The block's share is the drop that signoff measured inside it, from its TopMetal1 pins to the cells.
 What is left of each rail's 24 mV is the budget for your grid from the pads down to those pins.
 
-.. list-table:: IR-drop share per rail (run R12, commit 278866c, signoff's static IR check)
+.. list-table:: IR-drop share per rail (run R15, commit 4b728fb, signoff's static IR check, the same as in run R12)
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -150,6 +218,7 @@ The four clocks are mutually asynchronous, and every crossing between them is sy
 
 The insertion delay is the mean arrival of the clock at the block's registers, which is also the point from which the port budgets count (see Port budgets).
 The figures are the clock arrivals in ``func`` at the slow and fast corners, read by the project's clock tree script on signoff's extraction of run R12, and ``shift`` has the same arrivals.
+Release 1.3 keeps the clock tree and its wires, and signoff's own mean arrivals in run R15 equal these to the picosecond.
 The block was timed with a setup uncertainty of 3% of each period and a hold uncertainty of 50 ps, and your clock sources' jitter must fit within that.
 
 Any of the four clocks can stop and restart at any phase, and no reset is needed afterwards.
@@ -352,12 +421,14 @@ Capture was not simulated.
 Timing models
 =============
 
-``make views`` writes the hand-off views into ``build/views`` from one routed run and signoff's extraction of it: GDS, LEF, netlist, a Liberty timing model and a SPEF for each corner, the constraint files of both modes and the pin order.
-``make signoff`` writes them in the same way straight after ``signoff run``, so the views belong to the run that signoff judged, and ``source.txt`` in the folder names the commit, database and parasitics.
+``make views`` writes the hand-off views of release 1.3 into ``build/views`` from its routed database and signoff's extraction of it: GDS, LEF, netlist, a Liberty timing model and a SPEF for each corner, the constraint files of both modes and the pin order.
+``make signoff`` and ``make signoff-metalfix`` write them in the same way straight after 1.3's ``signoff run``, so the views belong to the run that signoff judged, and ``source.txt`` in the folder names the commit, database and parasitics.
 Their contents are described in the views' own description, oriole_qm hand-off views, section Timing models, which is written with them as ``README.md``.
 
 Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
 The 1.2 views of run R12, written again from a clean checkout of commit 4002765, read back with all 26 checks passing.
+The views of 1.3 have not yet been written and read back, so the figures in this section are those of 1.2's views.
+1.3 changes no port, cell or clock wire, and its new logic lies on register-to-register paths inside the APB and core domains, so its interface paths are expected to match 1.2's, but that has not been checked.
 The readback passes over the 75 spare flip-flops' clock pins, which sit on tie cells' nets, and fails on a clock pin on any other unclocked net (``make views-selftest``).
 The readback also times the worst path of each interface in each model against its budget with ideal clocks:
 
@@ -430,13 +501,13 @@ These figures rest on typical or abstract models and are estimates:
      - Value
      - Basis
    * - Power, typical
-     - 32.5 mW (R12)
-     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 10.2 mW is clock power and 0.81 mW is the macros'. Release 1.1 draws 42.1 mW on the same run (R11).
+     - 32.5 mW (R15)
+     - Activity of the workload run from a simulation without cell delays, so glitch power is left out, at 1.20 V and 25 C. Of it, 10.2 mW is clock power and 0.81 mW is the macros'. Release 1.2 draws the same within 0.001 mW (R12), and release 1.1 draws 42.1 mW on the same run (R11).
    * - Macro power
-     - 0.81 mW (R12)
+     - 0.81 mW (R15)
      - The kit's typical SRAM model. The kit's per-access energies give about 18 mW at one bank write and one bank read per cycle (the specification, Power grid), so the macros' share may be low.
    * - IR drop
-     - 0.066% (R12, ``VSS``)
+     - 0.066% (R15, ``VSS``)
      - The typical power above, so it carries the same uncertainty.
    * - SRAM timing
      - every corner

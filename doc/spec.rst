@@ -8,7 +8,7 @@ The block stores each packet in a 16 KB paged buffer, on a linked list of 128-by
 It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, eight two-port 512x32 SRAM macros and, at 48 queues, about 42,000 standard cells once placed and 48,000 once routed (section Size).
 
 This document describes how the block works inside and how it is laid out.
-It describes release 1.1, which is made as an ECO on the routed design of release 1.0 (section Release 1.1).
+It describes release 1.1, which is made as an ECO on the routed design of release 1.0 (section Release 1.1), and the sections Release 1.2 and Release 1.3 give what the later releases change.
 Sizes, layout figures and runs are those of release 1.0 unless they name a run of release 1.1.
 What you see at the ports and registers, including the outcome of every collision that is visible from outside, is given in the ORIOLE-QM interface description.
 Where this document and the interface description seem to differ on a port, the interface description applies.
@@ -780,7 +780,7 @@ It stops when the Gray count reaches 0x8000, the Gray code of 0xFFFF, so the cor
 A count that holds changes no bit, so the crossing still sees at most one bit change for each drop.
 The line reset clears the count and the core reset does not.
 
-ID is a constant at address 0x000 with the block number 0x0A51 in bits 31:16 and the revision in bits 15:0, which is 0x0002 for release 1.1.
+ID is a constant at address 0x000 with the block number 0x0A51 in bits 31:16 and the revision in bits 15:0, which is 0x0002 for releases 1.1 and 1.2 and 0x0003 for release 1.3 (section Release 1.3).
 A read of it loads the read data register like any other register.
 
 In release 1.0 all nine 16-bit counters wrap, DROP_LINE_FULL included, and ID reads 0x0A510001.
@@ -1544,6 +1544,142 @@ Sign-off
 It names 1.1's design description and 1.1's synthesized netlist as the reference of ``equiv``.
 Its [frozen] table starts from 1.1's final database and keeps the pins, the pin order and the outline.
 
+
+Release 1.3
+===========
+
+Release 1.3 ends an access to the queue registers of a queue that the block does not have with a bus error, and changes ID to 0x0A510003, so that software can tell it from releases 1.1 and 1.2.
+It is made in metal and via layers only, as an ECO on the routed database of release 1.2, with the spare cells that release 1.1 placed.
+Every cell and its place, the fill cells, the clock tree, the outline, the pins and the pin order are those of release 1.2, and so is everything else that the block does.
+
+The error response
+------------------
+
+An access, read or write, to THRESHOLD[q] (0x400 + 4q) or OCCUPANCY[q] (0x800 + 4q) of a queue ``q`` at or above ``NUM_QUEUES`` completes with ``apb_pslverr`` high.
+With 48 queues these are the addresses 0x4C0 to 0x5FF and 0x8C0 to 0x9FF.
+The access still crosses to the core domain, which treats the address as unmapped as before, so it has no effect and a read returns 0.
+Every other unmapped address still completes without error, and an access during a core reset or flush ends in an error as in 1.2 (the interface description, section APB port).
+
+The error is decided in ``qm_apb_bridge``, in the APB domain, from the held address (``held_addr``), which the bridge loads in the setup phase and holds until the response.
+The flag therefore needs no new register, no new crossing and no clock pin.
+``NUM_QUEUES`` reaches the bridge as a parameter from ``oriole_qm``.
+When the core's response returns, the bridge loads ``apb_pslverr`` with the OR of the core's error and the flag.
+
+With 48 queues the queue number is bits 8 to 2 of the address, and a queue number of 48 or more has bit 8 set, or bits 7 and 6 both set.
+Bits 11 to 9 are 010 for THRESHOLD and 100 for OCCUPANCY, so the flag is::
+
+    absent = !a9 & (a11 ^ a10) & (a8 | a7 & a6)
+
+``apb_pready``'s next state is high only in the cycle that loads a response, so the new next state of ``apb_pslverr`` is the old one ORed with ``absent & pready_next``.
+
+ID
+--
+
+Bit 0 is the only bit that differs between 0x0A510002 and 0x0A510003.
+Release 1.0 has bit 0 of ID set, and 1.1 put an AND gate (``eco_id_next_0``) between 1.0's next state of ``cfg_rdata[0]`` and the register, to clear the bit on a read of ID.
+1.0's logic is still in the netlist, so 1.3 connects the register's D pin to 1.0's next state (net ``_02708_``) again and needs no spare cell for ID.
+The AND gate stays in place without a load, and its output net is removed.
+Bit 1 keeps 1.1's logic.
+
+Patched copy
+------------
+
+The RTL and testbench changes of release 1.3 are patches in ``metalfix/patches/``.
+``make`` copies 1.0's ``rtl/`` and ``tb/`` into ``build/metalfix/src/``, applies 1.1's patches and then 1.3's, and synthesizes the copy with 1.0's script and settings in a flow variant of its own (``metalfix``).
+The copy has its own design description, ``metalfix/design.json``, and its synthesized netlist is the reference of the ECO's equivalence check.
+The bench patch was written from the interface description before the RTL patch.
+It changes the ID constant, the register test and the reference model's APB response, and leaves the workload, throughput, stop and restart and saturation runs as they were, because the power of 1.3 is judged on the workload run.
+The patch check (``scripts/check_patches.sh``, in CI) fails on a 1.3 bench patch that changes or removes any other line of the bench.
+Nothing under ``eco/`` or ``lowpower/`` changes, so the databases of 1.0, 1.1 and 1.2 are rebuilt as before.
+
+The ECO
+-------
+
+``scripts/changed_cones.sh`` compares 1.1's synthesized netlist with 1.3's, since 1.1's is the reference of 1.2.
+1.2's final netlist is not used for this, because it also holds scan, the clock tree, buffers and the spare cells.
+Exactly two registers may differ, ``apb_pslverr`` and ``cfg_rdata[0]``, and ``metalfix/metalfix.tcl`` stops before it edits anything on any other list.
+The stage then finds the two registers in 1.2's final database by name and builds the new logic from spare cells only.
+
+.. list-table:: New nets of release 1.3, each driven by a spare cell
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Net
+     - Master
+     - Function
+   * - ``eco_absent_a10_n``
+     - ``sg13g2_inv_2``
+     - !a10
+   * - ``eco_absent_xnor``
+     - ``sg13g2_mux2_1``
+     - a11 ? a10 : !a10, the XNOR of a11 and a10
+   * - ``eco_absent_region``
+     - ``sg13g2_nor2_1``
+     - !a9 & (a11 ^ a10), THRESHOLD or OCCUPANCY
+   * - ``eco_absent_a76_n``
+     - ``sg13g2_nand2_1``
+     - !(a7 & a6)
+   * - ``eco_absent_a8_n``
+     - ``sg13g2_inv_2``
+     - !a8
+   * - ``eco_absent_queue``
+     - ``sg13g2_nand2_1``
+     - a8 | a7 & a6, queue 48 or above
+   * - ``eco_absent_n``
+     - ``sg13g2_nand2_1``
+     - !absent
+   * - ``eco_pready_next_n``
+     - ``sg13g2_inv_2``
+     - !pready_next
+   * - ``eco_pslverr_set``
+     - ``sg13g2_nor2_1``
+     - absent & pready_next
+   * - ``eco_pslverr_next``
+     - ``sg13g2_mux2_1``
+     - the old next state when ``eco_pslverr_set`` is low, 1 when it is high, driving the D pin of ``apb_pslverr``
+
+The address bits are the held address of the bridge (``u_apb_bridge.held_addr[6]`` to ``[11]``), and ``pready_next`` is the unbuffered next state of ``apb_pready``.
+For each new cell the stage takes the free spare of its master that lies nearest to the mean position of the cell's drivers and loads, disconnects the spare's inputs from their tie and connects them to the new nets.
+No cell is added, removed, moved or resized, and the spare flip-flops are not used.
+
+Routing
+-------
+
+Only the changed nets are routed: the ten new nets, the nets whose pins changed (``_02708_``, the old next state of ``apb_pslverr``, the next state of ``apb_pready`` and the six held address bits) and the tie nets that lost pins.
+Their old wires are removed first, so that no stale segment can touch a rewired pin.
+Every other net keeps its wires.
+The routing flow of 1.0 and 1.1 routes every macro-pin and port net again, and 1.2's detailed route changed far more nets than it had unrouted, so neither stage's routing could be reused.
+
+``metalfix/route_changed.tcl`` routes the changed nets in a scratch session that reads the patched design from its DEF.
+It makes every other signal net special, and copies the wires and patches (``RECT``) of those near the change as special wires, which the router keeps clear of.
+The patches are read from the DEF by ``metalfix/def_routes.py --patches``, because the wire paths of the database leave them out, and a patch that the router cannot see ends in a spacing violation.
+Global and detailed routing of the changed nets are confined to Metal2 and Metal3 by ``set_routing_layers``.
+Antennas are repaired with jumpers only, because a diode would be a new cell.
+``metalfix/def_routes.py`` and ``metalfix/apply_routes.tcl`` then encode the routes of the changed nets into the patched database, and the scratch session is thrown away.
+``scripts/compare_routes.py`` compares the DEF of the result with 1.2's and fails if any component, pin, special net or net outside the list changed, and it lists the layers that the changed nets use before and after.
+
+The tools set the following limits on this flow:
+
+* The detailed router crashes (in ``dbITerm::setAccessPoint``) on a design read from the ``.odb`` once its nets are special, so the scratch session starts from the DEF.
+* This OpenROAD refuses ``detailed_route -bottom_routing_layer`` and ``-top_routing_layer`` (DRT-0509) and takes the layers from ``set_routing_layers``.
+* The global router takes the higher of the ``-signal`` and ``-clock`` ranges as its top layer, so both ranges are set to Metal2 and Metal3.
+* The detailed router stops on an old routing guide above Metal3 (DRT-0155), so no old guide may reach it. The stage clears the guides of the changed nets, and a design read from the DEF carries none of the others.
+
+The flow of 1.2 adds no metal fill, only filler cells, and those stay, so no layer is refilled.
+The changed nets use Metal2, Metal3, Via1 and Via2.
+Metal1 also changes, because each new or removed Via1 has its Metal1 enclosure at a cell pin, although no Metal1 wire is drawn.
+The masks to remake are therefore Metal1, Via1, Metal2, Via2 and Metal3.
+
+Sign-off
+--------
+
+``signoff/oriole_qm_metalfix.toml`` includes 1.2's limits, which are 1.0's limits with 1.2's power limits, and the entries that the releases share.
+It names 1.3's design description, and 1.3's synthesized netlist as the reference of ``equiv``.
+Its [frozen] table starts from 1.2's final database and keeps the base layers, the clock tree, the pins, the pin order and the outline.
+Note that ``layers`` in [frozen] names the layers that must stay unchanged, as every other entry of the table does.
+It therefore lists Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and the layers that 1.3 changes are the ones that it leaves out.
+Three planted faults of the new logic, a queue bound one too high, OCCUPANCY left out of the range and the flag left out of ``apb_pslverr``, are listed as ``[[fault]]`` entries, and the bench must catch each of them.
+The faults that shaped this release are rows G1 to G5 of the ORIOLE-QM design review.
 
 Sources of the figures
 ======================

@@ -11,7 +11,61 @@ The picture is the routed and filled design of release 1.0 (run R9): the four ba
 between them, and the control logic in the centre. Release 1.1 keeps that layout and adds 747 cells in free sites, which
 `runs/oriole_qm_counters_eco.png` marks (run R10). Release 1.2 keeps 1.1's layout and resizes its clock buffers in place
 (`runs/oriole_qm_lowpower_routed.png` and the clock network in `runs/oriole_qm_lowpower_clock_tree.png`, run R12).
+Release 1.3 keeps 1.2's cells and places and rewires ten spare cells in metal, which
+`runs/oriole_qm_metalfix_eco.png` and `runs/oriole_qm_metalfix_eco_zoom.png` mark (run R15).
 `runs/oriole_qm_placed.png` shows the placed run R5.
+
+## Release 1.3
+
+Release 1.3 changes two things that software sees, in metal and via layers only:
+
+- An APB access, read or write, to THRESHOLD or OCCUPANCY of a queue at or above `NUM_QUEUES` (48, so the addresses
+  0x4C0 to 0x5FF and 0x8C0 to 0x9FF) completes with `apb_pslverr` high. It still has no effect, and a read returns 0.
+  Software set up for more queues than the block has now sees a bus error instead of losing its thresholds without
+  notice. Every other access behaves as in 1.2.
+- ID reads 0x0A510003, so that software can tell 1.3 from 1.1 and 1.2 (0x0A510002).
+
+Everything else is 1.2's: function, registers, outline, pins and pin order, every cell and its place, the fill cells and
+the clock tree. 1.3 replaces 1.2 at the top without change, and only the masks of Metal1, Via1, Metal2, Via2 and Metal3
+are made again.
+
+It is an ECO on 1.2's routed database. The RTL and bench changes are patches in `metalfix/patches/`, applied to a copy
+after 1.1's patches and described by `metalfix/design.json`. The bench patch was written from the interface
+description before the RTL patch. The changed-cones script finds exactly `apb_pslverr` and `cfg_rdata[0]` changed
+between 1.1's and 1.3's synthesized netlists. `metalfix/metalfix.tcl` wires ten of 1.1's spare cells into the error
+decode and the OR into `apb_pslverr`'s next state, and reconnects `cfg_rdata[0]` to 1.0's next state, which is still in
+the netlist. Only the 25 changed nets are routed, on Metal2 and Metal3, while every other net keeps its wires, and a DEF
+comparison with 1.2 shows that no other net, cell or pin changed. The specification (section Release 1.3) describes
+the change and the run record "Release 1.3 metal-only ECO, run R15" the run, with pictures of the wired spares and the
+new wires (`runs/oriole_qm_metalfix_eco.png`, `runs/oriole_qm_metalfix_eco_zoom.png`).
+`signoff/oriole_qm_metalfix.toml` signs it off with 1.2's limits and a `[frozen]` table that keeps the base layers,
+clock tree, pins, pin order and outline of 1.2. Its `layers` entry names the layers that must stay unchanged, Via3 to
+TopMetal2, so the layers that 1.3 changes are the ones that it leaves out.
+
+| Target (run R15, commit 4b728fb) | Limit | 1.2 (R12, R14) | 1.3 (R15) |
+|---|---|---|---|
+| ID | changes | 0x0A510002 | 0x0A510003 |
+| Bus error on THRESHOLD and OCCUPANCY of absent queues | bench passes | none | register test passes, 3 of 3 planted faults caught |
+| Cells added, removed, resized, moved against the start | none in 1.3 | 0, 47, 660, 3 | 0, 0, 0, 0 |
+| Nets rerouted | recorded | 910 | 26 |
+| Layers changed | the fewest | not recorded | Metal1, Via1, Metal2, Via2, Metal3 |
+| Spare cells used and left | recorded | none used | 10 used; 365 logic spares and 75 flip-flops left |
+| Power, workload run, typical | at most 34.0 mW | 32.503 mW | 32.504 mW |
+| Clock network power | at most 12.0 mW | 10.236 mW | 10.237 mW |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
+| Setup, worst (func, slow) | at least 0 | +0.256 ns | +0.256 ns |
+| Hold, worst (func, fast) | at least 0 | +0.053 ns | +0.053 ns |
+| Setup at `apb_pslverr` and `cfg_rdata[0]` (func, slow) | at least 0 | +17.070, +0.706 ns | +16.397, +0.693 ns |
+| IR drop, worst rail | at most 2% | 0.066% | 0.066% |
+| Lines and branches covered, mutants caught | 90%, 90%, 85% | 98.6%, 97.8%, 90% | 98.6%, 97.8%, 90% |
+
+Status: release 1.3 is **not signed off yet**. Run R15, `make metalfix-flow` and then `signoff run -j 9
+signoff/oriole_qm_metalfix.toml --record` on commit 4b728fb, ended in SIGNOFF PASS (31 passed, `rebuilt`, `levels` and
+`record` not applicable) in 79 minutes, and wrote 1.3's rows in `runs/signoff.csv`. Two sign-offs before it failed, one
+on `frozen`, because `layers` had named the changed layers, and one on `routing`, on a Metal2 spacing violation that
+the ECO's router could not see, and both were fixed (the record of run R15). The project's own scripts have not run on
+1.3's database, its hand-off views have not been written and read back, `--release` has not run, and no `make signoff`
+of all four releases has ended. `signoff/pending` is empty.
 
 ## Release 1.2
 
@@ -49,8 +103,19 @@ with its record check), with every project script passing on each database and 1
 databases are equal byte for byte to R12's. Run R12 (`make lowpower-flow`, then `make signoff-lowpower
 LOWPOWER_SIGNOFF_FLAGS=--record` in a fresh clone of commit 278866c on R11's databases of 1.0 and 1.1) wrote the record
 in `runs/signoff.csv`, and `signoff run signoff/oriole_qm_lowpower.toml --release` on commit 2b85bf1 ended in SIGNOFF
-PASS (31 passed, record 23 of 23). The commits after 7978b6a change only CI's steps, the new patch check among them,
-and the documents. `signoff/pending` is empty.
+PASS (31 passed, record 23 of 23). The commits from 7978b6a to 36dccaf change only CI's steps, the new patch check
+among them, and the documents, and release 1.3's commits leave the stage inputs of 1.2 as they were. `signoff/pending`
+is empty.
+
+Release 1.2 is an ECO on the routed database of 1.1, with 1.1's RTL, bench and design description (`eco/design.json`),
+so it has no patch or synthesis step. `make lowpower-flow` copies 1.1's final database into the flow variant
+`lowpower`, runs the stage `lowpower/clock_power.tcl` on it, which resizes and removes clock buffers, and writes the
+final reports, netlist and GDS there. The stage reruns when the content of `lowpower/clock_power.tcl` or
+`lowpower/lowpower.mk` changes. `signoff run signoff/oriole_qm_lowpower.toml` signs 1.2 off, and `make lowpower-design`
+checks its lock and design description alone, as CI does. Because 1.2 has no patch step, `make check-patches`
+(`scripts/check_patches.sh`, in CI) holds the rule of one: it fails on any patch under `lowpower/` that changes `tb/`,
+and on any patch in `eco/patches/` other than 1.1's bench patch that changes `tb/`. `make check-patches-selftest` runs
+it on `tests/cases/lowpower_bench_id.patch`, a 1.2 patch to the bench's ID, which must fail.
 
 ## Release 1.1
 
@@ -82,48 +147,7 @@ in SIGNOFF PASS for both configurations (1.1: 31 passed, its record check includ
 project script passed on both databases, the 1.1 views and their readback among them. Run R14 rebuilt 1.1 from an empty build
 folder, equal byte for byte to R10's database, and signed it off again (SIGNOFF PASS, 31 passed).
 
-## Release 1.0
-
-Release 1.0 is the design of commit 0f42359 (run R9). It stays **signed off**, and `make signoff` still rebuilds its
-database from the frozen RTL and flow when its inputs change, and signs it off with `signoff/oriole_qm.toml`. In run R10
-1.0's stage inputs were unchanged, so make kept R9's database and signed it off again: SIGNOFF PASS, with every project
-script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). Run R14 rebuilt it from an empty build
-folder, equal byte for byte to R9's database, and signed it off again (SIGNOFF PASS, 30 passed). The RTL is frozen at commit
-08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
-low only; the random-level stops are in 1.1's bench.
-
-To build and sign off all three releases from a clean checkout, run `make signoff`. It builds 1.0 through its ECO stage
-if needed and signs 1.0 off, while it builds the 1.1 ECO and then the 1.2 ECO. It signs 1.2 off beside 1.0 once 1.2's
-ECO is built, and 1.1 once 1.0's sign-off has ended, so that at most two sign-offs run at once: three side by side need
-more memory than the machine's 47 GB, and in run R13 one of them was killed for memory. In run R14 the whole target
-took 4 hours 9 minutes from an empty build folder. Each sign-off is followed by
-the project's own checks on its database, and 1.2's also by the hand-off views. The steps and logs are in
-`build/signoff/steps` (1.0), `build/signoff/counters_steps` (1.1) and `build/signoff/lowpower_steps` (1.2). Each
-sign-off takes 5 threads (`SIGNOFF_THREADS`), so that two sign-offs, or one beside an 8-thread ECO, fit the 15 cores.
-To build 1.0 alone, run `make flow-eco`, and `signoff run signoff/oriole_qm.toml` signs it off. To build 1.1 alone, run
-`make eco-flow`, and `signoff run signoff/oriole_qm_counters.toml` signs it off.
-
-Release 1.2 is an ECO on the routed database of 1.1, with 1.1's RTL, bench and design description (`eco/design.json`),
-so it has no patch or synthesis step. `make lowpower-flow` copies 1.1's final database into the flow variant
-`lowpower`, runs the stage `lowpower/clock_power.tcl` on it, which resizes and removes clock buffers, and writes the
-final reports, netlist and GDS there. The stage reruns when the content of `lowpower/clock_power.tcl` or
-`lowpower/lowpower.mk` changes. `signoff run signoff/oriole_qm_lowpower.toml` signs 1.2 off, and `make lowpower-design`
-checks its lock and design description alone, as CI does. Because 1.2 has no patch step, `make check-patches`
-(`scripts/check_patches.sh`, in CI) holds the rule of one: it fails on any patch under `lowpower/` that changes `tb/`,
-and on any patch in `eco/patches/` other than 1.1's bench patch that changes `tb/`. `make check-patches-selftest` runs
-it on `tests/cases/lowpower_bench_id.patch`, a 1.2 patch to the bench's ID, which must fail.
-
-Hand-off to chip integration:
-- `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
-  corners, the pin order and standalone `func` and `shift` constraints of release 1.2 (of 1.1 up to run R11), and reads
-  every view back (`scripts/views_README.md` describes them).
-- The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
-  in every release.
-- `doc/integration.rst` is the integrator's guide: outline, pins, supplies and IR share, clocks, resets, port budgets,
-  scan chains and the limits of the timing models.
-- `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
-
-## Targets and results
+### Targets and results of release 1.1
 
 Every figure is release 1.1's from run R10 (`make signoff` in a fresh clone of commit 9284883; 1.1 signed off with
 `--record`) unless the row says otherwise. Timing is signoff's, with its extraction at the slow (capacitance x1.12) and
@@ -183,15 +207,114 @@ build/signoff/counters`, which generates this table; ns):
 | apb_clk | removal | 0.979 | 0.349 | 2.291 | 2.080 |
 | max delay (reset inputs) | setup | 6.945 | 7.566 | none | none |
 
-`runs/signoff.csv` holds R9's figures for 1.0 and R10's for 1.1, as `signoff run --record` wrote them.
+## Release 1.0
+
+Release 1.0 is the design of commit 0f42359 (run R9). It stays **signed off**, and `make signoff` still rebuilds its
+database from the frozen RTL and flow when its inputs change, and signs it off with `signoff/oriole_qm.toml`. In run R10
+1.0's stage inputs were unchanged, so make kept R9's database and signed it off again: SIGNOFF PASS, with every project
+script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). Run R14 rebuilt it from an empty build
+folder, equal byte for byte to R9's database, and signed it off again (SIGNOFF PASS, 30 passed). The RTL is frozen at commit
+08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
+low only; the random-level stops are in 1.1's bench.
+
+## Hand-off to chip integration
+
+- `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
+  corners, the pin order and standalone `func` and `shift` constraints of release 1.3, and reads every view back
+  (`scripts/views_README.md` describes them). Up to run R14 they were 1.2's, and up to run R11 1.1's. 1.3's views have
+  not been written and read back yet.
+- The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
+  in every release.
+- The ORIOLE-QM integration notes are the integrator's guide: outline, pins, supplies and IR share, clocks, resets,
+  port budgets, scan chains and the limits of the timing models, and for 1.3 its ID, the error response, the masks
+  changed from 1.2 and the spare cells left.
+- `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
+
+## Targets and results
+
+Every figure is release 1.3's from run R15 (`make metalfix-flow`, then `signoff run -j 9
+signoff/oriole_qm_metalfix.toml --record` on commit 4b728fb) unless the row says otherwise. Timing is signoff's, with
+its extraction at the slow (capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases
+stand in their own sections, 1.2's from R12 and R14 and 1.1's from R10. Rows that read "not run on 1.3" are covered by
+the project's own scripts, which R15 did not run.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Setup, every clock, both modes, slow corner | met | +0.256 ns (core_clk, `func`; 1.2: +0.256) | R15 |
+| Hold, every clock, both modes, every corner | met | +0.053 ns (core_clk, fast; 1.2: +0.053) | R15 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.934 ns, removal +0.303 ns (worst of both modes) | R15 |
+| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 110 ps at the typical corner | R15 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | not run on 1.3; the clock tree is 1.2's, unchanged (signoff frozen), where core_clk's skew is 0.525 ns at the slow corner | R12, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | not run on 1.3; 2.452 ns in 1.2 (core_clk, slow corner), and signoff's mean arrivals in R15 equal 1.2's within 0.2 ps | R12, R15 |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.00%, 48,355 cells of 970,352 um2 (signoff's placement figures, as in 1.2) | R15 |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R15, signoff goals |
+| 1.2 kept: base layers, clock tree, pins, pin order, outline | no change | no change in any | R15, signoff frozen |
+| Layers kept | Via3 to TopMetal2 | no change on any; Metal1, Via1, Metal2, Via2 and Metal3 change | R15, signoff frozen, `scripts/compare_routes.py` |
+| Cells added, removed, resized or moved by the ECO | none | 0, 0, 0, 0; ten spare cells rewired | R15, signoff frozen |
+| Nets rerouted by the ECO | recorded | 26 (25 changed nets and one removed) | R15, signoff frozen |
+| Spare cells left | recorded | 72 inverters, 75 buffers, 72 NAND2, 73 NOR2, 73 muxes, 75 flip-flops | R15, `metalfix/metalfix.tcl` |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.3's synthesized copy; against the RTL, 1 of 27,708 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R15, signoff equiv and rtl |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow and 0 router violations on the changed nets, signoff drc 0, lvs, antenna and routing pass | R15 |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | not run on 1.3; the ECO changes no flip-flop and no scan connection | |
+| Four-state reset: no control output unknown | pass | not run on 1.3 | |
+| Floorplan and scan targets | met | not run on 1.3 | |
+| Static IR drop | 2% per rail | 0.066% (0.792 mV) on VSS | R15 |
+| Power, workload run, typical | at most 34.0 mW | 32.504 mW (1.2: 32.503 mW), an estimate (typical corner, SRAM model) | R15, signoff goals |
+| Clock network power | at most 12.0 mW | 10.237 mW (1.2: 10.236 mW) | R15, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R15, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R15 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R15 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R15 |
+| Bus error on THRESHOLD and OCCUPANCY of absent queues, ID 0x0A510003 | bench passes | the register test passes on the RTL and both netlists, and catches each of three planted faults of the new logic | R15, signoff bench, gatesim and faults |
+| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R15 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control, the same five survivors as 1.1 and 1.2 | R15 |
+| Hand-off views read back | every check | not yet written from 1.3; 1.2's views read back 26 of 26 (R12, R14) | |
+| CI | about 20 minutes | not measured with 1.3's bench; 857 s at commit ab7f16a with 1.1's bench in its slot | `.ci/run` |
+
+Worst slack of each clock in both modes for 1.3, from R15's signoff timing tables (`python3 scripts/slack_table.py
+build/signoff/metalfix`, which generates this table; ns):
+
+| Clock | Check | func slow | func fast | shift slow | shift fast |
+|---|---|---|---|---|---|
+| core_clk | setup | 0.256 | 2.664 | 5.381 | 7.080 |
+| core_clk | hold | 0.237 | 0.053 | 0.237 | 0.053 |
+| core_clk | recovery | 3.934 | 6.683 | 24.234 | 27.052 |
+| core_clk | removal | 0.865 | 0.303 | 2.216 | 2.026 |
+| line_clk | setup | 5.144 | 6.065 | 7.065 | 7.639 |
+| line_clk | hold | 0.243 | 0.067 | 0.243 | 0.067 |
+| line_clk | recovery | 7.294 | 7.727 | 25.066 | 27.360 |
+| line_clk | removal | 0.961 | 0.325 | 2.624 | 2.221 |
+| lan_clk | setup | 0.603 | 2.787 | 5.590 | 7.120 |
+| lan_clk | hold | 0.393 | 0.144 | 0.393 | 0.144 |
+| lan_clk | recovery | 4.297 | 6.450 | 25.044 | 27.331 |
+| lan_clk | removal | 1.625 | 0.547 | 3.024 | 2.366 |
+| apb_clk | setup | 6.606 | 7.476 | 6.606 | 7.476 |
+| apb_clk | hold | 0.397 | 0.130 | 0.468 | 0.162 |
+| apb_clk | recovery | 7.571 | 7.834 | 27.014 | 28.100 |
+| apb_clk | removal | 0.983 | 0.351 | 2.277 | 2.075 |
+| max delay (reset inputs) | setup | 6.948 | 7.568 | none | none |
+
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote for each configuration: R9's for 1.0, R10's for
+1.1, R12's for 1.2 and R15's for 1.3.
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- Five mutants survive the bench in both releases (90% caught over all modules and in control), the same five in the
-  same RTL. Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing,
+- Release 1.3 is not signed off yet. After R15's `signoff run`, the project's own scripts on 1.3's database
+  (utilization, clock tree, scan shift, four-state reset, floorplan and scan targets), its hand-off views and their
+  readback, the `--release` run and a clean `make signoff` of all four releases are still to come.
+- 1.3's bench patch is not yet in the lock. Until it is, the patch check (`make check-patches`, in CI) holds it to the
+  ID constant, the register test and new tasks and functions.
+- CI has not been timed since 1.3's bench took the slot of 1.1's bench.
+- 1.1's AND gate `eco_id_next_0` stays in 1.3 without a load, because removing a cell would change the base layers. Its
+  input is still 1.0's next state of `cfg_rdata[0]`.
+- The gate-level bench and the power check's activity run without cell delays, so glitches of the new decode are
+  neither simulated nor counted in the power. The decode's inputs are held address bits, which change only in the
+  setup phase of an access.
+- Five mutants survive the bench in every release (90% caught over all modules and in control), the same five in
+  each. Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing,
   which the specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
   No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
@@ -246,10 +369,11 @@ specification, Size.
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
 | `eco/` | release 1.1: the RTL and bench patches, the copy's design description, the ECO stage and its make rules, and the notes on its surviving mutants |
 | `lowpower/` | release 1.2: the clock power ECO stage and its make rules |
-| `signoff/` | sign-off configurations of 1.0, 1.1 and 1.2, the entries that they share, and the specification's limits of 1.0 and 1.2; `signoff/pending` lists every open item with its figure |
+| `metalfix/` | release 1.3: the RTL and bench patches, the copy's design description, the metal-only ECO stage with its routing scripts, and its make rules |
+| `signoff/` | sign-off configurations of 1.0 to 1.3, the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
-| `runs/` | table of runs, a record of each run that decided something, the layout pictures and the clock network picture of 1.2 |
-| `tests/cases/` | bad inputs that the project's checks must reject |
+| `runs/` | table of runs, a record of each run that decided something, the layout pictures, the clock network picture of 1.2 and the pictures of 1.3's wired spares |
+| `tests/cases/` | bad inputs that the project's checks must reject, and the planted faults of 1.3's new logic that the bench must catch |
 
 ## Tools
 
@@ -259,11 +383,67 @@ uses OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with its built-in `r
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh checkout; otherwise it is created.
 
+## Building and signing off
+
+Each release is built on the final database of the one before it: 1.1 on 1.0, 1.2 on 1.1 and 1.3 on 1.2. A release's
+make target therefore also builds every earlier release whose inputs have changed. To build one release and sign it
+off alone, use its targets from this table.
+
+| Release | Configuration | Build to GDS | Build and sign off | Steps and logs |
+|---|---|---|---|---|
+| 1.0 | `signoff/oriole_qm.toml` | `make flow-eco` | `make signoff-base` | `build/signoff/steps` |
+| 1.1 | `signoff/oriole_qm_counters.toml` | `make eco-flow` | `make signoff-counters` | `build/signoff/counters_steps` |
+| 1.2 | `signoff/oriole_qm_lowpower.toml` | `make lowpower-flow` | `make signoff-lowpower` | `build/signoff/lowpower_steps` |
+| 1.3 | `signoff/oriole_qm_metalfix.toml` | `make metalfix-flow` | `make signoff-metalfix` | `build/signoff/metalfix_steps` |
+
+A `signoff-*` target runs `signoff run` whole on the release with `SIGNOFF_THREADS` (5) threads and then the project's
+own checks on its database: utilization, clock tree, scan shift, the four-state reset check and the floorplan and scan
+targets. `make signoff-metalfix` also writes the hand-off views from 1.3 and reads them back, as `make views` does.
+You pass flags to a run in `SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS`, `LOWPOWER_SIGNOFF_FLAGS` or
+`METALFIX_SIGNOFF_FLAGS`, for example `make signoff-metalfix METALFIX_SIGNOFF_FLAGS=--record`.
+
+`make signoff` is the run from a clean checkout. It builds 1.0 to GDS, then the 1.1, 1.2 and 1.3 stages, signs off 1.3
+with its own checks and views, and compares 1.0, 1.1 and 1.2 with their last SIGNOFF PASS by the checksum rule below.
+A release whose inputs are equal is not signed off again, and the output says so with the reason. A release that
+differs is signed off in the same run, with its own checks. `make signoff-all` does the same, but signs off all four
+releases whatever their checksums. Both end with a table of steps for each release and fail if a sign-off that ran did
+not end in SIGNOFF PASS or an own check failed.
+
+Sign-offs, synthesis runs and ECO stages are the large jobs, and at most two of them run at once, because three side by
+side need more memory than the machine's 47 GB (run R13 lost a sign-off that way). The build chain runs one stage at a
+time on 8 threads, while one sign-off slot beside it takes 1.0 and then 1.1 on 5 threads. Once 1.3 is at GDS, the
+chain's slot signs off 1.3 and then 1.2, so no second sign-off starts before 1.3 is built, and the two slots never use
+more than 13 of the 15 cores. Run R14 took 4 hours 9 minutes for the three releases of that time from an empty build
+folder. No `make signoff` of all four releases has ended yet.
+
+### Checksum rule
+
+`signoff/release_checksums.txt` holds the SHA-256 checksums of the sign-off inputs of 1.0, 1.1 and 1.2 at their last
+SIGNOFF PASS, run R14. It is generated by `scripts/release_checksums.py` from the configurations and R14's build folder
+(`make release-checksums CHECKSUMS_RUN=R14 CHECKSUMS_BUILD=...`), and its header gives the command. The inputs of a
+configuration are these:
+
+- the configuration and every file that it includes, directly or through another included file (the locked limits
+  and the shared design entries among them)
+- its design description, and the RTL, bench and reference model that the description names
+- the constraints of its modes
+- its synthesized netlist, its final database and, for an ECO, the database that `[frozen]` starts from
+
+The GDS is left out because it holds the date on which it was written, so it differs on every rebuild. It is written
+from the final database, which is compared. A release is equal only when its list of inputs and every checksum match.
+A changed, new, dropped or missing file counts as a difference, and so does a comparison that cannot run, for example
+without the list or with a configuration that cannot be read. `make checksums-selftest` is the comparison's self-test,
+in which a copy of 1.0's configuration with one byte changed and a build folder without 1.0's database must both count
+as differences (`CHECKSUMS_BUILD` must hold 1.0's database).
+
+After a run in which each of 1.0, 1.1 and 1.2 was either equal or signed off again with SIGNOFF PASS, regenerate the
+list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<run>` and commit it with the run's record.
+
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.1 with its lock, design and bench, lock and design of 1.2, the patch check and the four-state reset check with their self-tests and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.3 with its lock, design and bench, lock and design of 1.1 and 1.2, the patch check and the four-state reset check with their self-tests and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | 1.0's nine bench runs on the RTL through signoff |
 | `make mutants` | bench, coverage and mutants through signoff |
@@ -276,30 +456,44 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
 | `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
 | `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
-| `make signoff` | 1.0's flow to GDS from a clean checkout, then `signoff run` whole on 1.0 beside the 1.1 and 1.2 ECOs, then `signoff run` whole on 1.2 with the hand-off views and their readback, and on 1.1 after 1.0, and the project's own checks on each database (`SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS` and `LOWPOWER_SIGNOFF_FLAGS`, for example `--record`, pass flags to each run); the steps and their logs are in `build/signoff/steps`, `build/signoff/counters_steps` and `build/signoff/lowpower_steps` |
+| `make signoff` | 1.0 to 1.3 to GDS from a clean checkout, `signoff run` whole on 1.3 with its views and on each of 1.0, 1.1 and 1.2 whose checksums differ from `signoff/release_checksums.txt`, and the project's own checks on each database signed off |
+| `make signoff-all` | as `make signoff`, with `signoff run` whole on all four releases |
+| `make signoff-base`, `signoff-counters`, `signoff-lowpower`, `signoff-metalfix` | one release built if needed and signed off with its own checks (1.3 also with its views) |
+| `make release-checksums` | `signoff/release_checksums.txt` from the build folder of a run (`CHECKSUMS_RUN`, `CHECKSUMS_BUILD`) |
+| `make checksums-selftest` | the checksum comparison on a changed byte and on a missing database, both of which must differ |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
 | `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
-| `make views` | the hand-off views of 1.2 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make views` | the hand-off views of 1.3 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
 | `make eco-src`, `eco-synth`, `eco-cones`, `eco-flow` | 1.1: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.0's final database with its reports and GDS |
+| `make eco-design` | lock and design description of 1.1 through signoff |
 | `make eco-bench`, `eco-mutants` | 1.1's ten bench runs, and bench, coverage and mutants, on the patched RTL through signoff |
 | `make eco-picture` | the picture of the ECO's added cells in `runs/` |
 | `make lowpower-flow` | 1.2: the clock power stage on 1.1's final database, its final reports and GDS |
 | `make lowpower-design` | lock and design description of 1.2 through signoff |
+| `make lowpower-picture` | the layout and clock network pictures of 1.2 in `runs/` |
+| `make metalfix-src`, `metalfix-synth`, `metalfix-cones`, `metalfix-flow` | 1.3: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.2's final database with its reports and GDS |
+| `make metalfix-design`, `metalfix-bench`, `metalfix-mutants` | lock and design description, the bench, and bench, coverage and mutants of 1.3 through signoff |
+| `make metalfix-plan-selftest`, `metalfix-routes-selftest` | the ECO's plan check on a cones report that names a third register, and the route comparison with a changed net left off its list, both of which must fail |
+| `make metalfix-picture` | the pictures of the spares that 1.3 wires and of its new wires in `runs/`, on the whole die and in a zoom |
 | `make eco-cones-selftest`, `eco-plan-selftest` | the changed-cones script on a netlist that lacks a register, and the ECO's plan check on a report that names a wrapping counter, both of which must fail |
 | `make views-readback`, `make views-selftest` | the readback of the last views alone, and on a copy with a stale pin in its constraints that must fail |
 | `python3 scripts/slack_table.py build/signoff/full` | worst setup, hold, recovery and removal slack of each clock, by mode and corner, from a signoff run's timing tables |
+| `python3 scripts/power_breakdown.py OUT --before OUT --labels A B` | power of a signoff run by domain, class and clock net, or of two runs side by side |
 | `ORIOLE_ODB=DB openroad -exit scripts/unit_area.tcl` | standard cells, flip-flops and area by unit of a database |
-| `make check-patches` | no patch of 1.2 changes the bench, and 1.1's bench comes from its one bench patch; `make check-patches-selftest` runs it on a bad patch that must fail |
+| `make check-patches` | no patch of 1.2 changes the bench, 1.1's bench comes from its one bench patch, and 1.3's bench patch changes only the ID constant, the register test and new tasks and functions; `make check-patches-selftest` runs it on a 1.2 patch to the bench and a 1.3 bench patch that changes the workload run, both of which must fail |
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. At commit ab7f16a it passed all 13 steps in 14.3
-minutes (857 s) in a fresh clone with an empty HOME, alone on this machine, and at commit aef2b70 in 925 s while a
-5-thread sign-off shared the cores. It runs at most five
-steps at once: the flow through placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.1's
-bench with 1 each, so that together they book the 15 cores. Once the flow is placed, the short steps (1.2's lock and
-design description, the patch check and the four-state reset check with their self-tests, the floorplan and scan check
-and `signoff run --early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
+CI (`.ci/run`) installs any missing packages and runs `make ci`. It runs at most five steps at once: the flow through
+placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.3's bench with 1 each, so that together
+they book the 15 cores. Once the flow is placed, the short steps (the lock and design description of 1.1, 1.2 and 1.3,
+the patch check and the four-state reset check with their self-tests, the floorplan and scan check and `signoff run
+--early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
 bench build spends about 12 minutes compiling one large file on one core, and a single run below 9 threads builds its
-benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). The mutants step is now the
-longest (857 s), ahead of 1.1's bench (805 s). CI runs no bench of 1.2, whose RTL is 1.1's.
+benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). 1.3's bench has taken the
+slot of 1.1's bench, because 1.1's RTL and bench are frozen, and `make signoff-all` still runs 1.1's bench. CI runs no
+bench of 1.2, whose RTL is 1.1's.
+
+CI's time with 1.3's bench has not been measured yet. At commit ab7f16a, with 1.1's bench in that slot, CI passed all
+13 steps in 14.3 minutes (857 s) in a fresh clone with an empty HOME, alone on this machine, with the mutants step the
+longest (857 s) ahead of 1.1's bench (805 s), and at commit aef2b70 in 925 s while a 5-thread sign-off shared the cores.
