@@ -385,17 +385,16 @@ Its plan was reviewed against the requirements, the 1.2 project and signoff's do
      - medium
      - 1.3's bench takes the slot of 1.1's bench, whose RTL and bench are frozen, and ``make signoff-all`` still runs 1.1's bench.
        1.1's and 1.2's lock and design checks stay in CI.
-     - CI's list of steps (``make ci``).
-       CI's time with 1.3's bench has not been measured yet.
-     - fixed in the plan, not yet measured
+     - CI's list of steps (``make ci``): 16 of 16 steps passed in 999 s at commit 091044d in a fresh clone, at low priority beside two sign-offs, so the time is an upper bound.
+     - fixed in the plan
    * - G4
      - Two sign-offs could run together, and the rule that started a second one would start it while 1.3's synthesis and 8-thread ECO stage still ran, which is 18 threads on 15 cores and three large jobs in 47 GB.
        Run R13 lost a sign-off to memory with three side by side.
      - medium
      - Sign-offs, synthesis runs and ECO stages count together against a limit of two large jobs in ``make signoff`` and ``make signoff-all``, and 1.3 is built to GDS before a second sign-off starts.
      - The job order of ``make signoff`` (two slots, 1.2's sign-off after 1.3's).
-       No clean ``make signoff`` or ``make signoff-all`` of the four releases has ended yet.
-     - fixed in the plan, not yet run
+       Run R16, ``make signoff`` from an empty build folder, built 1.0 to 1.3 one stage at a time and signed off only 1.3, since 1.0 to 1.2 equalled R14's checksums, so it never had a second large job. ``make signoff-all`` has not been run.
+     - fixed in the plan, the second slot not yet seen in a run
    * - G5
      - 1.2's final netlist holds scan, the clock tree, 1.1's added gates and the 75 spare flip-flops, and the changed-cone script stops on registers that only one netlist has, so comparing it with 1.3's synthesized copy cannot give the two cones.
      - medium
@@ -407,3 +406,4 @@ A lesser point was found as well.
 A release that ``make signoff`` skips on a database checksum alone would miss a change to its other sign-off inputs, such as a new entry in the shared design entries.
 The checksums of 1.0, 1.1 and 1.2 therefore cover the configuration, every file that it includes, the design description and the files that it names, the constraints, the synthesized netlist and the final database.
 ``make checksums-selftest`` is the comparison's self-test, in which a configuration with one byte changed and a missing database must both count as differences.
+It passed on R15's build folder, and run R16 found 1.0, 1.1 and 1.2 equal to R14's checksums after rebuilding them from an empty build folder.

@@ -12,7 +12,7 @@ The hand-off is release 1.3, made in run R15 as a metal-only ECO on the routed d
 Release 1.2 resized 1.1's clock buffers in place to lower the power (the specification, Release 1.2), and 1.1 was itself an ECO on release 1.0 of run R9.
 Release 1.3 keeps every cell of 1.2 in its place, with 1.2's outline, pins, pin order and clock tree, and changes two things that software sees (section Release 1.3).
 It replaces 1.2 at the top without change to the pins or the floorplan, and only the masks of Metal1 to Metal3, Via1 and Via2 differ.
-The clock insertion delays and the timing models below were read on 1.2 in run R12, because 1.3 keeps the clock tree and its wires and its own views have not been read yet.
+The clock insertion delays and the timing models below were read on 1.2 in run R12. 1.3 keeps the clock tree and its wires, and the clock tree script read the same skew and insertion delay on 1.3's database in run R16.
 The IR drop and power figures are R15's.
 Other layout figures are those of run R9 unless a figure names another run.
 
@@ -427,8 +427,8 @@ Their contents are described in the views' own description, oriole_qm hand-off v
 
 Before the views are published they are read back with the kit's own LEF and Liberty (``scripts/views_readback.sh``), and ``readback.txt`` holds the result.
 The 1.2 views of run R12, written again from a clean checkout of commit 4002765, read back with all 26 checks passing.
-The views of 1.3 have not yet been written and read back, so the figures in this section are those of 1.2's views.
-1.3 changes no port, cell or clock wire, and its new logic lies on register-to-register paths inside the APB and core domains, so its interface paths are expected to match 1.2's, but that has not been checked.
+The views of 1.3 were written in run R16 from its database (equal byte for byte to R15's) and read back with all 26 checks passing, ``source.txt`` naming commit 4b728fb.
+The figures in this section are still those of 1.2's views, because 1.3's timing models were not compared with them line by line; 1.3 changes no port, cell or clock wire, and its new logic lies on register-to-register paths inside the APB and core domains.
 The readback passes over the 75 spare flip-flops' clock pins, which sit on tie cells' nets, and fails on a clock pin on any other unclocked net (``make views-selftest``).
 The readback also times the worst path of each interface in each model against its budget with ideal clocks:
 

@@ -587,6 +587,32 @@ Picture
 Logic cells are grey, macros outlined, free spare cells blue and the ten spares that 1.3 wires red, and the changed nets' wires are orange on Metal2 and green on Metal3.
 The first picture shows the whole die, with the change in its west end between the macros, and the second the box round the changed nets' wires with 20 um to spare, from the west edge to x = 1,250 um.
 
+Release run and clean rebuild
+-----------------------------
+
+Run R17, ``signoff run -j 9 signoff/oriole_qm_metalfix.toml --release`` at commit 85e4b37, which adds 1.3's rows to ``runs/signoff.csv``, read R15's database and ended in SIGNOFF PASS in 71 minutes::
+
+    PASS  faults       3 of 3 items passed, 1715 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS oriole_qm_metalfix: 32 passed; not applicable: rebuilt, levels
+
+Run R16 is ``make signoff`` in a fresh clone with an empty build folder, started at commit 42d8903 and moved to 4b728fb 28 minutes later, while 1.0's flow ran and before any step of 1.1 to 1.3 had read its inputs.
+It took 3 h 42 min on the default threads.
+1.0 (59 min), 1.1 (16 min), 1.2 (16 min) and 1.3 (6 min) were rebuilt one after another, and every final database is equal byte for byte to the one in R15's build folder.
+The checksums of 1.0, 1.1 and 1.2 equal run R14's, so none of them was signed off again::
+
+    checksums        EQUAL      0m00s  release_checksums: EQUAL, all 31 inputs of signoff/oriole_qm_lowpower.toml equal those of run R14
+    signoff          SKIPPED        -  not needed, the release equals its last SIGNOFF PASS
+
+1.3's sign-off on 5 threads passed 30 checks and failed ``record`` alone, because the clone was at 4b728fb, before 1.3's rows were committed::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for oriole_qm_metalfix: run once with --record, and commit it
+
+The clean rebuild therefore has to be run again from a commit that holds the rows.
+The project's own scripts passed on R16's 1.3 database, which is R15's: utilization 53.00% (standard cells 23.64%, macros 29.36%), 24 clock readings within 0.6 ns of skew and 2.7 ns of insertion delay (core_clk at the slow corner: skew 0.525 ns, insertion 1.927 to 2.452 ns, as in 1.2), the scan shift through all 16 chains, 41 checks of the four-state reset, and the floorplan and scan targets.
+The hand-off views were written from it and read back, 26 of 26, with ``source.txt`` naming 4b728fb and the database's SHA-256.
+
 What failed or was not checked
 ------------------------------
 
@@ -614,10 +640,9 @@ The plan, the 25 changed nets, the DEF comparison and the layers changed came ou
 
 Not checked, or not yet run:
 
-- The project's own scripts on 1.3's database (utilization, clock tree, scan shift, four-state reset, floorplan and scan targets) were not run in R15, which was ``signoff run`` alone. The clock tree is 1.2's and ``frozen`` found it unchanged, but the clock tree script's skew and insertion delay were not read on 1.3.
-- 1.3's hand-off views were not written and read back, and ``signoff run --release`` has not run on 1.3.
-- No ``make signoff`` or ``make signoff-all`` of all four releases has ended yet, so neither the limit of two large jobs nor the checksum rule has been seen in a clean run.
+- The project's own scripts and the views were run on R16's 1.3 database (above), not in R15 itself, which was ``signoff run`` alone.
+- R16, the clean ``make signoff``, did not end in SIGNOFF PASS for 1.3 (``record``, above), and ``make signoff-all`` has not been run, so a second sign-off beside the build chain has not been seen in a clean run. R16 kept to one large job at a time, since 1.0 to 1.2 needed no sign-off.
 - The bench, the gate-level bench and the power check's activity run without cell delays, so glitches of the new decode are neither simulated nor counted in the power. Its inputs are held address bits, which change only in the setup phase.
 - The stage's own timing of the new paths uses placement estimates of every wire, and only the worst path to each register is reported, so nine of the ten new cells have no delay of their own in the record. Sign-off's extracted timing of the changed endpoints is given above.
-- CI's time with 1.3's bench in the slot of 1.1's bench has not been measured.
+- CI with 1.3's bench passed 16 of 16 steps in 999 s at commit 091044d in a fresh clone, but at low priority beside R17's fault benches and R16's sign-off, so the time was not measured alone.
 - 1.3's bench patch is not yet in the lock.

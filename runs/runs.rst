@@ -9,7 +9,7 @@ placed database. From R4 on each run takes the flow from synthesis (R7 from the 
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
 empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
 ECO's added cells; trials T1, T2 and T4 are described in their record. R12 is release 1.2, an ECO on R10's routed database
-that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. A commit of "this record"
+that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. R16 is ``make signoff`` of all four releases from an empty build folder, and R17 is 1.3's release run. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -299,6 +299,30 @@ is the commit that adds the row.
      - 0
      - +0.053
      - 0 (changed nets only)
+     - 0 (signoff drc)
+     - 48,355
+     - 970,352
+     - metalfix_R15.rst
+   * - R16
+     - 4b728fb
+     - 48
+     - ``make signoff`` in a fresh clone, empty build folder; 1.0 to 1.3 rebuilt, 1.0 to 1.2 equal to R14 and not signed off again; 1.3 failed ``record`` alone (clone before its rows)
+     - +0.256
+     - 0
+     - +0.053
+     - 0
+     - 0 (signoff drc)
+     - 48,355
+     - 970,352
+     - metalfix_R15.rst
+   * - R17
+     - 85e4b37
+     - 48
+     - 1.3 ``signoff run --release`` on R15's database; SIGNOFF PASS, record 23 of 23
+     - +0.256
+     - 0
+     - +0.053
+     - 0
      - 0 (signoff drc)
      - 48,355
      - 970,352
