@@ -44,7 +44,7 @@ Ports
      - in
      - 1
      - ``line_clk``
-     - the word is a header (only with ``line_rx_valid``)
+     - the word is a header, ignored while ``line_rx_valid`` is low
    * - ``line_rx_data``
      - in
      - 32
@@ -255,7 +255,8 @@ Otherwise it is dropped whole, counted once as the table below gives, and never 
    * - Header during a flush of the line crossing (after a line or core reset)
      - not counted
 
-A packet is counted in one class only, in the order of the table.
+A packet is counted in one class only.
+A packet dropped whole at a full line FIFO is counted in DROP_LINE_FULL whatever its header, and the core counts every other drop in the first row that applies.
 A payload word that arrives with no packet in progress is discarded and not counted.
 
 
@@ -275,6 +276,7 @@ Requests
 
 A request is accepted at the ``core_clk`` edge that samples ``sch_req_valid`` and ``sch_req_ready`` both high.
 While ``sch_req_valid`` is high and the request is not yet accepted, you must hold ``sch_req_queue`` and ``sch_req_length`` stable.
+You may lower ``sch_req_valid`` before the request is accepted, which withdraws it.
 A request must name a queue and the length of its oldest packet that was announced and not yet requested.
 
 The first word of the requested packet is written into the egress FIFO at most 7 ``core_clk`` cycles after the accepting edge.
@@ -284,6 +286,7 @@ When the egress FIFO and ``qm_lan_tx`` are idle, ``lan_tx_valid`` rises at the f
 You can therefore derive the latency from the packet's first ``lan_tx_valid``.
 
 ``sch_req_ready`` can be low in any cycle.
+It is high in the cycle after one in which no request is waiting or being read, no length mismatch is being corrected, no reset or flush is in progress and the egress FIFO holds at most 14 entries.
 It is high only when the block can start the new packet's first read at the next edge, so it is low while a multi-word packet is being read, while the egress FIFO has no free entry, while a length mismatch is being corrected, and during the resets and flushes of the Resets section.
 One-word packets (``sch_req_length`` of 4 or less) can be accepted in every cycle.
 The reader moves one 64-bit word per ``core_clk`` cycle when the scheduler keeps a request waiting and the LAN side keeps up.
@@ -313,7 +316,7 @@ APB port
 
 The port is an APB3 slave.
 Every access has at least one wait state, and ``apb_pready`` is high for one cycle at its end, with ``apb_prdata`` for a read and ``apb_pslverr``.
-With all clocks at their nominal rates an access takes about 8 ``apb_clk`` cycles from its setup phase to ``apb_pready``, and up to about 3 more when it follows another access closely.
+With all clocks at their nominal rates an access takes 9 ``apb_clk`` cycles from its setup phase to the cycle with ``apb_pready``, and at most 12 when a synchronizer's first stage misses a change or it follows another access closely.
 There is no time-out.
 
 ``apb_pslverr`` is high with ``apb_pready`` for two kinds of access, reads and writes alike:
@@ -421,7 +424,7 @@ Bits that a register does not define read 0, and writes to them are ignored.
      - PACKETS_DEQUEUED
      - RO
      - 0
-     - packets whose last word was read from the buffer
+     - requested packets whose read ended, each counted once, including one that a length mismatch or a LAN reset ends by a walk without reads
    * - 0x400 + 4q
      - THRESHOLD[q]
      - RW
@@ -511,7 +514,7 @@ While the other domain's clock is stopped, it waits for that clock.
    * - Egress
      - During a LAN reset ``lan_tx_valid``, ``lan_tx_last`` and ``lan_tx_error`` are low and ``lan_tx_data`` is undefined.
        A packet being sent stops without ``lan_tx_last``.
-       After a core reset a packet being sent ends with one transfer with ``lan_tx_last`` and ``lan_tx_error`` high and zero data, after any transfer that is being held.
+       After a core reset a packet being sent ends with one transfer with ``lan_tx_last`` and ``lan_tx_error`` high and zero data, after any transfer that is being held and after the transfers that the LAN side loads at the first two ``lan_clk`` edges after the assertion (three when the synchronizer's first stage misses the change).
      - ``lan_tx_valid`` stays low until the next requested packet arrives.
    * - APB
      - During an APB reset ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are low.
@@ -578,6 +581,8 @@ For each, the outcome is given, or the order is free and both outcomes are corre
    * - Request for an empty queue
      - A request for a queue with no announced packet that is not already requested, or for a queue at or above ``NUM_QUEUES``, is accepted.
        It reads nothing, sends nothing, changes no queue and counts one EMPTY_REQUESTS.
+       Emptiness is judged at the accepting edge, so a request also takes a packet that commits at that edge, one cycle before its ``sch_enq_valid`` pulse.
+       A request that waits behind a length mismatch or a flush is judged when it starts.
        ``sch_req_ready`` may be low for one cycle after it.
    * - Request whose length disagrees with the header
      - The stored header's length decides where the packet ends.
