@@ -21,26 +21,32 @@ include model/model.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
 include metalfix/metalfix.mk
+include respin/respin.mk
 include signoff.mk
 
 .PHONY: help lint bench mutants coverage mutants-alone ci clean
 
 help:
-	@echo "make lint       Verilator lint of the RTL"
-	@echo "make bench      the testbench on the RTL, through signoff"
-	@echo "make mutants    bench, coverage and mutants, through signoff"
-	@echo "make coverage   coverage alone, through signoff"
-	@echo "make mutants-alone the mutants alone, through signoff"
-	@echo "make model      the Murphi models (rumur, outside CI)"
-	@echo "make flow-place synthesis, floorplan and placement (stages: flow-synth, flow-floorplan, flow-place)"
-	@echo "make flow-picture the layout picture of the placed design"
-	@echo "make signoff    1.0 to 1.3 to GDS, signoff whole on 1.3 and on each of 1.0, 1.1 and 1.2 that differs from its last pass"
-	@echo "make signoff-all the same, with signoff whole on all four releases"
-	@echo "make signoff-base, signoff-counters, signoff-lowpower, signoff-metalfix  one release built and signed off alone"
+	@echo "make signoff    release 1.4 to GDS from the checkout, signoff whole, the own checks and the views"
+	@echo "make respin-flow release 1.4: the new layout of the mended RTL (respin-src, respin-synth ... respin-route, respin-eco first)"
+	@echo "make respin-bench, respin-coverage, respin-mutants, respin-design  bench, coverage, mutants, lock and design of 1.4, through signoff"
+	@echo "make respin-check, respin-early  floorplan and scan targets, and signoff --early, on 1.4's placed design"
+	@echo "make signoff-respin  sign off 1.4 alone (RESPIN_SIGNOFF_FLAGS=--record or --release)"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
+	@echo "make views      the hand-off views of 1.4 in build/views"
+	@echo "make model      the Murphi models (rumur, outside CI)"
+	@echo "make ci         what CI runs"
+	@echo "Releases 1.0 to 1.3, of which each after 1.0 is an ECO on the one before (not part of make signoff or CI):"
+	@echo "make lint       Verilator lint of 1.0's RTL"
+	@echo "make bench      1.0's testbench on its RTL, through signoff"
+	@echo "make mutants    bench, coverage and mutants of 1.0, through signoff"
+	@echo "make coverage   coverage of 1.0 alone, through signoff"
+	@echo "make mutants-alone the mutants of 1.0 alone, through signoff"
+	@echo "make flow-place synthesis, floorplan and placement of 1.0 (stages: flow-synth, flow-floorplan, flow-place)"
+	@echo "make flow-picture the layout picture of 1.0's placed design"
+	@echo "make signoff-base, signoff-counters, signoff-lowpower, signoff-metalfix  one release built and signed off alone"
 	@echo "make release-checksums the checksums of 1.0, 1.1 and 1.2 from a run's build (CHECKSUMS_RUN, CHECKSUMS_BUILD)"
 	@echo "make checksums-selftest the release checksum comparison on a changed byte and a missing database, which must differ"
-	@echo "make views      the hand-off views of 1.3 in build/views"
 	@echo "make eco-flow   release 1.1: the counters ECO on the routed 1.0 design (eco-src, eco-synth, eco-cones first)"
 	@echo "make eco-design lock and design description of 1.1, through signoff"
 	@echo "make eco-bench  the patched bench on the patched RTL, through signoff"
@@ -52,7 +58,6 @@ help:
 	@echo "make metalfix-flow release 1.3: the metal-only ECO on the routed 1.2 design (metalfix-src, metalfix-synth, metalfix-cones first)"
 	@echo "make metalfix-design, metalfix-bench, metalfix-mutants  lock and design, bench, and mutants of 1.3, through signoff"
 	@echo "make lowpower-picture the layout and clock network pictures of 1.2 in runs/"
-	@echo "make ci         what CI runs"
 
 # Lint the RTL with the kit's SRAM model
 lint:
@@ -95,21 +100,17 @@ eco-design: $(ECO_SRC)/applied
 lowpower-design: LOWPOWER_CONFIG := -j $(DESIGN_THREADS) $(LOWPOWER_CONFIG)
 
 # CI steps side by side, each with its own log in build/ci
-# At most five steps run at once: the flow (8 threads), mutants (4), and the
-# 1.0 bench, its coverage and 1.3's bench (1 each), which books the 15 cores.
-# Once the flow is placed, the short steps take its place. 1.1's RTL and bench
-# are frozen, so CI checks only its lock and design description, and make
-# signoff-all runs its bench. 1.2's RTL is 1.1's, so CI checks 1.2's lock and
-# design description and runs no bench of it. The design checks take one
-# thread each. Each step clears MAKEFLAGS, so that the flow's own make never
-# inherits -j or -k.
-CI_STEPS = eco-src metalfix-src bench coverage mutants flow-place metalfix-bench eco-design lowpower-design metalfix-design \
-    check-patches check-patches-selftest reset-xcheck reset-xcheck-selftest flow-check flow-early
+# At most five steps run at once: 1.4's flow to placement (8 threads), its
+# mutants (4), and its bench and coverage (1 each), which books the 15 cores.
+# Once the flow is placed, the short steps take its place. Each step clears
+# MAKEFLAGS, so that the flow's own make never inherits -j or -k.
+CI_STEPS = respin-src respin-bench respin-coverage respin-mutants respin-place respin-check respin-early \
+    reset-xcheck reset-xcheck-selftest
 CI_LOGS = build/ci
 CI_JOBS = 5
 CI_MUTANTS_THREADS = 4
 CI_BENCH_THREADS = 1
-CI_PLACED = $(FLOW_RESULTS)/3_place.odb
+CI_PLACED = $(RESPIN_RESULTS)/3_place.odb
 
 # Run one step into its log and keep its exit status and time
 ci_step = @mkdir -p $(CI_LOGS); echo "ci: $(1) started"; start=$$SECONDS; \
@@ -141,60 +142,38 @@ ci:
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
-ci-bench:
-	$(call ci_step,bench,bench BENCH_THREADS=$(CI_BENCH_THREADS))
+# Patch 1.4's copy once for the steps that read it
+# Each takes the copy as it stands, so that none rewrites its stamp while
+# another reads it.
+ci-respin-src:
+	$(call ci_step,respin-src,respin-src)
 
-ci-coverage:
-	$(call ci_step,coverage,coverage BENCH_THREADS=$(CI_BENCH_THREADS))
+ci-respin-bench: ci-respin-src
+	$(call ci_step,respin-bench,-o $(RESPIN_SRC)/applied respin-bench BENCH_THREADS=$(CI_BENCH_THREADS))
 
-ci-mutants:
-	$(call ci_step,mutants,mutants-alone MUTANTS_THREADS=$(CI_MUTANTS_THREADS))
+ci-respin-coverage: ci-respin-src
+	$(call ci_step,respin-coverage,-o $(RESPIN_SRC)/applied respin-coverage BENCH_THREADS=$(CI_BENCH_THREADS))
 
-# Patch 1.1's copy once for the two steps that read it
-# Both take the copy as it stands, so that neither rewrites its stamp while
-# the other reads it.
-ci-eco-src:
-	$(call ci_step,eco-src,eco-src)
+ci-respin-mutants: ci-respin-src
+	$(call ci_step,respin-mutants,-o $(RESPIN_SRC)/applied respin-mutants MUTANTS_THREADS=$(CI_MUTANTS_THREADS))
 
-ci-eco-design: ci-eco-src
-	$(call ci_step,eco-design,-o $(ECO_SRC)/applied eco-design)
+ci-reset-xcheck: ci-respin-src
+	$(call ci_step,reset-xcheck,reset-xcheck RESET_XCHECK_DESIGN=$(RESPIN_DESIGN))
 
-ci-lowpower-design: ci-eco-src
-	$(call ci_step,lowpower-design,-o $(ECO_SRC)/applied lowpower-design)
+ci-reset-xcheck-selftest: ci-respin-src
+	$(call ci_step,reset-xcheck-selftest,reset-xcheck-selftest RESET_XCHECK_DESIGN=$(RESPIN_DESIGN))
 
-# Patch 1.3's copy once for the two steps that read it
-ci-metalfix-src:
-	$(call ci_step,metalfix-src,metalfix-src)
-
-ci-metalfix-bench: ci-metalfix-src
-	$(call ci_step,metalfix-bench,-o $(METALFIX_SRC)/applied metalfix-bench BENCH_THREADS=$(CI_BENCH_THREADS))
-
-ci-metalfix-design: ci-metalfix-src
-	$(call ci_step,metalfix-design,-o $(METALFIX_SRC)/applied metalfix-design)
-
-ci-check-patches:
-	$(call ci_step,check-patches,check-patches)
-
-ci-check-patches-selftest:
-	$(call ci_step,check-patches-selftest,check-patches-selftest)
-
-ci-reset-xcheck:
-	$(call ci_step,reset-xcheck,reset-xcheck)
-
-ci-reset-xcheck-selftest:
-	$(call ci_step,reset-xcheck-selftest,reset-xcheck-selftest)
-
-ci-flow-place:
-	$(call ci_step,flow-place,flow-place)
+ci-respin-place: ci-respin-src
+	$(call ci_step,respin-place,-o $(RESPIN_SRC)/applied respin-place)
 
 # Check the placed design
 # Both checks take the placed database as it stands, so that neither reruns
 # the stage stamps while the other reads them.
-ci-flow-check: ci-flow-place
-	$(call ci_step,flow-check,-o $(CI_PLACED) flow-check)
+ci-respin-check: ci-respin-place
+	$(call ci_step,respin-check,-o $(RESPIN_SRC)/applied -o $(CI_PLACED) respin-check)
 
-ci-flow-early: ci-flow-place
-	$(call ci_step,flow-early,-o $(CI_PLACED) flow-early)
+ci-respin-early: ci-respin-place
+	$(call ci_step,respin-early,-o $(RESPIN_SRC)/applied -o $(CI_PLACED) respin-early)
 
 clean:
 	rm -rf build/signoff build/model build/views

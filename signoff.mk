@@ -11,7 +11,7 @@ VIEWS_DIR ?= build/views
 VIEWS_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 RELEASE_CHECKSUMS = signoff/release_checksums.txt
 
-.PHONY: signoff signoff-all signoff-scripts views views-readback views-selftest
+.PHONY: signoff signoff-scripts views views-readback views-selftest
 
 # Run one step, keep its log and exit status, and go on whatever it returns
 signoff_step = @$(call signoff_step_command,$(1),$(2),$(if $(3),$(3),$(SIGNOFF_STEPS)))
@@ -41,21 +41,49 @@ $(call signoff_step,reset_xcheck,RESET_XCHECK_DIR=$(SIGNOFF_STEPS)/reset_xcheck 
 $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/6_final.odb flow/oriole_qm.pins)
 endef
 
-# Write the hand-off views of release 1.3 and read them back
-views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(METALFIX_RESULTS) $(METALFIX_PARASITICS) $(VIEWS_DIR)
+# Write the hand-off views of release 1.4 and read them back
+views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(RESPIN_FINAL_RESULTS) $(RESPIN_PARASITICS) $(VIEWS_DIR)
 
 # Sign off one release and run the own checks on its database
 # Arguments: configuration with its flags, sign-off folder, steps folder,
-# results folder, design description.
+# results folder, design description, reports folder with the scan chains.
 define release_signoff
 $(call signoff_step,signoff,$(SIGNOFF_CMD) run -j $(SIGNOFF_THREADS) $(1) --out $(2),$(3))
 @MAKEFLAGS= $(MAKE) --no-print-directory signoff-scripts-only FINAL_RESULTS=$(4) PARASITICS=$(2)/parasitics \
-    SIGNOFF_STEPS=$(3) RESET_XCHECK_DESIGN=$(5)
+    SIGNOFF_STEPS=$(3) RESET_XCHECK_DESIGN=$(5) $(if $(6),FINAL_REPORTS=$(6))
 endef
 
+# Sign off release 1.4, building it first if needed
+# make signoff runs the sign-off alone once the build has ended, so it can
+# take most of the machine's 15 cores.
+RESPIN_SIGNOFF_FLAGS ?=
+RESPIN_SIGNOFF_THREADS ?= 12
+.PHONY: signoff-respin
+signoff-respin: $(RESPIN_FINAL_RESULTS)/6_final.gds
+	$(call release_signoff,$(RESPIN_SIGNOFF_FLAGS) $(RESPIN_CONFIG),$(RESPIN_SIGNOFF_OUT),$(RESPIN_STEPS),$(RESPIN_FINAL_RESULTS),$(RESPIN_DESIGN),$(RESPIN_REPORTS))
+	$(call signoff_step,views,$(views_command),$(RESPIN_STEPS))
+
+# Build release 1.4 to GDS from the checkout, sign it off, run the own
+# checks and write the views
+# Every step runs even when an earlier one fails, unless it needs that one's
+# result, so that one pass lists all the work. The sign-off takes the
+# database as the build left it, so that no stamp is checked again.
+# Releases 1.0 to 1.3 were ECOs on one another, and their stages and
+# configurations stay in the tree outside this target.
+signoff:
+	@rm -rf $(RESPIN_STEPS)
+	$(call signoff_step,build,MAKEFLAGS= $(MAKE) --no-print-directory respin-flow,$(RESPIN_STEPS))
+	@if $(call step_passed,$(RESPIN_STEPS)/build); then \
+	    MAKEFLAGS= $(MAKE) --no-print-directory -o $(RESPIN_FINAL_RESULTS)/6_final.gds signoff-respin \
+	        SIGNOFF_THREADS=$(RESPIN_SIGNOFF_THREADS) RESPIN_SIGNOFF_FLAGS="$(RESPIN_SIGNOFF_FLAGS)"; \
+	else \
+	    echo "signoff: 1.4 is not signed off, because it was not built"; \
+	fi
+	@python3 scripts/signoff_summary.py --title "release 1.4, $(RESPIN_CONFIG)" $(RESPIN_STEPS) build signoff views $(SIGNOFF_SCRIPTS)
+
+# Sign off each release of 1.0 to 1.3 alone, building it first if needed
 .PHONY: signoff-base signoff-counters signoff-lowpower signoff-metalfix
 
-# Sign off each release alone, building it first if needed
 signoff-base: $(ECO_RESULTS)/6_final.gds
 	$(call release_signoff,$(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_STEPS),$(ECO_RESULTS),design.json)
 
@@ -70,86 +98,6 @@ signoff-lowpower: $(LOWPOWER_RESULTS)/6_final.gds
 METALFIX_SIGNOFF_FLAGS ?=
 signoff-metalfix: $(METALFIX_RESULTS)/6_final.gds
 	$(call release_signoff,$(METALFIX_SIGNOFF_FLAGS) $(METALFIX_CONFIG),$(METALFIX_SIGNOFF_OUT),$(METALFIX_STEPS),$(METALFIX_RESULTS),metalfix/design.json)
-	$(call signoff_step,views,$(views_command),$(METALFIX_STEPS))
-
-# Build every release, sign off 1.3, and sign off 1.0, 1.1 and 1.2 where they
-# differ from their last SIGNOFF PASS (make signoff) or in any case (make
-# signoff-all). Every job runs even when an earlier one fails, unless it needs
-# that one's result, so that one pass lists all the work.
-# Note that make -n runs these targets for real, because each level clears
-# MAKEFLAGS. To see the order of the jobs, set SIGNOFF_CMD and FLOW_HOME to
-# stand-ins instead.
-SIGNOFF_RELEASE_STEPS = build $(if $(filter yes,$(SIGNOFF_COMPARE)),checksums) signoff $(SIGNOFF_SCRIPTS)
-signoff: SIGNOFF_COMPARE = yes
-signoff-all: SIGNOFF_COMPARE = no
-signoff signoff-all:
-	@rm -rf $(SIGNOFF_STEPS) $(COUNTERS_STEPS) $(LOWPOWER_STEPS) $(METALFIX_STEPS)
-	@MAKEFLAGS= $(MAKE) --no-print-directory -k -j 2 signoff-jobs SIGNOFF_COMPARE=$(SIGNOFF_COMPARE); \
-	failed=0; \
-	python3 scripts/signoff_summary.py --title "release 1.0, $(SIGNOFF_CONFIG)" $(SIGNOFF_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
-	python3 scripts/signoff_summary.py --title "release 1.1, $(COUNTERS_CONFIG)" $(COUNTERS_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
-	python3 scripts/signoff_summary.py --title "release 1.2, $(LOWPOWER_CONFIG)" $(LOWPOWER_STEPS) $(SIGNOFF_RELEASE_STEPS) || failed=1; \
-	python3 scripts/signoff_summary.py --title "release 1.3, $(METALFIX_CONFIG)" $(METALFIX_STEPS) build signoff views $(SIGNOFF_SCRIPTS) || failed=1; \
-	echo "signoff: 1.0 in $(SIGNOFF_STEPS), 1.1 in $(COUNTERS_STEPS), 1.2 in $(LOWPOWER_STEPS), 1.3 in $(METALFIX_STEPS)"; \
-	exit $$failed
-
-# Jobs of make signoff
-# Sign-offs, synthesis runs and ECO stages are large jobs, and at most two run
-# at once (make -j 2, one large job each), because three side by side need more
-# memory than the machine's 47 GB (run R13 lost a sign-off that way). The build
-# chain runs one stage at a time on 8 threads: 1.0 to GDS, then 1.1, 1.2 and 1.3
-# with their synthesis and ECO stages. A single slot beside it signs off 1.0 and
-# then 1.1 on 5 threads. Once 1.3 is at GDS, the chain's slot signs off 1.3 and
-# then 1.2, so the second sign-off never starts before 1.3 is built.
-.PHONY: signoff-jobs signoff-chain-base signoff-chain-counters signoff-chain-lowpower signoff-chain-metalfix \
-    signoff-release-base signoff-release-counters signoff-release-lowpower signoff-release-metalfix
-signoff-jobs: signoff-release-counters signoff-release-lowpower
-
-# Build chain
-signoff_build = MAKEFLAGS= $(MAKE) --no-print-directory $(1)/6_final.gds
-
-signoff-chain-base:
-	$(call signoff_step,build,$(call signoff_build,$(ECO_RESULTS)),$(SIGNOFF_STEPS))
-
-signoff-chain-counters: signoff-chain-base
-	$(call signoff_step_after,build,$(call signoff_build,$(COUNTERS_RESULTS)),$(COUNTERS_STEPS),$(SIGNOFF_STEPS)/build)
-
-signoff-chain-lowpower: signoff-chain-counters
-	$(call signoff_step_after,build,$(call signoff_build,$(LOWPOWER_RESULTS)),$(LOWPOWER_STEPS),$(COUNTERS_STEPS)/build)
-
-signoff-chain-metalfix: signoff-chain-lowpower
-	$(call signoff_step_after,build,$(call signoff_build,$(METALFIX_RESULTS)),$(METALFIX_STEPS),$(LOWPOWER_STEPS)/build)
-
-# Sign off a release unless its inputs equal those of its last SIGNOFF PASS
-# Arguments: release, configuration to compare (empty for 1.3), steps folder,
-# results folder, make target that signs it off. The target is run with its
-# database taken as it stands, so that no stamp is checked beside the chain.
-release_compared = $(if $(filter yes,$(SIGNOFF_COMPARE)),$(2))
-define release_job
-$(if $(release_compared),$(call signoff_step_after,checksums,python3 scripts/release_checksums.py --check $(RELEASE_CHECKSUMS) $(2),$(3),$(3)/build))
-@if ! $(call step_passed,$(3)/build); then \
-    echo "signoff: $(1) is not signed off, because it was not built"; \
-elif $(if $(release_compared),$(call step_passed,$(3)/checksums),false); then \
-    echo "signoff: $(1) is not signed off again, because its database and every sign-off input of $(2) equal those of its last SIGNOFF PASS ($(RELEASE_CHECKSUMS))"; \
-else \
-    $(if $(release_compared),echo "signoff: $(1) differs from its last SIGNOFF PASS and is signed off again";) \
-    MAKEFLAGS= $(MAKE) --no-print-directory -o $(4)/6_final.gds $(5); \
-fi
-endef
-
-# Sign-off slot beside the chain
-signoff-release-base: signoff-chain-base
-	$(call release_job,1.0,$(SIGNOFF_CONFIG),$(SIGNOFF_STEPS),$(ECO_RESULTS),signoff-base)
-
-signoff-release-counters: signoff-release-base signoff-chain-counters
-	$(call release_job,1.1,$(COUNTERS_CONFIG),$(COUNTERS_STEPS),$(COUNTERS_RESULTS),signoff-counters)
-
-# The chain's slot once 1.3 is built
-signoff-release-metalfix: signoff-chain-metalfix
-	$(call release_job,1.3,,$(METALFIX_STEPS),$(METALFIX_RESULTS),signoff-metalfix)
-
-signoff-release-lowpower: signoff-release-metalfix signoff-chain-lowpower
-	$(call release_job,1.2,$(LOWPOWER_CONFIG),$(LOWPOWER_STEPS),$(LOWPOWER_RESULTS),signoff-lowpower)
 
 # Rerun the own checks on the last results
 signoff-scripts:
@@ -162,8 +110,8 @@ signoff-scripts:
 signoff-scripts-only:
 	$(signoff_scripts)
 
-# Write the hand-off views of release 1.3 from its routed design and signoff's parasitics
-views: $(METALFIX_RESULTS)/6_final.gds
+# Write the hand-off views of release 1.4 from its routed design and signoff's parasitics
+views: $(RESPIN_FINAL_RESULTS)/6_final.gds
 	$(views_command)
 
 # Read the last views back alone

@@ -58,7 +58,11 @@ set capture [get_pins {u_apb_bridge.u_access_ack_sync.stage1*/D u_apb_bridge.u_c
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture
 set_false_path -hold -from $launch -to $capture
 
-# Bound the APB address and write data, held from request to acknowledge
+# Bound the held APB access, write flag, address and write data
+# The bridge loads it only at the apb_clk edge that raises the access
+# request, which waits for every flush and acknowledge to end, so it is held
+# from request to acknowledge also across an APB reset. The core takes it
+# two synchronizer stages after the request.
 set launch [get_cells {u_apb_bridge.held_*}]
 set capture [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from $launch -to $capture

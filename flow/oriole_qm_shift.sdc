@@ -4,8 +4,7 @@ source /opt/signoff/sdc.tcl
 
 # Define the clocks
 # The tester drives every clock port with the same 25 MHz clock, so shift
-# and capture are timed at 40 ns, also between domains. scan_en and the
-# scan ports of every domain are timed against core_clk's copy.
+# and capture are timed at 40 ns, also between domains.
 foreach clock {core_clk line_clk lan_clk apb_clk} {
     create_clock -name $clock -period 40.0 [get_ports $clock]
 }

@@ -90,4 +90,4 @@ reason = "a Gray count, one bit changes per drop"
 scheme = "qualified"
 from = ["u_line_fifo.entries", "u_egress_fifo.entries", "u_apb_bridge.held_write",
         "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.response_data"]
-reason = "entries are read only once the synchronized write pointer covers them; the access and response are held from request to acknowledge"
+reason = "entries are read only once the synchronized write pointer covers them; the held access is loaded only at the apb_clk edge that raises the access request, which waits for every flush and acknowledge to end, so it is held from request to acknowledge, also while apb_rst_n acts; the response is held from acknowledge until the request falls"
