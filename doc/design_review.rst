@@ -8,6 +8,7 @@ Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a secon
 Rows E1 to E5 come from the review of the plan of release 1.1, an ECO on the routed design of release 1.0, and stand in section Release 1.1 below.
 Rows F1 to F5 come from the review of the plan of release 1.2, which lowers the clock power, and stand in section Release 1.2.
 Rows G1 to G5 come from the review of the plan of release 1.3, a metal-only ECO, and stand in section Release 1.3.
+Rows H1 to H6 stand in section Release 1.4: four faults of 1.3's RTL that release 1.4 mends, and what a review of the mends found.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
 The status column uses two values:
@@ -407,3 +408,64 @@ A release that ``make signoff`` skips on a database checksum alone would miss a 
 The checksums of 1.0, 1.1 and 1.2 therefore cover the configuration, every file that it includes, the design description and the files that it names, the constraints, the synthesized netlist and the final database.
 ``make checksums-selftest`` is the comparison's self-test, in which a configuration with one byte changed and a missing database must both count as differences.
 It passed on R15's build folder, and run R16 found 1.0, 1.1 and 1.2 equal to R14's checksums after rebuilding them from an empty build folder.
+
+
+Release 1.4
+===========
+
+Release 1.4 mends four faults that were seen at the ports of release 1.3 (H1 to H4) and is a new layout of the mended RTL.
+The mends were then reviewed against the requirements, the specification, the interface description and the RTL, with directed simulations of the reviewer's own.
+The review showed one further fault (H5), which is older than the mends and is not mended in 1.4, and two sentences of the documents that it corrected (H6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 29 16 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - An APB reset cuts a write to THRESHOLD[5] while another slave's write to 0x41C is on the bus.
+       The core still sees the withdrawn request, captures the held access, which followed the bus after the reset, and writes THRESHOLD[7].
+     - high
+     - The bridge loads the held access only at the edge that raises the access request (the specification, Flush handshake).
+     - ``test=apb_reset_access``: 180 cut reads and writes at nine ``core_clk`` phases, with ``core_clk`` running and stopped; 30 errors on 1.3's RTL, none on 1.4's.
+     - fixed in the RTL
+   * - H2
+     - An empty request for a queue sits in the request register in the cycle in which the drain notice of that queue's last packet is checked.
+       The release is refused and the notice dropped, so FREE_PAGES stays below 128 after drain.
+     - high
+     - Only a request that will start holds the release check, and the spare request register no longer holds it (the specification, Releasing the last page).
+     - ``test=request_faults``, task ``empty_request_release``: the case on queues 0 to 7, other lengths and waits, and 16 LAN reset offsets.
+     - fixed in the RTL
+   * - H3
+     - A request of length 5 for a packet whose header says 12 sends 4 transfers instead of 3, because both lengths give the same ``W``.
+     - medium
+     - The walk of a mismatched packet compares the two lengths in bytes (the specification, Header check).
+     - ``test=request_faults``, task ``short_request_transfers``: 12 and 5, 57 and 53, 124 and 117, their mirrors and packets behind a page link.
+     - fixed in the RTL
+   * - H4
+     - THRESHOLD[34] is 30 and the queue holds 10 and 20 words. A request of length 2000 for the head takes the request's words off the occupancy until the header check, and a 15-word packet is admitted, so OCCUPANCY reads 35.
+     - high
+     - The occupancy also counts the words of the reader's starts that are still in its start log, so it is never lower than the true value (the specification, Admission). The window in which a packet that fits can be dropped is stated in the interface description.
+     - ``test=request_faults``, task ``mismatch_admission``: the header swept over 20 line cycles around the request, and OCCUPANCY polled throughout.
+     - fixed in the RTL
+   * - H5
+     - Queue 9 holds a 124-byte packet and a 12-byte one that starts behind a page link. A request of length 20 starts the 12-byte packet, and a packet of queue 9 cut after one word raises a rollback notice.
+       In the cycle in which the mismatch squashes the start, the start has moved to the sixth entry of the start log, which the release check does not read, so the last page is released while the restart will still read it.
+       Another packet then reuses the page and is sent as the first packet's payload, and later queues deliver wrong packets.
+     - high
+     - Not mended in 1.4, which mends only H1 to H4. The suggested mend holds the check in the squash cycle of a linked mismatch for the queue of the start in the sixth entry. Reading all six entries instead leaks pages, because a one-word packet's own notice arrives while its start is in the sixth entry.
+     - ``tests/cases/respin_linked_release.patch``, a bench patch with the run ``rv_linked``, which fails on 1.3's and 1.4's RTL and passed on the reviewer's copy with the suggested mend.
+     - open
+   * - H6
+     - The Admission section and the interface description said that an egress flush beginning at the edge after the accepting edge holds the start. A flush in progress in that cycle does, so one beginning at the accepting edge or the edge before it holds the start, and one beginning at the edge after does not.
+       The interface description also said that OCCUPANCY reads the value that admission compares, which leaves out the one-word packet that admission forwards.
+     - low
+     - Both sentences were corrected.
+     - The reviewer's run ``rv_flush`` in the same bench patch, which prints the start edge for flushes at each offset.
+     - fixed in the documents
+

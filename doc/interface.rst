@@ -439,6 +439,8 @@ Bits that a register does not define read 0, and writes to them are ignored.
 THRESHOLD and OCCUPANCY addresses of queues at or above ``NUM_QUEUES`` hold no register, and an access to them ends in an error, as the APB port section gives.
 A threshold of 0 admits nothing.
 Occupancy counts the words of every admitted packet of the queue whose read has not started, including packets not yet stored.
+A packet whose read has started still counts until its start has been checked, as Collisions gives under "Admission check and a read start of one queue".
+OCCUPANCY reads the occupancy that admission looks up for the queue's next header.
 
 The counters from 0x020 to 0x040 are 16 bits wide.
 The seven drop and error counters (0x020 to 0x038) stop at 0xFFFF and hold that value until the reset that clears them.
@@ -589,16 +591,21 @@ For each, the outcome is given, or the order is free and both outcomes are corre
        The packet is sent as ``1 + ceil(m / 4)`` transfers of the stored packet from its header, where ``m`` is the smaller of the two lengths, and ``lan_tx_last`` and ``lan_tx_error`` are high on the last of them.
        It is counted once in LENGTH_ERRORS, also when a LAN reset cuts it.
        No word of another packet is sent with it, and the queue's later packets and every other queue are not affected.
+       Admission counts the packet, and the packets of the requests accepted within five cycles behind it, as not yet requested for longer than usual, as given under "Admission check and a read start of one queue".
        ``sch_req_ready`` is low until the correction ends.
        A request accepted within five cycles behind the mismatched one is served in order, but its first word can be later than the 7-cycle bound (18 cycles in a measured case).
    * - Back-to-back requests to one queue
      - A request for the same queue can be accepted at the edge of the previous packet's last read, and it is served from the new head without a gap.
        If the queue has no further announced packet, it is an empty request.
-   * - Admission check and a read of one queue in one cycle
+   * - Admission check and a read start of one queue
      - A header's occupancy is looked up one ``core_clk`` cycle before the decision on it.
-       The occupancy drops by a packet's words at the edge at which the reader starts the packet, and a rollback removes a cut packet's words at once.
-       A read start or rollback between the lookup and the decision is not seen by that decision, so a packet can be dropped by threshold although it would fit one cycle later.
-       A packet is never admitted over its threshold.
+       A requested packet's words leave the occupancy at the seventh ``core_clk`` edge after the accepting edge, once the stored header has confirmed the request's length.
+       This is later by the cycles in which an egress flush, in progress in the cycle after the accepting edge, holds the packet's start.
+       A header looked up from the edge after the accepting edge to that seventh edge is checked as if the packet had not been requested, so a packet can be dropped by threshold although it would fit if it were looked up up to seven cycles later.
+       When the request's length disagrees with the header, the packet's words leave the occupancy at the 18th edge after the accepting edge, or at the 20th when the packet starts behind a page link, and later by every cycle in which the packet's restart waits for a free egress FIFO entry or for the end of an egress flush.
+       The requests accepted within five cycles behind the mismatched one are restarted after it, and their packets' words leave the occupancy six cycles after each restart, always before ``sch_req_ready`` rises at the end of the correction.
+       A rollback removes a cut packet's words at once, and a rollback between the lookup and the decision is not seen by that decision.
+       A packet is never admitted over its threshold, also while a request of the wrong length is being corrected.
    * - APB write to a threshold that admission is using
      - A header is checked against the threshold value at its lookup edge, one ``core_clk`` cycle before the decision.
        A write that the core applies after that edge is seen only by later headers.

@@ -484,13 +484,33 @@ In the next cycle the decision is one add and one compare on the registered valu
 The decided entry then moves to the admission output register, from which the writer takes it.
 
 A queue's occupancy is not stored.
-It is the queue's committed words not yet requested plus the words of its admitted packets that are not yet committed.
-There are at most four such packets, one in the admission output register, one in the writer and two in the commit pipeline, so the sum is a small adder tree.
+It is the sum of three terms:
+
+* the queue's committed words not yet requested, from the queue table
+* the words of its admitted packets that are not yet committed
+* the words taken by the reader's starts on the queue that are still in the reader's start log
+
+There are at most four admitted packets that are not yet committed, one in the admission output register, one in the writer and two in the commit pipeline, and the start log holds the starts of the last six cycles, so each term is a small adder tree.
+The lookup registers the first two terms as one value and the third on its own, and the decision adds both to the packet's words.
+OCCUPANCY reads the same sum.
 A packet admitted at the edge that registers the next header's lookup is in none of these yet.
 It can only be a one-word packet, because a longer packet is followed by its own payload, and its words are forwarded into that header's sum when both are for the same queue.
 A packet therefore counts from the edge it is admitted, so the next header, also for the same queue, sees it.
-A rollback removes it and its reservation at once, and a request removes the packet's words at the edge at which the reader starts it.
-A read start or a rollback between the lookup and the decision lowers the occupancy after it has been registered, so the check is conservative by at most one cycle and never admits a packet over its threshold.
+A rollback removes it and its reservation at once.
+
+A read start takes the request's words from the queue's committed words at the start edge, but the request's length is confirmed only by the header check (section Header check), and a failed check undoes the start.
+The start stays in the log until the sixth edge after the start edge, by which time its header has been checked, so the occupancy keeps the start's words until then.
+An undo step moves a start's words from the log back to the committed words, and the restart with the stored length moves the stored packet's words from the committed words into the log, so neither step changes the occupancy.
+The occupancy is therefore never lower than the words of the queue's admitted packets whose read has not started, and a packet is never admitted over its threshold, also while a request of the wrong length is being corrected.
+A rollback between the lookup and the decision only lowers the occupancy, so it makes that check conservative by one cycle.
+
+The price is a drop by threshold of a packet that would fit once the start has left the log.
+A header looked up at the start edge or at one of the six edges after it is checked against the occupancy before the start.
+An accepted request starts at the edge after its accepting edge, unless an egress flush is in progress in the cycle after the accepting edge and holds the start until it ends, so this window ends at the seventh edge after the accepting edge.
+When the request's length disagrees with the header, the window runs on to the sixth edge after the restart.
+The restart is made 11 edges after the start, or 13 when the packet starts behind a page link, so the window ends at the 18th or the 20th edge after the accepting edge.
+A restart from the head waits while no egress FIFO entry is free and while the egress crossing is flushed, and the window grows by the same number of cycles.
+The requests accepted within five cycles behind a mismatched one are undone and restarted too, and each leaves the occupancy at the sixth edge after its own restart, which is before ``sch_req_ready`` rises again, because the correction keeps it low until the start log is empty.
 Because every page that the writer pops was reserved first, the free stack is never popped empty.
 
 A header that fails the checks of the interface description is malformed.
@@ -612,7 +632,7 @@ That page is given back by the tail update, so that all 128 pages are free after
 
    * the queue holds a page and head equals tail
    * no packet of the queue is in the admission output register or open in the tail update
-   * the reader holds no accepted request and no unchecked start for the queue, and is not undoing starts after a mismatch
+   * the reader holds no unchecked start for the queue, the request in its request register is for another queue or is an empty request, and the reader is not undoing starts after a mismatch
    * the reader's current packet is of another queue
 
    A rollback notice that fails the third condition waits and is checked again.
@@ -625,6 +645,9 @@ A packet that is still in the line FIFO when the page is released finds the queu
 A conditional notice would lose the release when a packet's last read and a rollback of the same queue fall on one edge, because each side would compare against the other's old position.
 
 The conditions on the reader are needed because the queue table's head is written back only at a packet's last read, and a start can still be undone until its header has been checked.
+A request in the request register that will start blocks the release, because its start enters the log of unchecked starts one edge after it is made.
+An empty request does not block it, because it reads nothing and never sends a notice of its own, so no later check would repeat a notice that it had blocked.
+A request in the spare register starts only after it has moved to the request register, where the rule above covers it.
 While a packet of the queue is being read, the registered head can still name a page that the reader has already pushed.
 The writer can pop that page again for the same queue and fill it exactly, and a rollback behind it then makes head and tail match while the page holds a stored packet (counterexample C under Protocol models).
 
@@ -744,7 +767,9 @@ On a mismatch the stored header decides where the packet ends, and the reader co
 #. It undoes the starts made since the mismatched request, and that request's own start, youngest first and one per cycle, restoring each queue's head and committed words.
 #. It restarts the mismatched packet from its head with the stored length.
    The header, which has already been sent, is not sent again.
-   The next words are read and sent until the packet has sent the smaller of the request's and the header's ``W``, the last of them with ``last`` and ``error`` set.
+   The request's and the header's lengths are compared in bytes, and ``m`` is the smaller of the two.
+   The next words are read and sent until the LAN side has ``1 + ceil(m / 4)`` transfers of the packet, as the interface description requires, so ``ceil((4 + m) / 8)`` words are sent, the last of them with ``last`` and ``error`` set, and with ``half`` when that transfer count is odd.
+   Two lengths with the same ``W`` can therefore end differently: a request of 5 bytes against a header of 12 sends 3 transfers, not 4.
    The rest of the packet is walked without reads and its pages are returned.
    Each step of the walk moves at most to the end of the current page, and the packet's last word takes a step of its own.
    A step takes no egress credit, but like a read it is issued only while one is free (section Egress credits).
@@ -1023,9 +1048,12 @@ Hold uncertainty is 0.05 ns on every clock.
    * - APB access request and acknowledge
      - both
      - four-phase handshake, each level through ``qm_sync``
-   * - APB address, write data and read data
-     - both
-     - held data, stable while the synchronized request or acknowledge says so
+   * - APB write flag, address and write data
+     - APB to core
+     - held data, loaded at the edge that raises the access request and stable until the next request
+   * - APB read data and error
+     - core to APB
+     - held data, stable from the acknowledge until the request falls
    * - Flush request and acknowledge of each crossing
      - both
      - levels through ``qm_sync``, described below
@@ -1054,7 +1082,12 @@ Both halves therefore restart from empty, and each half is cleared only by its o
 A flushed reading half holds its output empty but keeps the entries that the writing half writes after its own flush ends.
 The writing half can start again as soon as it sees the request fall, before the reading half has seen the acknowledge fall, and discarding those entries would lose the start of a packet.
 A stopped clock on either side only delays the handshake, because ``req_X`` is a level that is held until it is acknowledged.
-FIFO storage and the bridge's held address and data have no reset, and pointers, valid bits and control flops have.
+FIFO storage and the bridge's held access (``held_write``, ``held_addr`` and ``held_wdata``) have no reset, and pointers, valid bits and control flops have.
+The bridge loads the held access from the bus only at the ``apb_clk`` edge at which it raises the access request, also while ``apb_rst_n`` is asserted.
+It raises the request only for a transfer that it has taken from the bus, once its own flush handshake has ended and it has seen the acknowledge of the previous access low.
+The transfer is still on the bus at that edge, because it waits for ``apb_pready``, so the held access is always one that was made to the block.
+An APB reset withdraws the request at once, but the core half can still see it until the bridge's flush request has passed its synchronizer, and for as long as ``core_clk`` is stopped.
+The core can therefore still carry out an access cut by an APB reset, as the interface description allows for a write, but only with that access's own write flag, address and data, and the next access is loaded only after the flush, when the core half can no longer see the withdrawn request.
 
 
 Resets
@@ -1560,7 +1593,7 @@ With 48 queues these are the addresses 0x4C0 to 0x5FF and 0x8C0 to 0x9FF.
 The access still crosses to the core domain, which treats the address as unmapped as before, so it has no effect and a read returns 0.
 Every other unmapped address still completes without error, and an access during a core reset or flush ends in an error as in 1.2 (the interface description, section APB port).
 
-The error is decided in ``qm_apb_bridge``, in the APB domain, from the held address (``held_addr``), which the bridge loads in the setup phase and holds until the response.
+The error is decided in ``qm_apb_bridge``, in the APB domain, from the held address (``held_addr``), which stays as it is until the response.
 The flag therefore needs no new register, no new crossing and no clock pin.
 ``NUM_QUEUES`` reaches the bridge as a parameter from ``oriole_qm``.
 When the core's response returns, the bridge loads ``apb_pslverr`` with the OR of the core's error and the flag.
@@ -1680,6 +1713,58 @@ Note that ``layers`` in [frozen] names the layers that must stay unchanged, as e
 It therefore lists Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and the layers that 1.3 changes are the ones that it leaves out.
 Three planted faults of the new logic, a queue bound one too high, OCCUPANCY left out of the range and the flag left out of ``apb_pslverr``, are listed as ``[[fault]]`` entries, and the bench must catch each of them.
 The faults that shaped this release are rows G1 to G5 of the ORIOLE-QM design review.
+
+
+Release 1.4
+===========
+
+Release 1.4 mends four faults of 1.3's RTL and is a new layout of the mended RTL.
+What software and the ports see is 1.3's, apart from the four cases below, and ID stays 0x0A510003, so software cannot tell 1.4 from 1.3 by ID.
+The outline, the pins, the pin order and the floorplan are those of every earlier release, and 1.4 replaces 1.3 at the top without change.
+
+The mends
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in 1.3
+     - Cause
+     - Behaviour in 1.4
+   * - An access cut by an APB reset could reach the core with another slave's address, write flag and data, so a threshold that nobody wrote could change, a read could end as a write and a write to CONTROL could take an unrequested snapshot.
+     - The held access followed the bus whenever no access was pending, also after the reset had cleared ``pending``, while the core half could still see the withdrawn request.
+     - The held access is loaded only at the edge that raises the access request (section Flush handshake).
+   * - An empty request for a queue whose last packet was being read could keep that queue's last page until the queue's next packet, so FREE_PAGES stayed below 128 after drain.
+     - The release check of the last page was held for any request of the queue in the request register or the spare register, empty or not, and the drain notice was then dropped.
+     - Only a request that will start holds the check (section Releasing the last page).
+   * - A request shorter than the header with the same ``W`` sent one transfer too many.
+     - The walk of a mismatched packet compared the two ``W`` and not the two lengths.
+     - The lengths are compared in bytes (section Header check).
+   * - A request of the wrong length changed its queue's occupancy until the correction, so a packet could be admitted over its threshold after a longer request, and one that fits dropped after a shorter one.
+     - A start took the request's words off the occupancy before the header had confirmed them.
+     - The occupancy keeps a start's words until its header has been checked, so it is never lower than the true value (section Admission).
+
+Patched copy
+------------
+
+The RTL and bench changes are ``respin/patches/1_rtl_mends.patch`` and ``respin/patches/2_bench_mends.patch``.
+Make applies 1.1's patches, then 1.3's and then 1.4's to a copy of 1.0's RTL and bench in ``build/respin/src``, which ``respin/design.json`` describes.
+The bench adds the runs ``apb_reset_access`` and ``request_faults``, each of which fails on 1.3's RTL and passes on 1.4's.
+
+The layout
+----------
+
+1.4 is built from synthesis with 1.0's flow settings, constraints and hooks, on the frozen outline and pins.
+1.0's ECO stage on the routed design (``flow/eco.tcl``) then repairs the last hold, slew and capacitance misses, and 1.2's clock stage (``lowpower/clock_power.tcl``) sizes the free-running clock buffers to their loads as in section Release 1.2.
+These are the flow variants ``respin``, ``respin_eco`` and ``respin_clock`` of ``respin/respin.mk``.
+1.1's spare groups were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells, and a later change in metal alone would need them placed first.
+
+Sign-off
+--------
+
+``signoff/oriole_qm_respin.toml`` includes 1.2's limits, which are 1.0's limits with 1.2's power limits, and the entries that the releases share.
+It names 1.4's design description, and 1.4's synthesized netlist as the reference of ``equiv``.
+It has no [frozen] table, because 1.4 is a new layout, and the outline is held by the die area goal and the project's floorplan check.
 
 Sources of the figures
 ======================
