@@ -8,13 +8,26 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-The hand-off is release 1.3, made in run R15 as a metal-only ECO on the routed database of release 1.2 (run R12, rebuilt unchanged in R14).
-Release 1.2 resized 1.1's clock buffers in place to lower the power (the specification, Release 1.2), and 1.1 was itself an ECO on release 1.0 of run R9.
-Release 1.3 keeps every cell of 1.2 in its place, with 1.2's outline, pins, pin order and clock tree, and changes two things that software sees (section Release 1.3).
-It replaces 1.2 at the top without change to the pins or the floorplan, and only the masks of Metal1 to Metal3, Via1 and Via2 differ.
-The clock insertion delays and the timing models below were read on 1.2 in run R12. 1.3 keeps the clock tree and its wires, and the clock tree script read the same skew and insertion delay on 1.3's database in run R16.
-The IR drop and power figures are R15's.
-Other layout figures are those of run R9 unless a figure names another run.
+The hand-off is release 1.4, a new layout made in run R19 from 1.3's RTL with four faults mended (section Release 1.4).
+It keeps the outline, the pins, the pin order and the floorplan of every earlier release, so it replaces 1.3 at the top without change to the pins or the floorplan, but every mask is new.
+Releases 1.0 to 1.3 were one layout changed by ECOs: 1.1 added counters and spare cells to 1.0's layout of run R9, 1.2 resized its clock buffers (the specification, Release 1.2), and 1.3 rewired spare cells in metal (section Release 1.3).
+The figures in the sections below were read on 1.2 and 1.3 (runs R9, R12 and R15, as each table names), and have not been read again on 1.4.
+For 1.4, run R19 read a static IR drop of 0.057% on ``VSS``, 33.24 mW on the workload run at the typical corner with 10.82 mW of clock power, and ``core_clk`` arrivals of 2.028 to 2.643 ns at the slow corner, whose skew of 0.615 ns misses the specification's 0.6 ns (the README, Release 1.4).
+1.4's views were written from R19's database and read back, and their timing models were not compared with the figures of section Timing models.
+
+
+Release 1.4
+===========
+
+Release 1.4 behaves as 1.3 except in four cases that the interface description now gives, and ID still reads 0x0A510003:
+
+* An access cut by an APB reset reaches the core, if at all, only with its own address, write flag and data, never with another slave's transfer on the bus.
+* An empty request no longer keeps a queue's last page, so FREE_PAGES returns to 128 after drain.
+* A request shorter than its packet's header is sent as ``1 + ceil(m / 4)`` transfers, ``m`` the smaller length, also when both lengths give the same word count.
+* A request of the wrong length can no longer let a packet in over its queue's threshold. In exchange, a packet that fits can be dropped by threshold when its header is looked up up to the seventh ``core_clk`` edge after a request of its queue is accepted, or up to the 18th or 20th edge after a request of the wrong length (the interface description, Collisions). If your scheduler requests a queue while packets for it arrive close to its threshold, leave it that much more room.
+
+1.4 is a new layout, made with 1.0's flow, constraints and floorplan, 1.0's ECO stage and 1.2's clock buffer sizing, so the clock tree and every wire differ from 1.3.
+It has no spare cells, so a later change in metal alone needs spare cells placed first.
 
 
 Release 1.3

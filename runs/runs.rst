@@ -9,7 +9,7 @@ placed database. From R4 on each run takes the flow from synthesis (R7 from the 
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
 empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
 ECO's added cells; trials T1, T2 and T4 are described in their record. R12 is release 1.2, an ECO on R10's routed database
-that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. R16 is ``make signoff`` of all four releases from an empty build folder, and R17 is 1.3's release run. A commit of "this record"
+that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. R16 is ``make signoff`` of all four releases from an empty build folder, and R17 is 1.3's release run. R18 and R19 are release 1.4, a new layout from synthesis: R18 on 1.3's RTL, stopped in the clock stage, and R19 ``make signoff`` of 1.4 from an empty build folder. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::
@@ -327,3 +327,27 @@ is the commit that adds the row.
      - 48,355
      - 970,352
      - metalfix_R15.rst
+   * - R18
+     - 46d8f77 (rules before the commit)
+     - 48
+     - 1.4's flow on 1.3's RTL from synthesis; stopped in the clock stage's detailed route
+     - +0.49 (flow)
+     - 0
+     - +0.100 (after the tree)
+     - 0
+     - 0 (router)
+     - not read
+     - not read
+     - respin_R19.rst
+   * - R19
+     - 46d8f77
+     - 48
+     - 1.4 ``make signoff`` in a fresh clone, empty build folder, ``--record``; SIGNOFF PASS, own clock tree script failed (core_clk skew 0.615 ns)
+     - +0.294
+     - 0
+     - +0.033
+     - 0
+     - 0 (signoff drc)
+     - 49,833
+     - 981,899
+     - respin_R19.rst

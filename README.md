@@ -5,15 +5,46 @@ ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip. 
 to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler requests them. It is built in IHP SG13G2 with a
 115 MHz core clock and eight 2-port 512x32 SRAM macros as four 64-bit banks, and is hardened as one flat level, `oriole_qm`.
 
-![oriole_qm routed, run R9](runs/oriole_qm_routed.png)
+![oriole_qm routed, release 1.4, run R19](runs/oriole_qm_respin_routed.png)
 
-The picture is the routed and filled design of release 1.0 (run R9): the four banks in two rows of macros, the logic band
-between them, and the control logic in the centre. Release 1.1 keeps that layout and adds 747 cells in free sites, which
-`runs/oriole_qm_counters_eco.png` marks (run R10). Release 1.2 keeps 1.1's layout and resizes its clock buffers in place
-(`runs/oriole_qm_lowpower_routed.png` and the clock network in `runs/oriole_qm_lowpower_clock_tree.png`, run R12).
-Release 1.3 keeps 1.2's cells and places and rewires ten spare cells in metal, which
-`runs/oriole_qm_metalfix_eco.png` and `runs/oriole_qm_metalfix_eco_zoom.png` mark (run R15).
-`runs/oriole_qm_placed.png` shows the placed run R5.
+The picture is the routed and filled design of release 1.4 (run R19): the four banks in two rows of macros, the logic
+band between them, and the control logic in the centre. Releases 1.0 to 1.3 were one layout, made for 1.0 (run R9,
+`runs/oriole_qm_routed.png`) and changed by ECOs: 1.1 added 747 cells in free sites (`runs/oriole_qm_counters_eco.png`,
+run R10), 1.2 resized its clock buffers in place (`runs/oriole_qm_lowpower_routed.png` and the clock network in
+`runs/oriole_qm_lowpower_clock_tree.png`, run R12), and 1.3 rewired ten spare cells in metal
+(`runs/oriole_qm_metalfix_eco.png` and `runs/oriole_qm_metalfix_eco_zoom.png`, run R15). Release 1.4 is a new layout of
+its own on the same outline, pins and floorplan. `runs/oriole_qm_placed.png` shows the placed run R5 of 1.0.
+
+## Release 1.4
+
+Release 1.4 mends four faults of 1.3's RTL. Everything else that software and the ports see is 1.3's, and ID stays
+0x0A510003, so software cannot tell 1.4 from 1.3 by ID.
+
+| Case in 1.3 | 1.4 |
+|---|---|
+| An APB reset during an access could hand the core another slave's transfer on the bus, so a threshold could change that nobody wrote, a read could end as a write, and a write to CONTROL could take a snapshot | the bridge loads the held access only at the edge that raises its request, so the core carries out only an access made to the block |
+| An empty request for a queue whose last packet was being read could keep that packet's last page, so FREE_PAGES stayed below 128 after drain | only a request that will start holds the release of the last page, and FREE_PAGES returns to 128 |
+| A request shorter than its header with the same stored word count sent one transfer too many | the two lengths are compared in bytes, and the packet is sent as `1 + ceil(m / 4)` transfers |
+| A request of the wrong length changed its queue's occupancy until the correction, so a packet could be admitted over its threshold | a start's words stay in the occupancy until its header has been checked, so no packet is admitted over its threshold; a packet that fits can now be dropped by threshold when its header is looked up up to the seventh `core_clk` edge after a request of its queue is accepted (the 18th or 20th after a request of the wrong length), as the interface description gives |
+
+The RTL and bench changes are patches in `respin/patches/`, applied after 1.1's and 1.3's patches to a copy in
+`build/respin/src`, which `respin/design.json` describes. The bench adds two runs, `apb_reset_access` and
+`request_faults`, which fail on 1.3's RTL with 30 and 99 errors and pass on 1.4's (the record of run R19).
+
+1.4 is a new layout, made by `respin/respin.mk` from synthesis with 1.0's flow settings, constraints and hooks on the
+frozen outline, then 1.0's ECO stage on the routed design and 1.2's clock buffer sizing stage, so all masks are new.
+1.1's spare cells were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells.
+`signoff/oriole_qm_respin.toml` signs it off with 1.2's limits.
+
+Status: release 1.4 is **not signed off**. Run R19, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
+commit 46d8f77 with an empty build folder, built 1.4 to GDS in 1 h 46 min and ended in SIGNOFF PASS (29 passed; `frozen`,
+`rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), and
+four of the project's own checks passed on its database: utilization 53.28%, 16 scan chains shifted, 41 reset checks,
+floorplan and scan targets. The clock tree script failed: `core_clk`'s skew is 0.615 ns at the slow corner in both
+modes, over the specification's 0.6 ns (0.374 ns typical, 0.231 ns fast), between a bank's write-data flip-flop at
+2.028 ns and a THRESHOLD row behind its row clock gate at 2.643 ns. The miss stands in `signoff/pending`, and its
+cause and a fix on the routed database are the next work. The views were written from R19's database and read back, 26 of 26 checks passing. The commits after 46d8f77 change no input of the build: they add documents, the run record, 1.4's record rows
+in `runs/signoff.csv` and the pending row.
 
 ## Release 1.3
 
@@ -59,19 +90,81 @@ TopMetal2, so the layers that 1.3 changes are the ones that it leaves out.
 | IR drop, worst rail | at most 2% | 0.066% | 0.066% |
 | Lines and branches covered, mutants caught | 90%, 90%, 85% | 98.6%, 97.8%, 90% | 98.6%, 97.8%, 90% |
 
-Status: release 1.3 is **signed off**. Run R15, `make metalfix-flow` and then `signoff run -j 9
-signoff/oriole_qm_metalfix.toml --record` on commit 4b728fb, ended in SIGNOFF PASS (31 passed) in 79 minutes and wrote
-1.3's rows in `runs/signoff.csv` (85e4b37). Run R17, `signoff run --release` at 85e4b37, ended in SIGNOFF PASS (32
-passed, record 23 of 23, faults 3 of 3) in 71 minutes. Two sign-offs before R15 failed, one on `frozen`, because
-`layers` had named the changed layers, and one on `routing`, on a Metal2 spacing violation that the ECO's router could
-not see, and both were fixed (the record of run R15). Run R16, `make signoff` in a fresh clone with an empty build
-folder, rebuilt 1.0 to 1.3 in 3 h 42 min with every final database equal byte for byte to R15's build, found 1.0, 1.1
-and 1.2 equal to R14's checksums and did not sign them off again. Its 1.3 sign-off passed 30 checks and failed
-`record` alone, because the clone was at 4b728fb, before 1.3's rows were committed, so the clean `make signoff` still
-has to be run again from a commit that holds them. On R16's 1.3 database the project's own scripts passed
-(utilization 53.00%, core_clk skew 0.525 ns and insertion delay at most 2.452 ns at the slow corner, 16 scan chains, 41
-reset checks, floorplan and scan targets), and the views were written and read back, 26 of 26. `signoff/pending` is
-empty.
+Status: release 1.3 is **not signed off**. The design is signed off only by a `make signoff` from a clean checkout
+that ends in SIGNOFF PASS, and the one such run of 1.3, R16, failed signoff's `record` check, because its clone was at
+4b728fb, before 1.3's record rows were committed (85e4b37). Its 1.3 sign-off passed every other check (30), the
+project's own scripts passed on its database (utilization 53.00%, core_clk skew 0.525 ns and insertion delay at most
+2.452 ns at the slow corner, 16 scan chains, 41 reset checks, floorplan and scan targets), and the views were written and
+read back, 26 of 26. Run R15, `make metalfix-flow` and then `signoff run -j 9 signoff/oriole_qm_metalfix.toml --record`
+on commit 4b728fb, ended in SIGNOFF PASS (31 passed), and run R17, `signoff run --release` at 85e4b37, in SIGNOFF PASS
+(32 passed, record 23 of 23, faults 3 of 3), but neither is a run from a clean checkout. Release 1.4 replaces 1.3, and
+1.3's clean `make signoff` was not run again. Two sign-offs before R15 failed, one on `frozen`, because `layers` had
+named the changed layers, and one on `routing`, on a Metal2 spacing violation that the ECO's router could not see, and
+both were fixed (the record of run R15).
+
+### Targets and results of release 1.3
+
+Every figure is release 1.3's from run R15 (`make metalfix-flow`, then `signoff run -j 9
+signoff/oriole_qm_metalfix.toml --record` on commit 4b728fb) unless the row says otherwise. Timing is signoff's, with
+its extraction at the slow (capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases
+stand in their own sections, 1.2's from R12 and R14 and 1.1's from R10. Rows that read "not run on 1.3" are covered by
+the project's own scripts, which R15 did not run.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Setup, every clock, both modes, slow corner | met | +0.256 ns (core_clk, `func`; 1.2: +0.256) | R15 |
+| Hold, every clock, both modes, every corner | met | +0.053 ns (core_clk, fast; 1.2: +0.053) | R15 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.934 ns, removal +0.303 ns (worst of both modes) | R15 |
+| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 110 ps at the typical corner | R15 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | not run on 1.3; the clock tree is 1.2's, unchanged (signoff frozen), where core_clk's skew is 0.525 ns at the slow corner | R12, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | not run on 1.3; 2.452 ns in 1.2 (core_clk, slow corner), and signoff's mean arrivals in R15 equal 1.2's within 0.2 ps | R12, R15 |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.00%, 48,355 cells of 970,352 um2 (signoff's placement figures, as in 1.2) | R15 |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R15, signoff goals |
+| 1.2 kept: base layers, clock tree, pins, pin order, outline | no change | no change in any | R15, signoff frozen |
+| Layers kept | Via3 to TopMetal2 | no change on any; Metal1, Via1, Metal2, Via2 and Metal3 change | R15, signoff frozen, `scripts/compare_routes.py` |
+| Cells added, removed, resized or moved by the ECO | none | 0, 0, 0, 0; ten spare cells rewired | R15, signoff frozen |
+| Nets rerouted by the ECO | recorded | 26 (25 changed nets and one removed) | R15, signoff frozen |
+| Spare cells left | recorded | 72 inverters, 75 buffers, 72 NAND2, 73 NOR2, 73 muxes, 75 flip-flops | R15, `metalfix/metalfix.tcl` |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.3's synthesized copy; against the RTL, 1 of 27,708 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R15, signoff equiv and rtl |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow and 0 router violations on the changed nets, signoff drc 0, lvs, antenna and routing pass | R15 |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | not run on 1.3; the ECO changes no flip-flop and no scan connection | |
+| Four-state reset: no control output unknown | pass | not run on 1.3 | |
+| Floorplan and scan targets | met | not run on 1.3 | |
+| Static IR drop | 2% per rail | 0.066% (0.792 mV) on VSS | R15 |
+| Power, workload run, typical | at most 34.0 mW | 32.504 mW (1.2: 32.503 mW), an estimate (typical corner, SRAM model) | R15, signoff goals |
+| Clock network power | at most 12.0 mW | 10.237 mW (1.2: 10.236 mW) | R15, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R15, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R15 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R15 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R15 |
+| Bus error on THRESHOLD and OCCUPANCY of absent queues, ID 0x0A510003 | bench passes | the register test passes on the RTL and both netlists, and catches each of three planted faults of the new logic | R15, signoff bench, gatesim and faults |
+| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R15 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control, the same five survivors as 1.1 and 1.2 | R15 |
+| Hand-off views read back | every check | 26 of 26, written from 1.3's database in R16 (commit 4b728fb) | R16, `make views` |
+| CI | about 20 minutes | 999 s (16.7 minutes) at commit 091044d in a fresh clone, at low priority beside two sign-offs; 857 s at ab7f16a alone, with 1.1's bench in its slot | `.ci/run` |
+
+Worst slack of each clock in both modes for 1.3, from R15's signoff timing tables (`python3 scripts/slack_table.py
+build/signoff/metalfix`, which generates this table; ns):
+
+| Clock | Check | func slow | func fast | shift slow | shift fast |
+|---|---|---|---|---|---|
+| core_clk | setup | 0.256 | 2.664 | 5.381 | 7.080 |
+| core_clk | hold | 0.237 | 0.053 | 0.237 | 0.053 |
+| core_clk | recovery | 3.934 | 6.683 | 24.234 | 27.052 |
+| core_clk | removal | 0.865 | 0.303 | 2.216 | 2.026 |
+| line_clk | setup | 5.144 | 6.065 | 7.065 | 7.639 |
+| line_clk | hold | 0.243 | 0.067 | 0.243 | 0.067 |
+| line_clk | recovery | 7.294 | 7.727 | 25.066 | 27.360 |
+| line_clk | removal | 0.961 | 0.325 | 2.624 | 2.221 |
+| lan_clk | setup | 0.603 | 2.787 | 5.590 | 7.120 |
+| lan_clk | hold | 0.393 | 0.144 | 0.393 | 0.144 |
+| lan_clk | recovery | 4.297 | 6.450 | 25.044 | 27.331 |
+| lan_clk | removal | 1.625 | 0.547 | 3.024 | 2.366 |
+| apb_clk | setup | 6.606 | 7.476 | 6.606 | 7.476 |
+| apb_clk | hold | 0.397 | 0.130 | 0.468 | 0.162 |
+| apb_clk | recovery | 7.571 | 7.834 | 27.014 | 28.100 |
+| apb_clk | removal | 0.983 | 0.351 | 2.277 | 2.075 |
+| max delay (reset inputs) | setup | 6.948 | 7.568 | none | none |
 
 ## Release 1.2
 
@@ -215,147 +308,145 @@ build/signoff/counters`, which generates this table; ns):
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 0f42359 (run R9). It stays **signed off**, and `make signoff` still rebuilds its
-database from the frozen RTL and flow when its inputs change, and signs it off with `signoff/oriole_qm.toml`. In run R10
-1.0's stage inputs were unchanged, so make kept R9's database and signed it off again: SIGNOFF PASS, with every project
-script passing and the same figures as R9 (`runs/signoff_whole_R9.rst` describes R9). Run R14 rebuilt it from an empty build
-folder, equal byte for byte to R9's database, and signed it off again (SIGNOFF PASS, 30 passed). The RTL is frozen at commit
-08d4f04 and the outline at 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's bench stops clocks
-low only; the random-level stops are in 1.1's bench.
+Release 1.0 is the design of commit 0f42359 (run R9) and stays **signed off**: run R14, `make signoff` from an empty
+build folder in a fresh clone of commit 7978b6a, rebuilt it equal byte for byte to R9's database and signed it off again
+(SIGNOFF PASS, 30 passed), with every project script passing (`runs/signoff_whole_R9.rst` describes R9). Its RTL in
+`rtl/` and its bench in `tb/` are frozen, and 1.1 to 1.4 are built from copies with patches. `make signoff-base` still
+builds and signs it off alone. The outline is 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's
+bench stops clocks low only; the random-level stops are in 1.1's bench.
 
 ## Hand-off to chip integration
 
 - `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
-  corners, the pin order and standalone `func` and `shift` constraints of release 1.3, and reads every view back
-  (`scripts/views_README.md` describes them). Up to run R14 they were 1.2's, and up to run R11 1.1's. 1.3's views have
-  not been written and read back yet.
+  corners, the pin order and standalone `func` and `shift` constraints of release 1.4, and reads every view back
+  (`scripts/views_README.md` describes them).
 - The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
   in every release.
 - The ORIOLE-QM integration notes are the integrator's guide: outline, pins, supplies and IR share, clocks, resets,
-  port budgets, scan chains and the limits of the timing models, and for 1.3 its ID, the error response, the masks
-  changed from 1.2 and the spare cells left.
+  port budgets, scan chains and the limits of the timing models, and what changes for the integrator from 1.3 to 1.4.
 - `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
 
 ## Targets and results
 
-Every figure is release 1.3's from run R15 (`make metalfix-flow`, then `signoff run -j 9
-signoff/oriole_qm_metalfix.toml --record` on commit 4b728fb) unless the row says otherwise. Timing is signoff's, with
-its extraction at the slow (capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases
-stand in their own sections, 1.2's from R12 and R14 and 1.1's from R10. Rows that read "not run on 1.3" are covered by
-the project's own scripts, which R15 did not run.
+Every figure is release 1.4's from run R19 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
+46d8f77, empty build folder) unless the row says otherwise. Timing is signoff's, with its extraction at the slow
+(capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases stand in their own sections,
+1.3's from R15, 1.2's from R12 and R14 and 1.1's from R10.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, every clock, both modes, slow corner | met | +0.256 ns (core_clk, `func`; 1.2: +0.256) | R15 |
-| Hold, every clock, both modes, every corner | met | +0.053 ns (core_clk, fast; 1.2: +0.053) | R15 |
-| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.934 ns, removal +0.303 ns (worst of both modes) | R15 |
-| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 110 ps at the typical corner | R15 |
-| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | not run on 1.3; the clock tree is 1.2's, unchanged (signoff frozen), where core_clk's skew is 0.525 ns at the slow corner | R12, `scripts/clock_tree.sh` |
-| Insertion delay per domain | at most 2.7 ns | not run on 1.3; 2.452 ns in 1.2 (core_clk, slow corner), and signoff's mean arrivals in R15 equal 1.2's within 0.2 ps | R12, R15 |
-| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.00%, 48,355 cells of 970,352 um2 (signoff's placement figures, as in 1.2) | R15 |
-| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R15, signoff goals |
-| 1.2 kept: base layers, clock tree, pins, pin order, outline | no change | no change in any | R15, signoff frozen |
-| Layers kept | Via3 to TopMetal2 | no change on any; Metal1, Via1, Metal2, Via2 and Metal3 change | R15, signoff frozen, `scripts/compare_routes.py` |
-| Cells added, removed, resized or moved by the ECO | none | 0, 0, 0, 0; ten spare cells rewired | R15, signoff frozen |
-| Nets rerouted by the ECO | recorded | 26 (25 changed nets and one removed) | R15, signoff frozen |
-| Spare cells left | recorded | 72 inverters, 75 buffers, 72 NAND2, 73 NOR2, 73 muxes, 75 flip-flops | R15, `metalfix/metalfix.tcl` |
-| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.3's synthesized copy; against the RTL, 1 of 27,708 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R15, signoff equiv and rtl |
-| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow and 0 router violations on the changed nets, signoff drc 0, lvs, antenna and routing pass | R15 |
-| Scan chains | one domain each, at most 800 flops, shift through every chain | not run on 1.3; the ECO changes no flip-flop and no scan connection | |
-| Four-state reset: no control output unknown | pass | not run on 1.3 | |
-| Floorplan and scan targets | met | not run on 1.3 | |
-| Static IR drop | 2% per rail | 0.066% (0.792 mV) on VSS | R15 |
-| Power, workload run, typical | at most 34.0 mW | 32.504 mW (1.2: 32.503 mW), an estimate (typical corner, SRAM model) | R15, signoff goals |
-| Clock network power | at most 12.0 mW | 10.237 mW (1.2: 10.236 mW) | R15, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R15, signoff goals |
-| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R15 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | R15 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R15 |
-| Bus error on THRESHOLD and OCCUPANCY of absent queues, ID 0x0A510003 | bench passes | the register test passes on the RTL and both netlists, and catches each of three planted faults of the new logic | R15, signoff bench, gatesim and faults |
-| Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R15 |
-| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control, the same five survivors as 1.1 and 1.2 | R15 |
-| Hand-off views read back | every check | 26 of 26, written from 1.3's database in R16 (commit 4b728fb) | R16, `make views` |
-| CI | about 20 minutes | 999 s (16.7 minutes) at commit 091044d in a fresh clone, at low priority beside two sign-offs; 857 s at ab7f16a alone, with 1.1's bench in its slot | `.ci/run` |
+| Setup, every clock, both modes, slow corner | met | +0.294 ns (core_clk, `func`; 1.3: +0.256) | R19 |
+| Hold, every clock, both modes, every corner | met | +0.033 ns (core_clk, fast; 1.3: +0.053) | R19 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.710 ns, removal +0.285 ns (worst of both modes) | R19 |
+| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 116 ps at the typical corner | R19 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | **missed**: core_clk 0.615 ns at the slow corner in both modes (typical 0.374, fast 0.231); line_clk 0.139, lan_clk 0.135, apb_clk 0.016 ns at the slow corner | R19, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.643 ns (core_clk, slow corner) | R19, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.28%, 49,833 cells of 981,899 um2 (signoff's placement figures; 1.3: 53.00%) | R19, `scripts/utilization.sh` |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R19, signoff goals |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R19 |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.4's synthesized copy; against the RTL, 1 of 27,776 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R19, signoff equiv and rtl |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 8,349 scan flip-flops; the shift simulation passes through all 16 | R19, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass on 1.4's RTL | R19, `scripts/reset_xcheck.sh` |
+| Floorplan and scan targets | met | all targets met | R19, `scripts/check_floorplan.sh` |
+| Static IR drop | 2% per rail | 0.057% (0.689 mV) on VSS | R19 |
+| Power, workload run, typical | at most 34.0 mW | 33.237 mW (1.3: 32.504 mW), an estimate (typical corner, SRAM model) | R19, signoff goals |
+| Clock network power | at most 12.0 mW | 10.823 mW (1.3: 10.237 mW) | R19, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R19, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R19 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R19 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R19 |
+| The four mends | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors | R19, signoff bench and gatesim |
+| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R19 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R19 |
+| Hand-off views read back | every check | 26 of 26, written from R19's database | R19, `make views` |
+| CI | about 20 minutes | 9 of 9 steps in 2,190 s at commit 46d8f77 in a fresh clone with an empty HOME, at low priority beside R19's 8-thread build, so an upper bound | `.ci/run` |
 
-Worst slack of each clock in both modes for 1.3, from R15's signoff timing tables (`python3 scripts/slack_table.py
-build/signoff/metalfix`, which generates this table; ns):
+Worst slack of each clock in both modes for 1.4, from R19's signoff timing tables (`python3 scripts/slack_table.py
+build/signoff/respin`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
-| core_clk | setup | 0.256 | 2.664 | 5.381 | 7.080 |
-| core_clk | hold | 0.237 | 0.053 | 0.237 | 0.053 |
-| core_clk | recovery | 3.934 | 6.683 | 24.234 | 27.052 |
-| core_clk | removal | 0.865 | 0.303 | 2.216 | 2.026 |
-| line_clk | setup | 5.144 | 6.065 | 7.065 | 7.639 |
-| line_clk | hold | 0.243 | 0.067 | 0.243 | 0.067 |
-| line_clk | recovery | 7.294 | 7.727 | 25.066 | 27.360 |
-| line_clk | removal | 0.961 | 0.325 | 2.624 | 2.221 |
-| lan_clk | setup | 0.603 | 2.787 | 5.590 | 7.120 |
-| lan_clk | hold | 0.393 | 0.144 | 0.393 | 0.144 |
-| lan_clk | recovery | 4.297 | 6.450 | 25.044 | 27.331 |
-| lan_clk | removal | 1.625 | 0.547 | 3.024 | 2.366 |
-| apb_clk | setup | 6.606 | 7.476 | 6.606 | 7.476 |
-| apb_clk | hold | 0.397 | 0.130 | 0.468 | 0.162 |
-| apb_clk | recovery | 7.571 | 7.834 | 27.014 | 28.100 |
-| apb_clk | removal | 0.983 | 0.351 | 2.277 | 2.075 |
-| max delay (reset inputs) | setup | 6.948 | 7.568 | none | none |
+| core_clk | setup | 0.294 | 2.919 | 5.142 | 6.962 |
+| core_clk | hold | 0.158 | 0.033 | 0.158 | 0.033 |
+| core_clk | recovery | 3.710 | 6.586 | 24.048 | 26.937 |
+| core_clk | removal | 0.924 | 0.319 | 2.229 | 2.043 |
+| line_clk | setup | 5.194 | 6.114 | 7.028 | 7.628 |
+| line_clk | hold | 0.308 | 0.090 | 0.308 | 0.090 |
+| line_clk | recovery | 7.137 | 7.680 | 25.705 | 27.639 |
+| line_clk | removal | 0.831 | 0.286 | 2.597 | 2.182 |
+| lan_clk | setup | 0.593 | 2.775 | 5.589 | 7.127 |
+| lan_clk | hold | 0.386 | 0.140 | 0.386 | 0.140 |
+| lan_clk | recovery | 4.300 | 6.483 | 25.151 | 27.427 |
+| lan_clk | removal | 1.838 | 0.612 | 3.062 | 2.348 |
+| apb_clk | setup | 6.725 | 7.518 | 6.725 | 7.518 |
+| apb_clk | hold | 0.366 | 0.120 | 0.483 | 0.167 |
+| apb_clk | recovery | 7.585 | 7.838 | 27.040 | 28.110 |
+| apb_clk | removal | 0.820 | 0.285 | 2.254 | 2.067 |
+| max delay (reset inputs) | setup | 6.904 | 7.584 | none | none |
 
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for each configuration: R9's for 1.0, R10's for
-1.1, R12's for 1.2 and R15's for 1.3.
+1.1, R12's for 1.2, R15's for 1.3 and R19's for 1.4.
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- No `make signoff` from a clean checkout has yet ended in SIGNOFF PASS for 1.3. Run R16 failed only signoff's
-  `record` check, because its clone predates the commit of 1.3's record rows. `make signoff-all` has not been run.
-- 1.3's bench patch is not yet in the lock. Until it is, the patch check (`make check-patches`, in CI) holds it to the
-  ID constant, the register test and new tasks and functions.
-- CI with 1.3's bench in the slot of 1.1's bench passed 16 of 16 steps in 999 s in a fresh clone with an empty HOME
-  (commit 091044d), but it ran at low priority beside a release sign-off's fault benches and a 5-thread sign-off, so
-  its time is an upper bound, not a measurement alone on the machine.
-- 1.1's AND gate `eco_id_next_0` stays in 1.3 without a load, because removing a cell would change the base layers. Its
-  input is still 1.0's next state of `cfg_rdata[0]`.
-- The gate-level bench and the power check's activity run without cell delays, so glitches of the new decode are
-  neither simulated nor counted in the power. The decode's inputs are held address bits, which change only in the
-  setup phase of an access.
-- Five mutants survive the bench in every release (90% caught over all modules and in control), the same five in
-  each. Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing,
-  which the specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
-  No test kills them, and the design is not changed for them.
+- 1.4 is not signed off: in run R19, its clean `make signoff`, `core_clk`'s skew read 0.615 ns at the slow corner,
+  over the specification's 0.6 ns, while signoff passed (`signoff/pending`). A fix on the routed database is next.
+- A fault older than 1.4 is not mended: when a request that is too long starts a packet behind a page link, and a
+  rollback notice of the same queue waits, the queue's last page can be released in the cycle in which the mismatch
+  squashes the start, and a later packet then reuses a page that the restart still reads (row H5 of the ORIOLE-QM design
+  review). 1.4 mends only the four faults of its section. `tests/cases/respin_linked_release.patch` adds a bench run
+  that shows it, and it is not in 1.4's bench, whose runs all pass.
+- 1.4 has no spare cells, so a later change in metal alone needs spare cells placed first.
+- The admission window of 1.4 is longer than 1.3's in normal traffic: a packet that fits can be dropped by threshold
+  when its header is looked up up to the seventh `core_clk` edge after a request of its queue is accepted, where 1.3
+  allowed one cycle (the interface description, Collisions). The bench's workload, throughput and stop and restart runs
+  give the same figures as on 1.3.
+- ID is 1.3's (0x0A510003), so software cannot tell 1.4 from 1.3 by ID.
+- 1.4's bench patch is not in the lock.
+- The new runs check the window of admission only as a bound at the ports, and the case of a packet that starts behind
+  a page link is read from the RTL and a review simulation, not from the bench.
+- The held-access load enable of the APB bridge is logic on flip-flops that the APB reset clears, so an assertion of
+  `apb_rst_n` within a gate delay of an `apb_clk` edge could glitch it. Such an assertion is not timed anywhere.
+- The shared crossing entries (`signoff/oriole_qm_design.toml`) and the crossing constraints now describe 1.4's
+  held-access load, although the configurations of 1.0 to 1.3 include them as well. Run those releases at commit
+  a446238.
+- The crossing entry of the held APB response lists `response_data` but not `response_error`, while the crossing
+  constraints bound both.
+- The comment above the APB bridge's port registers still says that they are held from the setup phase to the
+  response, which is true of the held access in 1.3 and of neither in 1.4.
+- Five mutants survive the bench in 1.0 to 1.3 (90% caught over all modules and in control), the same five in each.
+  Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing, which the
+  specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
+  1.4 keeps the same five (R19). No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
   CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
   bench that must stay near 40 seconds. The six core counts use one expression in the RTL, which was read for these
   three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
   holds at 0xFFFF.
+- The bench's twelve runs take about 42 s together on the RTL, over the 40 s that signoff asks for, which makes gate
+  simulation and mutants slower.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
   Resets; the integration notes).
-- 1.0's ECO times the flow's extraction scaled per corner, not signoff's own SPEF, and routes 1,187 nets again after it
-  reads; its setup reading was 9 ps (R9) and 40 ps (R8) above signoff's, its hold reading within 1 ps. The 1.1 ECO
-  repairs only the cells that it added, on 1.0's extraction, and routes 1,702 nets again, among them every net on a
-  macro pin or a port.
-- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's leaves about half of its stops
-  high. Neither stops apb_clk or applies a reset during the run.
+- The ECO stage of the flow times the flow's extraction scaled per corner, not signoff's own SPEF.
+- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's, which 1.4's bench keeps, leaves
+  about half of its stops high. Neither stops apb_clk or applies a reset during the run.
 - The timing models of the hand-off are read with ideal clocks, so their input slack reads better than flat timing
   against the mean clock arrival; the fast SRAM view is the kit's -55 C one against -40 C cells. Typical power and the
   SRAM figures are estimates.
 - The scan port budgets (2 to 10 ns in and 10 ns out on the 40 ns shift clock, 1 ns in `func`) are the project's own;
   the specification gives none.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
-  stays in 1.0, whose RTL is frozen, and in 1.1, because removing it by ECO would break the kept placement and clock
-  tree (the specification, Header check).
-- The spare flip-flops are not in any scan chain and hold their output at 0; the scan shift simulation covers the 16
-  chains of 1.0, which the ECO does not change.
+  stays in every release, since 1.4 mends only its four faults (the specification, Header check).
 - CI's times were measured on this machine, not on the CI machine.
-- Release 1.2 sizes only the clock buffers. Gating the clocks of the registers that load under an enable (about 4.8 mW,
-  estimated in `runs/power_analysis_1_1.rst`) needs new synthesis and a new implementation and was not made, and logic
-  on paths with slack was not downsized.
-- Release 1.2's worst setup path is the scheduler's request length from its input port to `sch_req_ready` (+0.256 ns at
-  the slow corner, +0.303 ns in 1.1), whose input delay counts from a gated branch that the resized buffers made later.
-- `make model` needs rumur and runs outside CI.
+- 1.4 sizes only the clock buffers, as 1.2 does. Gating the clocks of the registers that load under an enable (about
+  4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made, and logic on paths with slack was not downsized.
+- `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet
+  and leave out length mismatches, so they cover none of the four mends.
 
 ### RTL freeze
 
@@ -369,18 +460,19 @@ specification, Size.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; top `oriole_qm` |
-| `tb/` | self-checking testbench `oriole_qm_tb`, its reference model, the four-state reset check and the notes on surviving mutants |
+| `rtl/` | release 1.0's SystemVerilog, one module per file; top `oriole_qm` |
+| `tb/` | release 1.0's self-checking testbench `oriole_qm_tb`, its reference model, the four-state reset check and the notes on surviving mutants |
 | `model/` | Murphi models of page ownership, run by `make model` |
 | `doc/` | specification, interface description, integration notes and review table (reStructuredText) |
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
 | `eco/` | release 1.1: the RTL and bench patches, the copy's design description, the ECO stage and its make rules, and the notes on its surviving mutants |
-| `lowpower/` | release 1.2: the clock power ECO stage and its make rules |
+| `lowpower/` | release 1.2: the clock power ECO stage, which 1.4's flow runs as well, and its make rules |
 | `metalfix/` | release 1.3: the RTL and bench patches, the copy's design description, the metal-only ECO stage with its routing scripts, and its make rules |
-| `signoff/` | sign-off configurations of 1.0 to 1.3, the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
+| `respin/` | release 1.4: the RTL and bench patches, the copy's design description and the make rules of its layout |
+| `signoff/` | sign-off configurations of 1.0 to 1.4, the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, the layout pictures, the clock network picture of 1.2 and the pictures of 1.3's wired spares |
-| `tests/cases/` | bad inputs that the project's checks must reject, and the planted faults of 1.3's new logic that the bench must catch |
+| `tests/cases/` | bad inputs that the project's checks must reject, the planted faults of 1.3's new logic that the bench must catch, and the bench patch that shows the open fault of row H5 of the design review |
 
 ## Tools
 
@@ -392,9 +484,20 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Building and signing off
 
-Each release is built on the final database of the one before it: 1.1 on 1.0, 1.2 on 1.1 and 1.3 on 1.2. A release's
-make target therefore also builds every earlier release whose inputs have changed. To build one release and sign it
-off alone, use its targets from this table.
+`make signoff` is the run from a clean checkout. It builds release 1.4 to GDS (`make respin-flow`: synthesis, floorplan,
+placement, clock trees, routing, the ECO stage and the clock buffer stage, about two hours on 8 threads), signs it off
+with `signoff run` whole on 12 threads, runs the project's own checks on its database (utilization, clock tree, scan
+shift, the four-state reset check and the floorplan and scan targets), writes the hand-off views and reads them back.
+It ends with a table of these steps and fails if the sign-off did not end in SIGNOFF PASS or any step failed. Every
+step runs even when an earlier one fails, unless it needs that one's result. You pass flags to the sign-off in
+`RESPIN_SIGNOFF_FLAGS`, for example `make signoff RESPIN_SIGNOFF_FLAGS=--record`, and `make signoff-respin` signs off
+1.4 alone, building it first if needed. A stage reruns when the content of one of its inputs changes, not its date.
+Note that `make -n signoff` runs the flow for real, because each level clears MAKEFLAGS.
+
+Releases 1.0 to 1.3 are built on one another: 1.1 on 1.0's final database, 1.2 on 1.1's and 1.3 on 1.2's. Their stages,
+patches and configurations stay in the tree, outside `make signoff` and CI, and their last `make signoff` runs were at
+commit a446238 (1.0 to 1.3, run R16) and 7978b6a (1.0 to 1.2, run R14). To build one of them and sign it off alone,
+use its targets from this table.
 
 | Release | Configuration | Build to GDS | Build and sign off | Steps and logs |
 |---|---|---|---|---|
@@ -402,30 +505,15 @@ off alone, use its targets from this table.
 | 1.1 | `signoff/oriole_qm_counters.toml` | `make eco-flow` | `make signoff-counters` | `build/signoff/counters_steps` |
 | 1.2 | `signoff/oriole_qm_lowpower.toml` | `make lowpower-flow` | `make signoff-lowpower` | `build/signoff/lowpower_steps` |
 | 1.3 | `signoff/oriole_qm_metalfix.toml` | `make metalfix-flow` | `make signoff-metalfix` | `build/signoff/metalfix_steps` |
+| 1.4 | `signoff/oriole_qm_respin.toml` | `make respin-flow` | `make signoff-respin` | `build/signoff/respin_steps` |
 
-A `signoff-*` target runs `signoff run` whole on the release with `SIGNOFF_THREADS` (5) threads and then the project's
-own checks on its database: utilization, clock tree, scan shift, the four-state reset check and the floorplan and scan
-targets. `make signoff-metalfix` also writes the hand-off views from 1.3 and reads them back, as `make views` does.
-You pass flags to a run in `SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS`, `LOWPOWER_SIGNOFF_FLAGS` or
-`METALFIX_SIGNOFF_FLAGS`, for example `make signoff-metalfix METALFIX_SIGNOFF_FLAGS=--record`.
+The `signoff-*` targets of 1.0 to 1.3 run `signoff run` with `SIGNOFF_THREADS` (5) threads and then the project's own
+checks; you pass flags in `SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS`, `LOWPOWER_SIGNOFF_FLAGS` or `METALFIX_SIGNOFF_FLAGS`.
 
-`make signoff` is the run from a clean checkout. It builds 1.0 to GDS, then the 1.1, 1.2 and 1.3 stages, signs off 1.3
-with its own checks and views, and compares 1.0, 1.1 and 1.2 with their last SIGNOFF PASS by the checksum rule below.
-A release whose inputs are equal is not signed off again, and the output says so with the reason. A release that
-differs is signed off in the same run, with its own checks. `make signoff-all` does the same, but signs off all four
-releases whatever their checksums. Both end with a table of steps for each release and fail if a sign-off that ran did
-not end in SIGNOFF PASS or an own check failed.
+### Checksum rule of releases 1.0 to 1.2
 
-Sign-offs, synthesis runs and ECO stages are the large jobs, and at most two of them run at once, because three side by
-side need more memory than the machine's 47 GB (run R13 lost a sign-off that way). The build chain runs one stage at a
-time on 8 threads, while one sign-off slot beside it takes 1.0 and then 1.1 on 5 threads. Once 1.3 is at GDS, the
-chain's slot signs off 1.3 and then 1.2, so no second sign-off starts before 1.3 is built, and the two slots never use
-more than 13 of the 15 cores. Run R14 took 4 hours 9 minutes for the three releases of that time from an empty build
-folder. No `make signoff` of all four releases has ended yet.
-
-### Checksum rule
-
-`signoff/release_checksums.txt` holds the SHA-256 checksums of the sign-off inputs of 1.0, 1.1 and 1.2 at their last
+Up to commit a446238, `make signoff` built 1.0 to 1.3 and signed off 1.0, 1.1 and 1.2 again only where their sign-off
+inputs differed from their last SIGNOFF PASS. `signoff/release_checksums.txt` holds the SHA-256 checksums of the sign-off inputs of 1.0, 1.1 and 1.2 at their last
 SIGNOFF PASS, run R14. It is generated by `scripts/release_checksums.py` from the configurations and R14's build folder
 (`make release-checksums CHECKSUMS_RUN=R14 CHECKSUMS_BUILD=...`), and its header gives the command. The inputs of a
 configuration are these:
@@ -450,27 +538,31 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 through signoff, beside the patched copy of 1.3 with its lock, design and bench, lock and design of 1.1 and 1.2, the patch check and the four-state reset check with their self-tests and the flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database; at most five steps run at once, and each step's log is in `build/ci` |
-| `make lint` | Verilator lint of the RTL |
-| `make bench` | 1.0's nine bench runs on the RTL through signoff |
-| `make mutants` | bench, coverage and mutants through signoff |
-| `make coverage`, `make mutants-alone` | coverage alone and mutants alone through signoff, as CI runs them beside `make bench` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.4 through signoff, 1.4's flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database, and the four-state reset check on 1.4's RTL with its self-test; at most five steps run at once, and each step's log is in `build/ci` |
+| `make signoff` | release 1.4 to GDS from a clean checkout, `signoff run` whole on it, the project's own checks on its database, and its views written and read back |
+| `make respin-src`, `respin-synth`, `respin-floorplan`, `respin-place`, `respin-cts`, `respin-route`, `respin-eco`, `respin-flow` | 1.4: the patched copy, then one flow stage each up to the ECO stage and the clock buffer stage with the final reports and GDS |
+| `make respin-bench`, `respin-coverage`, `respin-mutants`, `respin-design` | 1.4's twelve bench runs, coverage, mutants, and lock and design description, through signoff |
+| `make respin-check`, `respin-early` | the floorplan and scan check and `signoff run --early` on 1.4's placed database |
+| `make signoff-respin` | 1.4 built if needed and signed off with its own checks and views |
+| `make respin-picture` | the layout picture of 1.4's routed design in `runs/` |
+| `make lint` | Verilator lint of 1.0's RTL |
+| `make bench` | 1.0's nine bench runs on its RTL through signoff |
+| `make mutants` | bench, coverage and mutants of 1.0 through signoff |
+| `make coverage`, `make mutants-alone` | coverage alone and mutants alone of 1.0 through signoff |
 | `make model` | the two Murphi models (outside CI, about four minutes) |
-| `make flow-synth`, `flow-floorplan`, `flow-place` | one flow stage each; a stage reruns when its inputs change |
+| `make flow-synth`, `flow-floorplan`, `flow-place` | one flow stage each of 1.0; a stage reruns when its inputs change |
 | `make flow-check` | `scripts/check_floorplan.sh` on the placed database |
 | `make flow-early` | `signoff run --early` on the placed database |
 | `make flow-picture` | the layout picture in `runs/` from the placed database |
 | `make flow-cts`, `flow-route`, `flow-final` | scan stitching and clock trees, routing and fill, final reports and GDS |
 | `make flow-eco` | the ECO stage on the routed design (setup, hold, slew and capacitance), its final reports and GDS |
 | `make flow-picture-routed` | the layout picture of the routed design in `runs/` |
-| `make signoff` | 1.0 to 1.3 to GDS from a clean checkout, `signoff run` whole on 1.3 with its views and on each of 1.0, 1.1 and 1.2 whose checksums differ from `signoff/release_checksums.txt`, and the project's own checks on each database signed off |
-| `make signoff-all` | as `make signoff`, with `signoff run` whole on all four releases |
 | `make signoff-base`, `signoff-counters`, `signoff-lowpower`, `signoff-metalfix` | one release built if needed and signed off with its own checks (1.3 also with its views) |
 | `make release-checksums` | `signoff/release_checksums.txt` from the build folder of a run (`CHECKSUMS_RUN`, `CHECKSUMS_BUILD`) |
 | `make checksums-selftest` | the checksum comparison on a changed byte and on a missing database, both of which must differ |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
 | `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
-| `make views` | the hand-off views of 1.3 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make views` | the hand-off views of 1.4 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
 | `make eco-src`, `eco-synth`, `eco-cones`, `eco-flow` | 1.1: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.0's final database with its reports and GDS |
 | `make eco-design` | lock and design description of 1.1 through signoff |
 | `make eco-bench`, `eco-mutants` | 1.1's ten bench runs, and bench, coverage and mutants, on the patched RTL through signoff |
@@ -491,18 +583,12 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. It runs at most five steps at once: the flow through
-placement with its 8 threads, the mutants with 4, and the bench, coverage and 1.3's bench with 1 each, so that together
-they book the 15 cores. Once the flow is placed, the short steps (the lock and design description of 1.1, 1.2 and 1.3,
-the patch check and the four-state reset check with their self-tests, the floorplan and scan check and `signoff run
---early`) run in its place. The bench, coverage and mutants of 1.0 are three signoff runs side by side, because each
-bench build spends about 12 minutes compiling one large file on one core, and a single run below 9 threads builds its
-benches one after another (its mutants step took 1,658 s at 5 threads at commit 4002765). 1.3's bench has taken the
-slot of 1.1's bench, because 1.1's RTL and bench are frozen, and `make signoff-all` still runs 1.1's bench. CI runs no
-bench of 1.2, whose RTL is 1.1's.
+CI (`.ci/run`) installs any missing packages and runs `make ci`. It runs at most five steps at once: 1.4's flow through
+placement with its 8 threads, the mutants with 4, and the bench and coverage with 1 each, so that together they book the
+15 cores. Once the flow is placed, the floorplan and scan check and `signoff run --early` run in its place. The bench,
+coverage and mutants are three signoff runs side by side, because each bench build spends 12 to 18 minutes compiling one
+large file on one core. CI checks 1.4 only; the checks of 1.0 to 1.3 ran in CI up to commit a446238.
 
-With 1.3's bench, CI passed all 16 steps in 999 s at commit 091044d in a fresh clone with an empty HOME, at low
-priority beside a release sign-off's fault benches and a 5-thread sign-off; 1.3's bench (990 s) and the mutants step
-(945 s) were the longest. At commit ab7f16a, with 1.1's bench in that slot, CI passed all
-13 steps in 14.3 minutes (857 s) in a fresh clone with an empty HOME, alone on this machine, with the mutants step the
-longest (857 s) ahead of 1.1's bench (805 s), and at commit aef2b70 in 925 s while a 5-thread sign-off shared the cores.
+CI passed all 9 steps in 2,190 s at commit 46d8f77 in a fresh clone with an empty HOME, at low priority beside
+R19's 8-thread build, with the mutants step (2,190 s), coverage (2,073 s) and the bench (1,958 s) the longest and the
+flow through placement 900 s. That time is an upper bound; CI was not timed alone on the machine with 1.4's steps.
