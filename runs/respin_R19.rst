@@ -141,8 +141,22 @@ The clock tree script failed on ``core_clk`` at the slow corner, in both modes::
 The latest sinks are THRESHOLD rows behind their row clock gates, and the earliest a bank's write-data flip-flops.
 The skew is 0.374 ns at the typical corner and 0.231 ns at the fast one, and signoff's own port-skew and clock-slew
 items pass.
-The cause was not analysed further in this run. A fix on the routed database, in the clock stage or as a stage after it,
-is the next work, and the miss stands in ``signoff/pending``.
+A timing report of the two sinks on signoff's slow extraction (OpenROAD, ``report_checks -format full_clock_expanded``)
+shows where the late branch spends its time::
+
+    0.196    1.796 ^ clkbuf_split_2_1/X (sg13g2_buf_8)
+    0.371    2.168 ^ clkbuf_4_12__f_clknet_tap_bank1_gates/X (sg13g2_buf_4)
+    0.338    2.506 ^ u_queue_table.g_threshold[26].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    0.173    2.679 ^ clkbuf_0_u_queue_table.g_threshold[26].row_clock/X (sg13g2_buf_16)
+    0.129    2.808 ^ clkbuf_1_1__f_u_queue_table.g_threshold[26].row_clock/X (sg13g2_buf_16)
+
+The clock stage makes every leaf that drives flip-flops or clock gates an ``sg13g2_buf_4``, and the leaf to this group of
+row clock gates then takes 0.371 ns, where the leaves to flip-flops take 0.16 to 0.19 ns.
+An estimate with the clock tree script's ``--edit`` option and ``tests/cases/clock_tree_gate_leaves_buf8.tcl``, which
+sizes every ``sg13g2_buf_4`` that drives a clock gate to ``sg13g2_buf_8`` on R19's database and extraction, read the latest
+``core_clk`` sink at 2.525 ns and a skew of 0.497 ns at the slow corner.
+It keeps the wires as they were, so it is not a run, but it points at the fix: a scripted ECO on the routed database that
+keeps the leaves to clock gates stronger, then a clean ``make signoff``. The miss stands in ``signoff/pending``.
 The views were written from the database and read back, 26 of 26 checks passing, and the whole run took 3 h 21 min and
 ended with ``signoff: FAIL, 1 of 8 steps failed``.
 

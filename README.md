@@ -42,8 +42,9 @@ commit 46d8f77 with an empty build folder, built 1.4 to GDS in 1 h 46 min and en
 four of the project's own checks passed on its database: utilization 53.28%, 16 scan chains shifted, 41 reset checks,
 floorplan and scan targets. The clock tree script failed: `core_clk`'s skew is 0.615 ns at the slow corner in both
 modes, over the specification's 0.6 ns (0.374 ns typical, 0.231 ns fast), between a bank's write-data flip-flop at
-2.028 ns and a THRESHOLD row behind its row clock gate at 2.643 ns. The miss stands in `signoff/pending`, and its
-cause and a fix on the routed database are the next work. The views were written from R19's database and read back, 26 of 26 checks passing. The commits after 46d8f77 change no input of the build: they add documents, the run record, 1.4's record rows
+2.028 ns and a THRESHOLD row behind its row clock gate at 2.643 ns. On that sink's path the leaf that drives the row clock
+gates, which the clock stage made an `sg13g2_buf_4`, takes 0.371 ns (the record of run R19). The miss stands in
+`signoff/pending`, and a fix on the routed database is the next work. The views were written from R19's database and read back, 26 of 26 checks passing. The commits after 46d8f77 change no input of the build: they add documents, the run record, 1.4's record rows
 in `runs/signoff.csv` and the pending row.
 
 ## Release 1.3
