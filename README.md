@@ -360,7 +360,7 @@ Every figure is release 1.4's from run R19 (`make signoff RESPIN_SIGNOFF_FLAGS=-
 | Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R19 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R19 |
 | Hand-off views read back | every check | 26 of 26, written from R19's database | R19, `make views` |
-| CI | about 20 minutes | 9 of 9 steps in 2,190 s at commit 46d8f77 in a fresh clone with an empty HOME, at low priority beside R19's 8-thread build, so an upper bound | `.ci/run` |
+| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,254 s (37.6 minutes) at commit acc49b7 in a fresh clone with an empty HOME with no other run on the machine, and in 2,190 s at 46d8f77 beside R19's build; the bench, coverage and mutants steps each spend over 30 minutes building the bench | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.4, from R19's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
@@ -443,7 +443,8 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   the specification gives none.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
   stays in every release, since 1.4 mends only its four faults (the specification, Header check).
-- CI's times were measured on this machine, not on the CI machine.
+- CI takes about 38 minutes with 1.4's bench, against an aim of about 20, because each of its three bench builds takes
+  over 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
 - 1.4 sizes only the clock buffers, as 1.2 does. Gating the clocks of the registers that load under an enable (about
   4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made, and logic on paths with slack was not downsized.
 - `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet
@@ -590,6 +591,7 @@ placement with its 8 threads, the mutants with 4, and the bench and coverage wit
 coverage and mutants are three signoff runs side by side, because each bench build spends 12 to 18 minutes compiling one
 large file on one core. CI checks 1.4 only; the checks of 1.0 to 1.3 ran in CI up to commit a446238.
 
-CI passed all 9 steps in 2,190 s at commit 46d8f77 in a fresh clone with an empty HOME, at low priority beside
-R19's 8-thread build, with the mutants step (2,190 s), coverage (2,073 s) and the bench (1,958 s) the longest and the
-flow through placement 900 s. That time is an upper bound; CI was not timed alone on the machine with 1.4's steps.
+CI passed all 9 steps in 2,254 s (37.6 minutes) at commit acc49b7 in a fresh clone with an empty HOME, with no other
+run on the machine: the mutants step took 2,254 s, coverage 1,967 s, the bench 1,934 s and the flow through placement
+530 s. That misses the aim of about 20 minutes, because each of the three bench builds of 1.4 takes over 30 minutes on
+one core, against about 16 minutes for 1.3's. At commit 46d8f77, beside R19's build, it took 2,190 s.
