@@ -209,7 +209,8 @@ What was not run or not checked
 -------------------------------
 
 - The clock tree script's miss was not repaired, so 1.4 is not signed off.
-- CI was timed only beside R19's build (2,190 s for 9 of 9 steps at 46d8f77).
+- CI passed 9 of 9 steps, but in 2,254 s alone on the machine at acc49b7 (2,190 s at 46d8f77 beside R19's build), over
+  its aim of about 20 minutes, because each bench build takes over 30 minutes.
 - 1.4's timing models were not compared with 1.3's line by line.
 - The admission window after a packet that starts behind a page link (20 edges) comes from the RTL and the review's
   simulation, not from the bench.
