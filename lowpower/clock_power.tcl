@@ -127,6 +127,17 @@ foreach name [dict keys $cells] {
 # sg13g2_buf_8. Leaves to the macros become sg13g2_buf_8, so that the
 # macros' clock pins keep a sharp edge. Gated branches switch rarely and
 # keep their sizes, and dummy loads that drive nothing are removed.
+# A leaf that drives clock gates takes ORIOLE_GATE_LEAF_MASTER where that is
+# set: a gated branch has the gate and its own tree below the leaf, so a
+# stronger leaf keeps its registers' clock edge nearer to the free-running
+# registers' edge.
+set gate_leaf sg13g2_buf_4
+if {[info exists ::env(ORIOLE_GATE_LEAF_MASTER)]} {
+    set gate_leaf $::env(ORIOLE_GATE_LEAF_MASTER)
+    if {[$db findMaster $gate_leaf] eq "NULL"} {
+        error "ECO: ORIOLE_GATE_LEAF_MASTER names no cell: $gate_leaf"
+    }
+}
 set resize [dict create]
 set removed {}
 dict for {name cell} $cells {
@@ -141,6 +152,8 @@ dict for {name cell} $cells {
         continue
     } elseif {$levels == 1 && [dict get $cell sinks macros] > 0} {
         dict set resize $name sg13g2_buf_8
+    } elseif {$levels == 1 && [dict get $cell sinks gates] > 0} {
+        dict set resize $name $gate_leaf
     } elseif {$levels == 1} {
         dict set resize $name sg13g2_buf_4
     } elseif {$levels == 2} {

@@ -91,6 +91,10 @@ $(RESPIN_ECO_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_final.gds $(FLOW_STAMPS)/
 
 # Size the free-running clock buffers to their loads, as 1.2 does
 # The stage starts from a copy of the repaired database, which stays as it is.
+# Leaves that drive clock gates become sg13g2_buf_8 rather than 1.2's
+# sg13g2_buf_4: with sg13g2_buf_4 the registers behind the row clock gates of
+# the threshold table were clocked 0.615 ns after the earliest register at the
+# slow corner, over the specification's skew limit of 0.6 ns.
 $(RESPIN_FINAL_RESULTS)/6_final.gds: $(RESPIN_ECO_RESULTS)/6_final.gds $(FLOW_STAMPS)/respin_clock
 	rm -rf $(RESPIN_FINAL_RESULTS)
 	mkdir -p $(RESPIN_FINAL_RESULTS)
@@ -98,7 +102,8 @@ $(RESPIN_FINAL_RESULTS)/6_final.gds: $(RESPIN_ECO_RESULTS)/6_final.gds $(FLOW_ST
 	cp $(RESPIN_ECO_RESULTS)/6_final.sdc $(RESPIN_FINAL_RESULTS)/6_0_start.sdc
 	cp $(RESPIN_ECO_RESULTS)/5_route.sdc $(RESPIN_FINAL_RESULTS)/
 	$(call respin_make,respin_clock) run RUN_SCRIPT=$(CURDIR)/lowpower/clock_power.tcl RUN_LOG_NAME_STEM=6_0_lowpower \
-	    ORIOLE_ECO_SPEF=$(RESPIN_ECO_RESULTS)/6_final.spef ORIOLE_ECO_HOLD_MARGIN=0.03
+	    ORIOLE_ECO_SPEF=$(RESPIN_ECO_RESULTS)/6_final.spef ORIOLE_ECO_HOLD_MARGIN=0.03 \
+	    ORIOLE_GATE_LEAF_MASTER=sg13g2_buf_8
 	$(call respin_make,respin_clock) do-6_final.sdc do-6_report do-gds
 
 # Check the placed design against the floorplan and scan targets
