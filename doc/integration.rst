@@ -8,12 +8,12 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-The hand-off is release 1.4, a new layout made in run R19 from 1.3's RTL with four faults mended (section Release 1.4).
+The hand-off is release 1.4, a new layout made in run R20 from 1.3's RTL with four faults mended (section Release 1.4).
 It keeps the outline, the pins, the pin order and the floorplan of every earlier release, so it replaces 1.3 at the top without change to the pins or the floorplan, but every mask is new.
 Releases 1.0 to 1.3 were one layout changed by ECOs: 1.1 added counters and spare cells to 1.0's layout of run R9, 1.2 resized its clock buffers (the specification, Release 1.2), and 1.3 rewired spare cells in metal (section Release 1.3).
 The figures in the sections below were read on 1.2 and 1.3 (runs R9, R12 and R15, as each table names), and have not been read again on 1.4.
-For 1.4, run R19 read a static IR drop of 0.057% on ``VSS``, 33.24 mW on the workload run at the typical corner with 10.82 mW of clock power, and ``core_clk`` arrivals of 2.028 to 2.643 ns at the slow corner, whose skew of 0.615 ns misses the specification's 0.6 ns (the README, Release 1.4).
-1.4's views were written from R19's database and read back, and their timing models were not compared with the figures of section Timing models.
+For 1.4, run R20 read a static IR drop of 0.060% on ``VDD``, 33.62 mW on the workload run at the typical corner with 11.20 mW of clock power, and ``core_clk`` arrivals of 2.028 to 2.528 ns at the slow corner, a skew of 0.500 ns against the specification's 0.6 ns.
+1.4's views were written from R20's database and read back, and their timing models were not compared with the figures of section Timing models.
 
 
 Release 1.4

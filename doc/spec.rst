@@ -1755,7 +1755,8 @@ The layout
 ----------
 
 1.4 is built from synthesis with 1.0's flow settings, constraints and hooks, on the frozen outline and pins.
-1.0's ECO stage on the routed design (``flow/eco.tcl``) then repairs the last hold, slew and capacitance misses, and 1.2's clock stage (``lowpower/clock_power.tcl``) sizes the free-running clock buffers to their loads as in section Release 1.2.
+1.0's ECO stage on the routed design (``flow/eco.tcl``) then repairs the last hold, slew and capacitance misses, and 1.2's clock stage (``lowpower/clock_power.tcl``) sizes the free-running clock buffers to their loads as in section Release 1.2, except that a leaf that drives clock gates becomes ``sg13g2_buf_8`` rather than ``sg13g2_buf_4``.
+A gated branch has the gate and the gate's own buffers below that leaf, so its registers are the last to be clocked; the stronger leaf keeps them within the skew limit of ``core_clk``.
 These are the flow variants ``respin``, ``respin_eco`` and ``respin_clock`` of ``respin/respin.mk``.
 1.1's spare groups were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells, and a later change in metal alone would need them placed first.
 

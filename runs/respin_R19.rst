@@ -208,7 +208,8 @@ The power rises by 0.73 mW, 0.59 mW of it in the clock network. The breakdown by
 What was not run or not checked
 -------------------------------
 
-- The clock tree script's miss was not repaired, so 1.4 is not signed off.
+- The clock tree script's miss was not repaired in R19. Commit de977dd sizes the leaves to clock gates
+  ``sg13g2_buf_8`` in the clock stage, and run R20 then passed it (``runs/respin_R20.rst``).
 - CI passed 9 of 9 steps, but in 2,254 s alone on the machine at acc49b7 (2,190 s at 46d8f77 beside R19's build), over
   its aim of about 20 minutes, because each bench build takes over 30 minutes.
 - 1.4's timing models were not compared with 1.3's line by line.

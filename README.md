@@ -5,9 +5,9 @@ ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip. 
 to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler requests them. It is built in IHP SG13G2 with a
 115 MHz core clock and eight 2-port 512x32 SRAM macros as four 64-bit banks, and is hardened as one flat level, `oriole_qm`.
 
-![oriole_qm routed, release 1.4, run R19](runs/oriole_qm_respin_routed.png)
+![oriole_qm routed, release 1.4, run R20](runs/oriole_qm_respin_routed.png)
 
-The picture is the routed and filled design of release 1.4 (run R19): the four banks in two rows of macros, the logic
+The picture is the routed and filled design of release 1.4 (run R20): the four banks in two rows of macros, the logic
 band between them, and the control logic in the centre. Releases 1.0 to 1.3 were one layout, made for 1.0 (run R9,
 `runs/oriole_qm_routed.png`) and changed by ECOs: 1.1 added 747 cells in free sites (`runs/oriole_qm_counters_eco.png`,
 run R10), 1.2 resized its clock buffers in place (`runs/oriole_qm_lowpower_routed.png` and the clock network in
@@ -32,20 +32,20 @@ The RTL and bench changes are patches in `respin/patches/`, applied after 1.1's 
 `request_faults`, which fail on 1.3's RTL with 30 and 99 errors and pass on 1.4's (the record of run R19).
 
 1.4 is a new layout, made by `respin/respin.mk` from synthesis with 1.0's flow settings, constraints and hooks on the
-frozen outline, then 1.0's ECO stage on the routed design and 1.2's clock buffer sizing stage, so all masks are new.
+frozen outline, then 1.0's ECO stage on the routed design and 1.2's clock buffer sizing stage, in which a leaf that
+drives clock gates becomes an `sg13g2_buf_8` rather than 1.2's `sg13g2_buf_4`, so all masks are new.
 1.1's spare cells were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells.
 `signoff/oriole_qm_respin.toml` signs it off with 1.2's limits.
 
-Status: release 1.4 is **not signed off**. Run R19, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
-commit 46d8f77 with an empty build folder, built 1.4 to GDS in 1 h 46 min and ended in SIGNOFF PASS (29 passed; `frozen`,
-`rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), and
-four of the project's own checks passed on its database: utilization 53.28%, 16 scan chains shifted, 41 reset checks,
-floorplan and scan targets. The clock tree script failed: `core_clk`'s skew is 0.615 ns at the slow corner in both
-modes, over the specification's 0.6 ns (0.374 ns typical, 0.231 ns fast), between a bank's write-data flip-flop at
-2.028 ns and a THRESHOLD row behind its row clock gate at 2.643 ns. On that sink's path the leaf that drives the row clock
-gates, which the clock stage made an `sg13g2_buf_4`, takes 0.371 ns (the record of run R19). The miss stands in
-`signoff/pending`, and a fix on the routed database is the next work. The views were written from R19's database and read back, 26 of 26 checks passing. The commits after 46d8f77 change no input of the build: they add documents, the run record, 1.4's record rows
-in `runs/signoff.csv` and the pending row.
+Status: release 1.4 is **signed off**. Run R20, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
+commit de977dd with an empty build folder, built 1.4 to GDS in 1 h 31 min, ended in SIGNOFF PASS (29 passed; `frozen`,
+`rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), passed
+all of the project's own checks on its database (utilization 53.30%, `core_clk` skew 0.500 ns at the slow corner, 16 scan
+chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26 checks
+passing: `signoff: PASS, all 8 steps passed` in 2 h 52 min (`runs/respin_R20.rst`). Run R19 at commit 46d8f77 had
+missed the skew limit with 0.615 ns, with 1.2's `sg13g2_buf_4` on the leaves to clock gates. The commits after de977dd
+change no input of the build: they add the run record, 1.4's record rows in `runs/signoff.csv`, the layout picture and
+documents.
 
 ## Release 1.3
 
@@ -149,23 +149,23 @@ build/signoff/metalfix`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
-| core_clk | setup | 0.256 | 2.664 | 5.381 | 7.080 |
-| core_clk | hold | 0.237 | 0.053 | 0.237 | 0.053 |
-| core_clk | recovery | 3.934 | 6.683 | 24.234 | 27.052 |
-| core_clk | removal | 0.865 | 0.303 | 2.216 | 2.026 |
-| line_clk | setup | 5.144 | 6.065 | 7.065 | 7.639 |
-| line_clk | hold | 0.243 | 0.067 | 0.243 | 0.067 |
-| line_clk | recovery | 7.294 | 7.727 | 25.066 | 27.360 |
-| line_clk | removal | 0.961 | 0.325 | 2.624 | 2.221 |
-| lan_clk | setup | 0.603 | 2.787 | 5.590 | 7.120 |
-| lan_clk | hold | 0.393 | 0.144 | 0.393 | 0.144 |
-| lan_clk | recovery | 4.297 | 6.450 | 25.044 | 27.331 |
-| lan_clk | removal | 1.625 | 0.547 | 3.024 | 2.366 |
-| apb_clk | setup | 6.606 | 7.476 | 6.606 | 7.476 |
-| apb_clk | hold | 0.397 | 0.130 | 0.468 | 0.162 |
-| apb_clk | recovery | 7.571 | 7.834 | 27.014 | 28.100 |
-| apb_clk | removal | 0.983 | 0.351 | 2.277 | 2.075 |
-| max delay (reset inputs) | setup | 6.948 | 7.568 | none | none |
+| core_clk | setup | 0.270 | 2.933 | 5.142 | 6.962 |
+| core_clk | hold | 0.174 | 0.033 | 0.174 | 0.033 |
+| core_clk | recovery | 3.650 | 6.569 | 24.032 | 26.933 |
+| core_clk | removal | 0.924 | 0.319 | 2.190 | 2.030 |
+| line_clk | setup | 5.107 | 6.146 | 7.021 | 7.628 |
+| line_clk | hold | 0.307 | 0.097 | 0.307 | 0.097 |
+| line_clk | recovery | 7.137 | 7.680 | 25.806 | 27.671 |
+| line_clk | removal | 0.831 | 0.286 | 2.505 | 2.153 |
+| lan_clk | setup | 0.593 | 2.775 | 5.589 | 7.127 |
+| lan_clk | hold | 0.386 | 0.140 | 0.386 | 0.140 |
+| lan_clk | recovery | 4.300 | 6.483 | 25.151 | 27.427 |
+| lan_clk | removal | 1.838 | 0.612 | 3.062 | 2.348 |
+| apb_clk | setup | 6.725 | 7.518 | 6.725 | 7.518 |
+| apb_clk | hold | 0.366 | 0.120 | 0.483 | 0.167 |
+| apb_clk | recovery | 7.585 | 7.838 | 27.040 | 28.110 |
+| apb_clk | removal | 0.820 | 0.285 | 2.254 | 2.067 |
+| max delay (reset inputs) | setup | 6.904 | 7.584 | none | none |
 
 ## Release 1.2
 
@@ -329,40 +329,40 @@ bench stops clocks low only; the random-level stops are in 1.1's bench.
 
 ## Targets and results
 
-Every figure is release 1.4's from run R19 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
-46d8f77, empty build folder) unless the row says otherwise. Timing is signoff's, with its extraction at the slow
+Every figure is release 1.4's from run R20 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
+de977dd, empty build folder) unless the row says otherwise. Timing is signoff's, with its extraction at the slow
 (capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases stand in their own sections,
 1.3's from R15, 1.2's from R12 and R14 and 1.1's from R10.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, every clock, both modes, slow corner | met | +0.294 ns (core_clk, `func`; 1.3: +0.256) | R19 |
-| Hold, every clock, both modes, every corner | met | +0.033 ns (core_clk, fast; 1.3: +0.053) | R19 |
-| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.710 ns, removal +0.285 ns (worst of both modes) | R19 |
-| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 116 ps at the typical corner | R19 |
-| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | **missed**: core_clk 0.615 ns at the slow corner in both modes (typical 0.374, fast 0.231); line_clk 0.139, lan_clk 0.135, apb_clk 0.016 ns at the slow corner | R19, `scripts/clock_tree.sh` |
-| Insertion delay per domain | at most 2.7 ns | at most 2.643 ns (core_clk, slow corner) | R19, `scripts/clock_tree.sh` |
-| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.28%, 49,833 cells of 981,899 um2 (signoff's placement figures; 1.3: 53.00%) | R19, `scripts/utilization.sh` |
-| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R19, signoff goals |
-| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R19 |
-| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.4's synthesized copy; against the RTL, 1 of 27,776 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R19, signoff equiv and rtl |
-| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 8,349 scan flip-flops; the shift simulation passes through all 16 | R19, `scripts/scan_shift.py` |
-| Four-state reset: no control output unknown | pass | 41 checks pass on 1.4's RTL | R19, `scripts/reset_xcheck.sh` |
-| Floorplan and scan targets | met | all targets met | R19, `scripts/check_floorplan.sh` |
-| Static IR drop | 2% per rail | 0.057% (0.689 mV) on VSS | R19 |
-| Power, workload run, typical | at most 34.0 mW | 33.237 mW (1.3: 32.504 mW), an estimate (typical corner, SRAM model) | R19, signoff goals |
-| Clock network power | at most 12.0 mW | 10.823 mW (1.3: 10.237 mW) | R19, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R19, signoff goals |
-| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R19 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | R19 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R19 |
-| The four mends | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors | R19, signoff bench and gatesim |
-| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R19 |
-| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R19 |
-| Hand-off views read back | every check | 26 of 26, written from R19's database | R19, `make views` |
+| Setup, every clock, both modes, slow corner | met | +0.270 ns (core_clk, `func`; 1.3: +0.256) | R20 |
+| Hold, every clock, both modes, every corner | met | +0.033 ns (core_clk, fast; 1.3: +0.053) | R20 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.650 ns, removal +0.285 ns (worst of both modes) | R20 |
+| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 116 ps at the typical corner | R20 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.500 ns at the slow corner in both modes (typical 0.311, fast 0.196); line_clk 0.203, lan_clk 0.135, apb_clk 0.016 ns at the slow corner | R20, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.528 ns (core_clk, slow corner) | R20, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.30%, 49,833 cells of 982,597 um2 (signoff's placement figures; 1.3: 53.00%) | R20, `scripts/utilization.sh` |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R20, signoff goals |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R20 |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.4's synthesized copy; against the RTL, 1 of 27,776 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R20, signoff equiv and rtl |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 8,349 scan flip-flops; the shift simulation passes through all 16 | R20, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass on 1.4's RTL | R20, `scripts/reset_xcheck.sh` |
+| Floorplan and scan targets | met | all targets met | R20, `scripts/check_floorplan.sh` |
+| Static IR drop | 2% per rail | 0.060% (0.717 mV) on VDD | R20 |
+| Power, workload run, typical | at most 34.0 mW | 33.619 mW (1.3: 32.504 mW), an estimate (typical corner, SRAM model) | R20, signoff goals |
+| Clock network power | at most 12.0 mW | 11.205 mW (1.3: 10.237 mW) | R20, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R20, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R20 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R20 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R20 |
+| The four mends | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors | R19 and R20, signoff bench and gatesim; 1.3's RTL, the record of R19 |
+| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R20 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R20 |
+| Hand-off views read back | every check | 26 of 26, written from R20's database | R20, `make views` |
 | CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,254 s (37.6 minutes) at commit acc49b7 in a fresh clone with an empty HOME with no other run on the machine, and in 2,190 s at 46d8f77 beside R19's build; the bench, coverage and mutants steps each spend over 30 minutes building the bench | `.ci/run` |
 
-Worst slack of each clock in both modes for 1.4, from R19's signoff timing tables (`python3 scripts/slack_table.py
+Worst slack of each clock in both modes for 1.4, from R20's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
@@ -386,15 +386,13 @@ build/signoff/respin`, which generates this table; ns):
 | max delay (reset inputs) | setup | 6.904 | 7.584 | none | none |
 
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for each configuration: R9's for 1.0, R10's for
-1.1, R12's for 1.2, R15's for 1.3 and R19's for 1.4.
+1.1, R12's for 1.2, R15's for 1.3 and R20's for 1.4.
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- 1.4 is not signed off: in run R19, its clean `make signoff`, `core_clk`'s skew read 0.615 ns at the slow corner,
-  over the specification's 0.6 ns, while signoff passed (`signoff/pending`). A fix on the routed database is next.
 - A fault older than 1.4 is not mended: when a request that is too long starts a packet behind a page link, and a
   rollback notice of the same queue waits, the queue's last page can be released in the cycle in which the mismatch
   squashes the start, and a later packet then reuses a page that the restart still reads (row H5 of the ORIOLE-QM design
@@ -421,14 +419,15 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 - Five mutants survive the bench in 1.0 to 1.3 (90% caught over all modules and in control), the same five in each.
   Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing, which the
   specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
-  1.4 keeps the same five (R19). No test kills them, and the design is not changed for them.
+  1.4 keeps the same five (R19, R20). No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
   CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
   bench that must stay near 40 seconds. The six core counts use one expression in the RTL, which was read for these
   three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
   holds at 0xFFFF.
-- The bench's twelve runs take about 42 s together on the RTL, over the 40 s that signoff asks for, which makes gate
-  simulation and mutants slower.
+- The bench's twelve runs take close to the 40 s that signoff asks for: 37.1 s together on the RTL in R20 and 39.4 s in
+  R19, while an earlier `make respin-bench` read 42 s and signoff noted that over 40 s makes gate simulation and
+  mutants slower.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
@@ -445,8 +444,10 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   stays in every release, since 1.4 mends only its four faults (the specification, Header check).
 - CI takes about 38 minutes with 1.4's bench, against an aim of about 20, because each of its three bench builds takes
   over 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
-- 1.4 sizes only the clock buffers, as 1.2 does. Gating the clocks of the registers that load under an enable (about
-  4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made, and logic on paths with slack was not downsized.
+- 1.4 sizes only the clock buffers, as 1.2 does, with its leaves to clock gates one size larger (`sg13g2_buf_8`), which
+  costs 0.38 mW of clock power (R19 against R20) and leaves `core_clk`'s skew 0.1 ns under its limit. Gating the clocks
+  of the registers that load under an enable (about 4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made,
+  and logic on paths with slack was not downsized.
 - `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet
   and leave out length mismatches, so they cover none of the four mends.
 
