@@ -1,5 +1,5 @@
-Release 1.4 clock leaves to clock gates, trial T10 and run R20
-==============================================================
+Release 1.4 clock leaves to clock gates, trial T10 and runs R20 and R21
+=======================================================================
 
 Run R19 built release 1.4 and ended in SIGNOFF PASS, but the project's clock tree script read ``core_clk``'s skew at
 0.615 ns at the slow corner, over the specification's 0.6 ns (the record of runs R18 and R19).
@@ -146,6 +146,23 @@ network under its 12.0 mW.
 The worst setup path now runs from ``commit_queue[2]`` to ``u_queue_table.avail[45]`` with +0.270 ns, where R19's ran from
 ``request_queue[1]`` to ``u_free_stack.free_map[44]`` with +0.294 ns (signoff's ``func`` slow report); why its capture
 clock moved was not traced.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of de977dd with an empty HOME, started after R20 ended, passed 9 of 9 steps in 1,519 s: the
+mutants 1,519 s, coverage 1,327 s, the bench 1,292 s and the flow through placement 412 s.
+Only the layout picture's short run shared the machine with it.
+
+Run R21, the release bars
+-------------------------
+
+R21 is ``signoff run signoff/oriole_qm_respin.toml --release -j 12`` in R20's clone, moved to commit f645f1d (which adds
+R20's record rows and changes no input of the build), on R20's build, with its own output folder.
+It took 62 minutes and passed every check, ``record`` comparing R20's rows::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS oriole_qm_respin: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 What was not run or not checked
 -------------------------------

@@ -42,10 +42,11 @@ commit de977dd with an empty build folder, built 1.4 to GDS in 1 h 31 min, ended
 `rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), passed
 all of the project's own checks on its database (utilization 53.30%, `core_clk` skew 0.500 ns at the slow corner, 16 scan
 chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26 checks
-passing: `signoff: PASS, all 8 steps passed` in 2 h 52 min (`runs/respin_R20.rst`). Run R19 at commit 46d8f77 had
-missed the skew limit with 0.615 ns, with 1.2's `sg13g2_buf_4` on the leaves to clock gates. The commits after de977dd
-change no input of the build: they add the run record, 1.4's record rows in `runs/signoff.csv`, the layout picture and
-documents.
+passing: `signoff: PASS, all 8 steps passed` in 2 h 52 min (`runs/respin_R20.rst`). Run R21, `signoff run
+--release` on R20's database at commit f645f1d, which adds R20's rows, passed too (30 passed, record 23 of 23). Run R19
+at commit 46d8f77 had missed the skew limit with 0.615 ns, with 1.2's `sg13g2_buf_4` on the leaves to clock gates. The
+commits after de977dd change no input of the build or of signoff but 1.4's record rows in `runs/signoff.csv`, which
+R20 wrote: they add the run records, the layout picture and documents.
 
 ## Release 1.3
 
@@ -360,7 +361,7 @@ de977dd, empty build folder) unless the row says otherwise. Timing is signoff's,
 | Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R20 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R20 |
 | Hand-off views read back | every check | 26 of 26, written from R20's database | R20, `make views` |
-| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,254 s (37.6 minutes) at commit acc49b7 in a fresh clone with an empty HOME with no other run on the machine, and in 2,190 s at 46d8f77 beside R19's build; the bench, coverage and mutants steps each spend over 30 minutes building the bench | `.ci/run` |
+| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME, with no other run on the machine but the layout picture's short one (2,254 s at acc49b7, alone); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.4, from R20's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
@@ -442,8 +443,8 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   the specification gives none.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
   stays in every release, since 1.4 mends only its four faults (the specification, Header check).
-- CI takes about 38 minutes with 1.4's bench, against an aim of about 20, because each of its three bench builds takes
-  over 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
+- CI takes 25 to 38 minutes with 1.4's bench (1,519 s at de977dd, 2,254 s at acc49b7, neither beside another build),
+  against an aim of about 20, because each of its three bench builds takes 20 to 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
 - 1.4 sizes only the clock buffers, as 1.2 does, with its leaves to clock gates one size larger (`sg13g2_buf_8`), which
   costs 0.38 mW of clock power (R19 against R20) and leaves `core_clk`'s skew 0.1 ns under its limit. Gating the clocks
   of the registers that load under an enable (about 4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made,
@@ -592,7 +593,9 @@ placement with its 8 threads, the mutants with 4, and the bench and coverage wit
 coverage and mutants are three signoff runs side by side, because each bench build spends 12 to 18 minutes compiling one
 large file on one core. CI checks 1.4 only; the checks of 1.0 to 1.3 ran in CI up to commit a446238.
 
-CI passed all 9 steps in 2,254 s (37.6 minutes) at commit acc49b7 in a fresh clone with an empty HOME, with no other
-run on the machine: the mutants step took 2,254 s, coverage 1,967 s, the bench 1,934 s and the flow through placement
-530 s. That misses the aim of about 20 minutes, because each of the three bench builds of 1.4 takes over 30 minutes on
-one core, against about 16 minutes for 1.3's. At commit 46d8f77, beside R19's build, it took 2,190 s.
+CI passed all 9 steps in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME, with no other
+run on the machine but the layout picture's (a few minutes on one core): the mutants step took 1,519 s, coverage 1,327 s, the bench 1,292 s and the flow through placement
+412 s. At commit acc49b7, also alone, it took 2,254 s (mutants 2,254 s, coverage 1,967 s, bench 1,934 s, placement
+530 s), and at 46d8f77, beside R19's build, 2,190 s. It misses the aim of about 20 minutes, because each of the three
+bench builds of 1.4 compiles one large file on one core for 20 to 30 minutes, against about 16 minutes for 1.3's; the
+same steps took a third less time at de977dd than at acc49b7, a spread that was not traced.
