@@ -27,13 +27,13 @@ include signoff.mk
 .PHONY: help lint bench mutants coverage mutants-alone ci clean
 
 help:
-	@echo "make signoff    release 1.4 to GDS from the checkout, signoff whole, the own checks and the views"
-	@echo "make respin-flow release 1.4: the new layout of the mended RTL (respin-src, respin-synth ... respin-route, respin-eco first)"
-	@echo "make respin-bench, respin-coverage, respin-mutants, respin-design  bench, coverage, mutants, lock and design of 1.4, through signoff"
-	@echo "make respin-check, respin-early  floorplan and scan targets, and signoff --early, on 1.4's placed design"
-	@echo "make signoff-respin  sign off 1.4 alone (RESPIN_SIGNOFF_FLAGS=--record or --release)"
+	@echo "make signoff    release 1.5 to GDS from the checkout, signoff whole, the own checks and the views"
+	@echo "make respin-flow release 1.5: the new layout of the mended RTL (respin-src, respin-synth ... respin-route, respin-eco first)"
+	@echo "make respin-bench, respin-coverage, respin-mutants, respin-design  bench, coverage, mutants, lock and design of 1.5, through signoff"
+	@echo "make respin-check, respin-early  floorplan and scan targets, and signoff --early, on 1.5's placed design"
+	@echo "make signoff-respin  sign off 1.5 alone (RESPIN_SIGNOFF_FLAGS=--record or --release)"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
-	@echo "make views      the hand-off views of 1.4 in build/views"
+	@echo "make views      the hand-off views of 1.5 in build/views"
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "Releases 1.0 to 1.3, of which each after 1.0 is an ECO on the one before (not part of make signoff or CI):"
@@ -100,7 +100,7 @@ eco-design: $(ECO_SRC)/applied
 lowpower-design: LOWPOWER_CONFIG := -j $(DESIGN_THREADS) $(LOWPOWER_CONFIG)
 
 # CI steps side by side, each with its own log in build/ci
-# At most five steps run at once: 1.4's flow to placement (8 threads), its
+# At most five steps run at once: 1.5's flow to placement (8 threads), its
 # mutants (4), and its bench and coverage (1 each), which books the 15 cores.
 # Once the flow is placed, the short steps take its place. Each step clears
 # MAKEFLAGS, so that the flow's own make never inherits -j or -k.
@@ -142,7 +142,7 @@ ci:
 
 ci-steps: $(addprefix ci-,$(CI_STEPS))
 
-# Patch 1.4's copy once for the steps that read it
+# Patch 1.5's copy once for the steps that read it
 # Each takes the copy as it stands, so that none rewrites its stamp while
 # another reads it.
 ci-respin-src:

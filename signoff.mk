@@ -41,7 +41,7 @@ $(call signoff_step,reset_xcheck,RESET_XCHECK_DIR=$(SIGNOFF_STEPS)/reset_xcheck 
 $(call signoff_step,check_floorplan,scripts/check_floorplan.sh $(FINAL_RESULTS)/6_final.odb flow/oriole_qm.pins)
 endef
 
-# Write the hand-off views of release 1.4 and read them back
+# Write the hand-off views of release 1.5 and read them back
 views_command = scripts/views.sh --cells $(VIEWS_CELLS) $(RESPIN_FINAL_RESULTS) $(RESPIN_PARASITICS) $(VIEWS_DIR)
 
 # Sign off one release and run the own checks on its database
@@ -53,7 +53,7 @@ $(call signoff_step,signoff,$(SIGNOFF_CMD) run -j $(SIGNOFF_THREADS) $(1) --out 
     SIGNOFF_STEPS=$(3) RESET_XCHECK_DESIGN=$(5) $(if $(6),FINAL_REPORTS=$(6))
 endef
 
-# Sign off release 1.4, building it first if needed
+# Sign off release 1.5, building it first if needed
 # make signoff runs the sign-off alone once the build has ended, so it can
 # take most of the machine's 15 cores.
 RESPIN_SIGNOFF_FLAGS ?=
@@ -63,7 +63,7 @@ signoff-respin: $(RESPIN_FINAL_RESULTS)/6_final.gds
 	$(call release_signoff,$(RESPIN_SIGNOFF_FLAGS) $(RESPIN_CONFIG),$(RESPIN_SIGNOFF_OUT),$(RESPIN_STEPS),$(RESPIN_FINAL_RESULTS),$(RESPIN_DESIGN),$(RESPIN_REPORTS))
 	$(call signoff_step,views,$(views_command),$(RESPIN_STEPS))
 
-# Build release 1.4 to GDS from the checkout, sign it off, run the own
+# Build release 1.5 to GDS from the checkout, sign it off, run the own
 # checks and write the views
 # Every step runs even when an earlier one fails, unless it needs that one's
 # result, so that one pass lists all the work. The sign-off takes the
@@ -77,9 +77,9 @@ signoff:
 	    MAKEFLAGS= $(MAKE) --no-print-directory -o $(RESPIN_FINAL_RESULTS)/6_final.gds signoff-respin \
 	        SIGNOFF_THREADS=$(RESPIN_SIGNOFF_THREADS) RESPIN_SIGNOFF_FLAGS="$(RESPIN_SIGNOFF_FLAGS)"; \
 	else \
-	    echo "signoff: 1.4 is not signed off, because it was not built"; \
+	    echo "signoff: 1.5 is not signed off, because it was not built"; \
 	fi
-	@python3 scripts/signoff_summary.py --title "release 1.4, $(RESPIN_CONFIG)" $(RESPIN_STEPS) build signoff views $(SIGNOFF_SCRIPTS)
+	@python3 scripts/signoff_summary.py --title "release 1.5, $(RESPIN_CONFIG)" $(RESPIN_STEPS) build signoff views $(SIGNOFF_SCRIPTS)
 
 # Sign off each release of 1.0 to 1.3 alone, building it first if needed
 .PHONY: signoff-base signoff-counters signoff-lowpower signoff-metalfix
@@ -110,7 +110,7 @@ signoff-scripts:
 signoff-scripts-only:
 	$(signoff_scripts)
 
-# Write the hand-off views of release 1.4 from its routed design and signoff's parasitics
+# Write the hand-off views of release 1.5 from its routed design and signoff's parasitics
 views: $(RESPIN_FINAL_RESULTS)/6_final.gds
 	$(views_command)
 

@@ -1,4 +1,5 @@
-# ORIOLE-QM release 1.4: a new layout of the mended RTL
+# ORIOLE-QM release 1.5: a new layout of the mended RTL
+# 1.4's RTL and bench patches (1 and 2) and 1.5's (3 and 4) apply in their order.
 
 RESPIN_SRC = build/respin/src
 RESPIN_PATCHES = $(sort $(wildcard respin/patches/*.patch))
@@ -47,7 +48,7 @@ respin-stamps:
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_eco $(ECO_INPUTS) respin/respin.mk
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_clock $(LOWPOWER_INPUTS) respin/respin.mk
 
-# Copy the 1.0 RTL and bench, and apply 1.1's, 1.3's and 1.4's patches
+# Copy the 1.0 RTL and bench, and apply 1.1's, 1.3's, 1.4's and 1.5's patches
 $(RESPIN_SRC)/applied: $(FLOW_STAMPS)/respin_src
 	rm -rf $(RESPIN_SRC)
 	mkdir -p $(RESPIN_SRC)
@@ -113,7 +114,7 @@ respin-check: $(RESPIN_RESULTS)/3_place.odb
 respin-early: $(RESPIN_RESULTS)/3_place.odb $(RESPIN_SRC)/applied
 	signoff run -j 8 $(RESPIN_CONFIG) --early $(RESPIN_RESULTS)/3_place.odb --out $(FLOW_WORK)/respin_early
 
-# Lock and design description, bench, coverage and mutants of 1.4's RTL
+# Lock and design description, bench, coverage and mutants of 1.5's RTL
 respin-design: $(RESPIN_SRC)/applied
 	signoff run -j $(DESIGN_THREADS) $(RESPIN_CONFIG) --only lock,design --out build/signoff/respin_design
 
@@ -126,7 +127,7 @@ respin-coverage: $(RESPIN_SRC)/applied
 respin-mutants: $(RESPIN_SRC)/applied
 	signoff run -j $(MUTANTS_THREADS) $(RESPIN_CONFIG) --only lock,design,mutants --out build/signoff/respin_mutants
 
-# Draw the routed and filled design of 1.4 for the README
+# Draw the routed and filled design of 1.5 for the README
 .PHONY: respin-picture
 respin-picture: $(RESPIN_FINAL_RESULTS)/6_final.gds
 	mkdir -p build/picture

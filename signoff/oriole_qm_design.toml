@@ -85,9 +85,11 @@ scheme = "synchroniser"
 from = ["line_drop_gray"]
 reason = "a Gray count, one bit changes per drop"
 
-# FIFO storage and held APB access, read only behind a synchronized pointer or request
+# FIFO storage and held APB access and response, read only behind a synchronized pointer or request
+# u_apb_bridge.response_* names response_data and response_error, as the crossing constraints do; synthesis
+# removes response_error while the register file ties cfg_error low, so the netlist has response_data alone.
 [[crossing]]
 scheme = "qualified"
 from = ["u_line_fifo.entries", "u_egress_fifo.entries", "u_apb_bridge.held_write",
-        "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.response_data"]
-reason = "entries are read only once the synchronized write pointer covers them; the held access is loaded only at the apb_clk edge that raises the access request, which waits for every flush and acknowledge to end, so it is held from request to acknowledge, also while apb_rst_n acts; the response is held from acknowledge until the request falls"
+        "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.response_*"]
+reason = "entries are read only once the synchronized write pointer covers them; the held access is loaded only at the apb_clk edge that raises the access request, which waits for every flush and acknowledge to end, so it is held from request to acknowledge, also while apb_rst_n acts; the response, data and error, is held from acknowledge until the request falls"
