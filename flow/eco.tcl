@@ -61,6 +61,19 @@ proc net_signatures {block} {
     return $signatures
 }
 
+# An optional tighter transition limit for this session only
+# A weak gate that drives a long wire can take over a nanosecond on a setup
+# path without breaking the library's limit, and the setup repair does not
+# always buffer it. With ORIOLE_ECO_MAX_SLEW set, the design repair buffers
+# every net whose transition exceeds it. The constraints that the stage reads
+# are written back unchanged, so later stages and sign-off keep their limits.
+if {[info exists ::env(ORIOLE_ECO_MAX_SLEW)]} {
+    set sdc_copy $::env(RESULTS_DIR)/6_1_fill.input.sdc
+    file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $sdc_copy
+    set_max_transition $::env(ORIOLE_ECO_MAX_SLEW) [current_design]
+    puts "ECO: transition limit $::env(ORIOLE_ECO_MAX_SLEW) ns for this stage"
+}
+
 report_checks -path_delay min -format end -group_path_count 5
 report_checks -path_delay max -format end -group_path_count 5
 if {![eco_report before]} {
@@ -140,4 +153,8 @@ if {![eco_report before]} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[info exists ::env(ORIOLE_ECO_MAX_SLEW)]} {
+    file copy -force $sdc_copy $::env(RESULTS_DIR)/6_1_fill.sdc
+} else {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+}
