@@ -84,15 +84,16 @@ $(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/5_route.odb $(FLOW_STAMPS)/fina
 # Repair the last setup, hold and electrical misses on the routed design, as 1.0's flow does
 # With 1.5's netlist, placement left a weak AND-OR gate driving a long wire on
 # the worst setup path (1.4 ns at a 1.7 ns transition at the slow corner),
-# which the setup repair did not buffer, so this stage also buffers any net
-# whose transition exceeds 0.8 ns.
+# which the setup repair did not buffer, so this stage also buffers the few
+# nets whose transition exceeds 1.4 ns (24 pins on that database; a limit of
+# 0.8 ns met 1,101 pins, and buffering them left setup worse).
 $(RESPIN_ECO_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_final.gds $(FLOW_STAMPS)/respin_eco
 	rm -rf $(RESPIN_ECO_RESULTS)
 	mkdir -p $(RESPIN_ECO_RESULTS)
 	cp $(RESPIN_RESULTS)/6_1_fill.odb $(RESPIN_RESULTS)/6_1_fill.sdc $(RESPIN_RESULTS)/5_route.sdc $(RESPIN_ECO_RESULTS)/
 	$(call respin_make,respin_eco) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ORIOLE_ECO_HOLD_MARGIN=0.05 ORIOLE_ECO_SETUP_MARGIN=0.05 ORIOLE_ECO_SPEF=$(RESPIN_RESULTS)/6_final.spef \
-	    ORIOLE_ECO_MAX_SLEW=0.8
+	    ORIOLE_ECO_MAX_SLEW=1.4
 	$(call respin_make,respin_eco) do-6_final.sdc do-6_report do-gds
 
 # Size the free-running clock buffers to their loads, as 1.2 does
