@@ -8,7 +8,7 @@ Rows D1 to D10 come from the architecture review, and rows R1 to R6 from a secon
 Rows E1 to E5 come from the review of the plan of release 1.1, an ECO on the routed design of release 1.0, and stand in section Release 1.1 below.
 Rows F1 to F5 come from the review of the plan of release 1.2, which lowers the clock power, and stand in section Release 1.2.
 Rows G1 to G5 come from the review of the plan of release 1.3, a metal-only ECO, and stand in section Release 1.3.
-Rows H1 to H6 stand in section Release 1.4: four faults of 1.3's RTL that release 1.4 mends, and what a review of the mends found.
+Rows H1 to H6 stand in section Release 1.4: four faults of 1.3's RTL that release 1.4 mends, and what directed simulations of the mends found, of which release 1.5 mends H5.
 The second review replaced the crossing reset of D5 and D6 with the flush handshake of R1, and the rows name the scheme now in force.
 
 The status column uses two values:
@@ -414,8 +414,7 @@ Release 1.4
 ===========
 
 Release 1.4 mends four faults that were seen at the ports of release 1.3 (H1 to H4) and is a new layout of the mended RTL.
-The mends were then reviewed against the requirements, the specification, the interface description and the RTL, with directed simulations of the reviewer's own.
-The review showed one further fault (H5), which is older than the mends and is not mended in 1.4, and two sentences of the documents that it corrected (H6).
+Directed simulations of the mends against the requirements, the specification and the interface description then showed one further fault (H5), which is older than the mends and is mended in release 1.5, and two sentences of the documents to correct (H6).
 
 .. list-table::
    :header-rows: 1
@@ -455,17 +454,17 @@ The review showed one further fault (H5), which is older than the mends and is n
      - fixed in the RTL
    * - H5
      - Queue 9 holds a 124-byte packet and a 12-byte one that starts behind a page link. A request of length 20 starts the 12-byte packet, and a packet of queue 9 cut after one word raises a rollback notice.
-       In the cycle in which the mismatch squashes the start, the start has moved to the sixth entry of the start log, which the release check does not read, so the last page is released while the restart will still read it.
-       Another packet then reuses the page and is sent as the first packet's payload, and later queues deliver wrong packets.
+       In the cycle in which the mismatch squashes the start, the start stands in the sixth entry of the start log, which the release check did not read, so the last page was released while the restart would still read it.
+       Another packet then reused the page and was sent as the first packet's payload, and later queues delivered wrong packets.
      - high
-     - Not mended in 1.4, which mends only H1 to H4. The suggested mend holds the check in the squash cycle of a linked mismatch for the queue of the start in the sixth entry. Reading all six entries instead leaks pages, because a one-word packet's own notice arrives while its start is in the sixth entry.
-     - ``tests/cases/respin_linked_release.patch``, a bench patch with the run ``rv_linked``, which fails on 1.3's and 1.4's RTL and passed on the reviewer's copy with the suggested mend.
-     - open
+     - In the squash cycle of a mismatch behind a page link, the sixth entry holds the check of its queue as the other five do; in every other cycle it has been checked and holds nothing, since a one-word packet's own notice arrives while its start is there (the specification, Releasing the last page, and Release 1.5).
+     - ``test=request_faults``, task ``linked_release``: the case with the request 0 to 24 line cycles after the cut packet's header, followed by a packet of the same queue or of another; it fails on 1.4's RTL and passes on 1.5's.
+     - fixed in the RTL (release 1.5)
    * - H6
      - The Admission section and the interface description said that an egress flush beginning at the edge after the accepting edge holds the start. A flush in progress in that cycle does, so one beginning at the accepting edge or the edge before it holds the start, and one beginning at the edge after does not.
        The interface description also said that OCCUPANCY reads the value that admission compares, which leaves out the one-word packet that admission forwards.
      - low
      - Both sentences were corrected.
-     - The reviewer's run ``rv_flush`` in the same bench patch, which prints the start edge for flushes at each offset.
+     - The run ``rv_flush`` in the bench patch ``tests/cases/respin_linked_release.patch`` for 1.4's copy, which prints the start edge for flushes at each offset.
      - fixed in the documents
 

@@ -8,12 +8,22 @@ Packets enter on the north edge, leave with the scheduler port on the south edge
 The east edge has no pins.
 
 What the ports do is specified in the ORIOLE-QM interface description, and how the block works inside in the ORIOLE-QM specification.
-The hand-off is release 1.4, a new layout made in run R20 from 1.3's RTL with four faults mended (section Release 1.4).
-It keeps the outline, the pins, the pin order and the floorplan of every earlier release, so it replaces 1.3 at the top without change to the pins or the floorplan, but every mask is new.
+The hand-off is release 1.5, a new layout made in run R23 from 1.4's RTL with one more fault mended (section Release 1.5); release 1.4 was a new layout made in run R20 from 1.3's RTL with four faults mended (section Release 1.4).
+Both keep the outline, the pins, the pin order and the floorplan of every earlier release, so 1.5 replaces 1.4 or 1.3 at the top without change to the pins or the floorplan, but every mask is new.
 Releases 1.0 to 1.3 were one layout changed by ECOs: 1.1 added counters and spare cells to 1.0's layout of run R9, 1.2 resized its clock buffers (the specification, Release 1.2), and 1.3 rewired spare cells in metal (section Release 1.3).
-The figures in the sections below were read on 1.2 and 1.3 (runs R9, R12 and R15, as each table names), and have not been read again on 1.4.
-For 1.4, run R20 read a static IR drop of 0.060% on ``VDD``, 33.62 mW on the workload run at the typical corner with 11.20 mW of clock power, and ``core_clk`` arrivals of 2.028 to 2.528 ns at the slow corner, a skew of 0.500 ns against the specification's 0.6 ns.
-1.4's views were written from R20's database and read back, and their timing models were not compared with the figures of section Timing models.
+The figures in the sections below were read on 1.2 and 1.3 (runs R9, R12 and R15, as each table names), and have not been read again on 1.4 or 1.5.
+For 1.5, run R23 read a static IR drop of 0.061%, 33.37 mW on the workload run at the typical corner with 10.93 mW of clock power, and ``core_clk`` arrivals of 1.891 to 2.384 ns at the slow corner, a skew of 0.493 ns against the specification's 0.6 ns; run R20 read 0.060%, 33.62 mW, 11.20 mW and 2.028 to 2.528 ns for 1.4.
+1.5's views were written from R23's database and read back, and their timing models were not compared with the figures of section Timing models.
+
+
+Release 1.5
+===========
+
+Release 1.5 behaves as 1.4 except in one case that the interface description gives, and ID still reads 0x0A510003:
+a request whose length disagrees with the header, for a packet that starts behind a page link, made while a packet of the same queue is rolled back, no longer frees the queue's last page before the packet is sent, so no later packet is sent with another packet's words and FREE_PAGES returns to 128 after drain.
+Nothing changes for your scheduler or software.
+
+1.5 is a new layout made as 1.4 is, from synthesis, so the clock tree and every wire differ from 1.4's, and it has no spare cells either.
 
 
 Release 1.4

@@ -7,8 +7,8 @@ The scheduler learns of every stored packet on the scheduler port, and the host 
 Each port belongs to one of four asynchronous clock domains, and each domain has its own reset.
 
 This document gives what you see at the ports and registers, fully enough to verify the block from outside.
-It describes release 1.3.
-Releases 1.1 and 1.2 differ from it only in the ID register and in the response to the queue registers of absent queues, and release 1.0 also in the drop and error counters, as the section Earlier releases states.
+It describes release 1.5.
+Release 1.4 differs from it in one collision, release 1.3 also in four more cases, releases 1.1 and 1.2 also in the ID register and in the response to the queue registers of absent queues, and release 1.0 also in the drop and error counters, as the section Earlier releases states.
 How the block works inside is in the ORIOLE-QM specification.
 Every output is driven from a register, and every input is registered before it is used, except as stated for ``sch_req_ready``.
 
@@ -467,7 +467,8 @@ Every register of the core domain is reset by the core reset only, except DROP_L
 Earlier releases
 ----------------
 
-You can tell release 1.3 from the earlier releases by reading ID.
+Releases 1.3 and 1.4 read the same ID as release 1.5, 0x0A510003, so you cannot tell them from 1.5 by reading ID.
+You can tell releases 1.0 to 1.2 from 1.5 by reading ID.
 Releases 1.1 and 1.2 are the same at the ports and registers, because 1.2 lowers the power inside only, and you cannot tell them apart by reading ID.
 
 .. list-table::
@@ -476,10 +477,16 @@ Releases 1.1 and 1.2 are the same at the ports and registers, because 1.2 lowers
 
    * - Release
      - ID
-     - Differences from release 1.3
+     - Differences from release 1.5
+   * - 1.4
+     - 0x0A510003
+     - A request whose length disagrees with the header, for a packet that starts behind a page link, made while a packet of the same queue is rolled back, can free the queue's last page before the packet is sent, so that a later packet can be sent with another packet's words and FREE_PAGES can stay below 128 after drain (the specification, Release 1.5).
+   * - 1.3
+     - 0x0A510003
+     - As in 1.4, and the four cases of the specification's section Release 1.4 behave as given there for 1.3.
    * - 1.1, 1.2
      - 0x0A510002
-     - An access to THRESHOLD or OCCUPANCY of a queue at or above ``NUM_QUEUES`` completes without error, like one to any other unmapped address.
+     - As in 1.3, and an access to THRESHOLD or OCCUPANCY of a queue at or above ``NUM_QUEUES`` completes without error, like one to any other unmapped address.
    * - 1.0
      - 0x0A510001
      - As in 1.1, and all nine counters from 0x020 to 0x040 wrap from 0xFFFF to 0, DROP_LINE_FULL included.

@@ -8,7 +8,8 @@ The block stores each packet in a 16 KB paged buffer, on a linked list of 128-by
 It is hardened as one flat level, ``oriole_qm``, in IHP SG13G2, with a 115 MHz core clock, eight two-port 512x32 SRAM macros and, at 48 queues, about 42,000 standard cells once placed and 48,000 once routed (section Size).
 
 This document describes how the block works inside and how it is laid out.
-It describes release 1.1, which is made as an ECO on the routed design of release 1.0 (section Release 1.1), and the sections Release 1.2 and Release 1.3 give what the later releases change.
+It describes release 1.1, which is made as an ECO on the routed design of release 1.0 (section Release 1.1), and the sections Release 1.2, Release 1.3, Release 1.4 and Release 1.5 give what the later releases change.
+The sections Admission, Releasing the last page, Header check and Flush handshake give release 1.5's behaviour, which is 1.4's apart from the case of section Release 1.5.
 Sizes, layout figures and runs are those of release 1.0 unless they name a run of release 1.1.
 What you see at the ports and registers, including the outcome of every collision that is visible from outside, is given in the ORIOLE-QM interface description.
 Where this document and the interface description seem to differ on a port, the interface description applies.
@@ -634,6 +635,10 @@ That page is given back by the tail update, so that all 128 pages are free after
    * no packet of the queue is in the admission output register or open in the tail update
    * the reader holds no unchecked start for the queue, the request in its request register is for another queue or is an empty request, and the reader is not undoing starts after a mismatch
    * the reader's current packet is of another queue
+
+   A start behind a page link is checked one edge later than other starts, in the sixth entry of the log of starts.
+   In the cycle in which a mismatch cancels such a start, that entry counts as an unchecked start of its queue; from the next edge the undo steps hold every check.
+   In any other cycle the sixth entry holds a start that has been checked, and it does not block the release.
 
    A rollback notice that fails the third condition waits and is checked again.
    Every other notice that fails is dropped, which is safe because the packet that blocked it will cause another notice.
@@ -1719,6 +1724,7 @@ Release 1.4
 ===========
 
 Release 1.4 mends four faults of 1.3's RTL and is a new layout of the mended RTL.
+It is built and signed off at commit b350f14; the same files and make targets now build release 1.5 (section Release 1.5).
 What software and the ports see is 1.3's, apart from the four cases below, and ID stays 0x0A510003, so software cannot tell 1.4 from 1.3 by ID.
 The outline, the pins, the pin order and the floorplan are those of every earlier release, and 1.4 replaces 1.3 at the top without change.
 
@@ -1766,6 +1772,45 @@ Sign-off
 ``signoff/oriole_qm_respin.toml`` includes 1.2's limits, which are 1.0's limits with 1.2's power limits, and the entries that the releases share.
 It names 1.4's design description, and 1.4's synthesized netlist as the reference of ``equiv``.
 It has no [frozen] table, because 1.4 is a new layout, and the outline is held by the die area goal and the project's floorplan check.
+
+Release 1.5
+===========
+
+Release 1.5 mends one fault of 1.4's RTL and is a new layout of the mended RTL.
+What software and the ports see is 1.4's apart from the case below, and ID stays 0x0A510003, so software cannot tell 1.5 from 1.4 or 1.3 by ID.
+The outline, the pins, the pin order and the floorplan are those of every earlier release, and 1.5 replaces 1.4 at the top without change.
+
+The mend
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in 1.4
+     - Cause
+     - Behaviour in 1.5
+   * - A request whose length disagrees with the header, for a packet that starts behind a page link, made while a packet of the same queue is rolled back, could return the queue's last page to the free stack in the cycle in which the mismatch cancels the start.
+       The restart then read the packet from a page that another packet could take, so a later packet could be sent with another packet's words, and FREE_PAGES could stay below 128 after drain.
+     - The header check reads a start behind a page link in the sixth entry of the log of starts, and the release check read only the first five entries.
+       The undo steps, which hold every check, begin one edge after the cycle in which the mismatch cancels the start, so the waiting rollback notice was checked in that cycle without the start.
+     - In that cycle the sixth entry holds the check of its queue as the other five do (section Releasing the last page).
+
+Patched copy
+------------
+
+The RTL and bench changes are ``respin/patches/3_rtl_linked_release.patch`` and ``respin/patches/4_bench_linked_release.patch``, which make applies after 1.4's.
+The RTL patch also corrects the comment above the APB bridge's port registers.
+The bench's run ``request_faults`` ends with the case: a packet of queue 9 that fills its page, a 12-byte packet behind the link, a 60-byte packet cut by the next header after one word, and a request of length 20 for the 12-byte packet 0 to 24 line cycles after the cut packet's header, followed by a packet of the same queue or of another.
+It fails on 1.4's RTL and passes on 1.5's.
+
+The layout and sign-off
+-----------------------
+
+1.5 is built by the flow variants and stages that built 1.4 (section Release 1.4, The layout), from synthesis, so every mask is new, and it has no spare cells either.
+Its ECO stage also buffers every net whose transition exceeds 1.4 ns at the slow corner, a limit that holds for that stage's own repair only (``ORIOLE_ECO_MAX_SLEW``).
+Without it, placement left an ``sg13g2_a221oi_1`` driving a long wire on the worst setup path, from the request register's queue through the release check to the free stack's map, at a 1.66 ns transition, and setup missed by 0.069 ns at the slow corner (run R22).
+``signoff/oriole_qm_respin.toml`` signs it off with 1.2's limits, as it did 1.4, and names 1.5's design description.
+The qualified crossing of the held APB response names ``u_apb_bridge.response_*``, as the crossing constraints do, which covers ``response_data`` and ``response_error``; the netlist holds ``response_data`` alone, because synthesis removes ``response_error`` while the register file ties its error input low.
 
 Sources of the figures
 ======================

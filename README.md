@@ -5,15 +5,46 @@ ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip. 
 to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler requests them. It is built in IHP SG13G2 with a
 115 MHz core clock and eight 2-port 512x32 SRAM macros as four 64-bit banks, and is hardened as one flat level, `oriole_qm`.
 
-![oriole_qm routed, release 1.4, run R20](runs/oriole_qm_respin_routed.png)
+![oriole_qm routed, release 1.5, run R23](runs/oriole_qm_respin_routed.png)
 
-The picture is the routed and filled design of release 1.4 (run R20): the four banks in two rows of macros, the logic
+The picture is the routed and filled design of release 1.5 (run R23): the four banks in two rows of macros, the logic
 band between them, and the control logic in the centre. Releases 1.0 to 1.3 were one layout, made for 1.0 (run R9,
 `runs/oriole_qm_routed.png`) and changed by ECOs: 1.1 added 747 cells in free sites (`runs/oriole_qm_counters_eco.png`,
 run R10), 1.2 resized its clock buffers in place (`runs/oriole_qm_lowpower_routed.png` and the clock network in
 `runs/oriole_qm_lowpower_clock_tree.png`, run R12), and 1.3 rewired ten spare cells in metal
-(`runs/oriole_qm_metalfix_eco.png` and `runs/oriole_qm_metalfix_eco_zoom.png`, run R15). Release 1.4 is a new layout of
-its own on the same outline, pins and floorplan. `runs/oriole_qm_placed.png` shows the placed run R5 of 1.0.
+(`runs/oriole_qm_metalfix_eco.png` and `runs/oriole_qm_metalfix_eco_zoom.png`, run R15). Releases 1.4 and 1.5 are new
+layouts of their own on the same outline, pins and floorplan; 1.4's picture (run R20) is in the tree at commit b350f14.
+`runs/oriole_qm_placed.png` shows the placed run R5 of 1.0.
+
+## Release 1.5
+
+Release 1.5 mends one fault of 1.4's RTL, row H5 of the ORIOLE-QM design review. Everything else that software and the
+ports see is 1.4's, and ID stays 0x0A510003, so software cannot tell 1.5 from 1.4 or 1.3 by ID.
+
+| Case in 1.4 | 1.5 |
+|---|---|
+| A request whose length disagrees with the header, for a packet that starts behind a page link, made while a packet of the same queue is rolled back, could free the queue's last page in the cycle in which the mismatch cancels the start, so a later packet could be sent with another packet's words and FREE_PAGES could stay below 128 | in that cycle the start, which stands in the sixth entry of the reader's start log, holds the release of its queue's last page as the first five entries do, and the page stays until the restart has read it |
+
+The RTL and bench changes are `respin/patches/3_rtl_linked_release.patch` and `4_bench_linked_release.patch`, applied
+after 1.4's. The RTL patch also corrects the comment above the APB bridge's port registers, and the qualified crossing
+of the held APB response now names `u_apb_bridge.response_*`, which covers `response_error` as the crossing
+constraints do. The bench's run `request_faults` ends with the case, swept over 50 positions; on 1.4's RTL it fails and
+on 1.5's it passes (`runs/respin_R23.rst`).
+
+1.5 is a new layout made by the same make rules as 1.4, from synthesis, so all masks are new. Its ECO stage also
+buffers the few nets whose transition exceeds 1.4 ns at the slow corner (`ORIOLE_ECO_MAX_SLEW` in `respin/respin.mk`),
+because the first run of 1.5, R22, left a weak gate driving a long wire on its worst setup path and missed setup by
+0.069 ns. 1.5 has no spare cells.
+
+Status: release 1.5 is **signed off**. Run R23, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
+commit 5bfb05a with an empty build folder, built 1.5 to GDS in 1 h 52 min, ended in SIGNOFF PASS (29 passed; `frozen`,
+`rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.5's rows in `runs/signoff.csv`), passed
+all of the project's own checks on its database (utilization 53.46%, `core_clk` skew 0.493 ns at the slow corner, 16 scan
+chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26 checks
+passing: `signoff: PASS, all 8 steps passed` in 4 h 2 min (`runs/respin_R23.rst`). The bench's `request_faults`, with
+the new case, passed on the RTL and on both netlists (signoff `bench` and `gatesim`). The commits after 5bfb05a change
+no input of the build or of signoff but 1.5's record rows in `runs/signoff.csv`, which R23 wrote; no `signoff run
+--release` was made on R23's database.
 
 ## Release 1.4
 
@@ -37,7 +68,7 @@ drives clock gates becomes an `sg13g2_buf_8` rather than 1.2's `sg13g2_buf_4`, s
 1.1's spare cells were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells.
 `signoff/oriole_qm_respin.toml` signs it off with 1.2's limits.
 
-Status: release 1.4 is **signed off**. Run R20, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
+Status: release 1.4 is **signed off**, at commit b350f14 (from a6ce603 on, the same make rules build 1.5). Run R20, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
 commit de977dd with an empty build folder, built 1.4 to GDS in 1 h 31 min, ended in SIGNOFF PASS (29 passed; `frozen`,
 `rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), passed
 all of the project's own checks on its database (utilization 53.30%, `core_clk` skew 0.500 ns at the slow corner, 16 scan
@@ -83,9 +114,9 @@ TopMetal2, so the layers that 1.3 changes are the ones that it leaves out.
 | Nets rerouted | recorded | 910 | 26 |
 | Layers changed | the fewest | not recorded | Metal1, Via1, Metal2, Via2, Metal3 |
 | Spare cells used and left | recorded | none used | 10 used; 365 logic spares and 75 flip-flops left |
-| Power, workload run, typical | at most 34.0 mW | 32.503 mW | 32.504 mW |
-| Clock network power | at most 12.0 mW | 10.236 mW | 10.237 mW |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
+| Power, workload run, typical | at most 34.0 mW | 33.371 mW (1.4: 33.619 mW), an estimate (typical corner, SRAM model) | R23, signoff goals |
+| Clock network power | at most 12.0 mW | 10.929 mW (1.4: 11.205 mW) | R23, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R23, signoff goals |
 | Setup, worst (func, slow) | at least 0 | +0.256 ns | +0.256 ns |
 | Hold, worst (func, fast) | at least 0 | +0.053 ns | +0.053 ns |
 | Setup at `apb_pslverr` and `cfg_rdata[0]` (func, slow) | at least 0 | +17.070, +0.706 ns | +16.397, +0.693 ns |
@@ -143,7 +174,7 @@ the project's own scripts, which R15 did not run.
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R15 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control, the same five survivors as 1.1 and 1.2 | R15 |
 | Hand-off views read back | every check | 26 of 26, written from 1.3's database in R16 (commit 4b728fb) | R16, `make views` |
-| CI | about 20 minutes | 999 s (16.7 minutes) at commit 091044d in a fresh clone, at low priority beside two sign-offs; 857 s at ab7f16a alone, with 1.1's bench in its slot | `.ci/run` |
+| CI | about 20 minutes | **missed** with 1.4: 9 of 9 steps in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME (2,254 s at acc49b7); not measured on this machine for 1.5, whose bench adds about 1 s of simulation | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.3, from R15's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/metalfix`, which generates this table; ns):
@@ -184,9 +215,9 @@ drive nothing are removed. Branches behind clock gates keep their sizes, and no 
 
 | Target (run R12, commit 278866c) | Limit | 1.1 (R11) | 1.2 (R12) |
 |---|---|---|---|
-| Power, workload run, typical | at most 34.0 mW | 42.13 mW | 32.50 mW |
-| Clock network power | at most 12.0 mW | 19.75 mW | 10.24 mW |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
+| Power, workload run, typical | at most 34.0 mW | 33.371 mW (1.4: 33.619 mW), an estimate (typical corner, SRAM model) | R23, signoff goals |
+| Clock network power | at most 12.0 mW | 10.929 mW (1.4: 11.205 mW) | R23, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R23, signoff goals |
 | Setup, worst (func, slow) | at least 0 | +0.278 ns | +0.256 ns |
 | Hold, worst (func, fast) | at least 0 | +0.055 ns | +0.053 ns |
 | `core_clk` skew, slow (project script) | at most 0.6 ns | 0.466 ns | 0.525 ns |
@@ -313,128 +344,128 @@ build/signoff/counters`, which generates this table; ns):
 Release 1.0 is the design of commit 0f42359 (run R9) and stays **signed off**: run R14, `make signoff` from an empty
 build folder in a fresh clone of commit 7978b6a, rebuilt it equal byte for byte to R9's database and signed it off again
 (SIGNOFF PASS, 30 passed), with every project script passing (`runs/signoff_whole_R9.rst` describes R9). Its RTL in
-`rtl/` and its bench in `tb/` are frozen, and 1.1 to 1.4 are built from copies with patches. `make signoff-base` still
+`rtl/` and its bench in `tb/` are frozen, and 1.1 to 1.5 are built from copies with patches. `make signoff-base` still
 builds and signs it off alone. The outline is 4,524.48 x 907.20 um of core inside a 4,544.64 x 929.88 um die. 1.0's
 bench stops clocks low only; the random-level stops are in 1.1's bench.
 
 ## Hand-off to chip integration
 
 - `make views` (and `make signoff`) writes GDS, LEF, the routed netlist, Liberty and SPEF at the slow, typical and fast
-  corners, the pin order and standalone `func` and `shift` constraints of release 1.4, and reads every view back
+  corners, the pin order and standalone `func` and `shift` constraints of release 1.5, and reads every view back
   (`scripts/views_README.md` describes them).
 - The pin order is `flow/oriole_qm.pins`, generated from the top module by `flow/make_pin_order.tcl`, and is the same
   in every release.
 - The ORIOLE-QM integration notes are the integrator's guide: outline, pins, supplies and IR share, clocks, resets,
-  port budgets, scan chains and the limits of the timing models, and what changes for the integrator from 1.3 to 1.4.
+  port budgets, scan chains and the limits of the timing models, and what changes for the integrator from 1.3 to 1.4
+  and from 1.4 to 1.5.
 - `runs/stop_restart.rst` is the clock stop and restart result of 1.0's bench on the RTL and on the routed netlist.
 
 ## Targets and results
 
-Every figure is release 1.4's from run R20 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
-de977dd, empty build folder) unless the row says otherwise. Timing is signoff's, with its extraction at the slow
-(capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases stand in their own sections,
-1.3's from R15, 1.2's from R12 and R14 and 1.1's from R10.
+Every figure is release 1.5's from run R23 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
+5bfb05a, empty build folder) unless the row says otherwise. Timing is signoff's, with its extraction at the slow
+(capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases stand in their own sections or
+runs: 1.4's from R20 (`runs/respin_R20.rst`), 1.3's from R15, 1.2's from R12 and R14 and 1.1's from R10.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, every clock, both modes, slow corner | met | +0.270 ns (core_clk, `func`; 1.3: +0.256) | R20 |
-| Hold, every clock, both modes, every corner | met | +0.033 ns (core_clk, fast; 1.3: +0.053) | R20 |
-| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +3.650 ns, removal +0.285 ns (worst of both modes) | R20 |
-| Slew, capacitance, fanout | within limits | no pin over; worst register clock-pin slew 116 ps at the typical corner | R20 |
-| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.500 ns at the slow corner in both modes (typical 0.311, fast 0.196); line_clk 0.203, lan_clk 0.135, apb_clk 0.016 ns at the slow corner | R20, `scripts/clock_tree.sh` |
-| Insertion delay per domain | at most 2.7 ns | at most 2.528 ns (core_clk, slow corner) | R20, `scripts/clock_tree.sh` |
-| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.30%, 49,833 cells of 982,597 um2 (signoff's placement figures; 1.3: 53.00%) | R20, `scripts/utilization.sh` |
-| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R20, signoff goals |
-| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R20 |
-| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.4's synthesized copy; against the RTL, 1 of 27,776 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R20, signoff equiv and rtl |
-| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains, 8,349 scan flip-flops; the shift simulation passes through all 16 | R20, `scripts/scan_shift.py` |
-| Four-state reset: no control output unknown | pass | 41 checks pass on 1.4's RTL | R20, `scripts/reset_xcheck.sh` |
-| Floorplan and scan targets | met | all targets met | R20, `scripts/check_floorplan.sh` |
-| Static IR drop | 2% per rail | 0.060% (0.717 mV) on VDD | R20 |
-| Power, workload run, typical | at most 34.0 mW | 33.619 mW (1.3: 32.504 mW), an estimate (typical corner, SRAM model) | R20, signoff goals |
-| Clock network power | at most 12.0 mW | 11.205 mW (1.3: 10.237 mW) | R20, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R20, signoff goals |
-| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R20 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | R20 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R20 |
-| The four mends | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors | R19 and R20, signoff bench and gatesim; 1.3's RTL, the record of R19 |
-| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R20 |
-| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control (18 of 20), the five survivors of 1.1 to 1.3 | R20 |
-| Hand-off views read back | every check | 26 of 26, written from R20's database | R20, `make views` |
+| Setup, every clock, both modes, slow corner | met | +0.290 ns (core_clk, `func`; 1.4: +0.270) | R23 |
+| Hold, every clock, both modes, every corner | met | +0.038 ns (core_clk, fast; 1.4: +0.033) | R23 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +4.012 ns, removal +0.255 ns (worst of both modes) | R23 |
+| Slew, capacitance, fanout | within limits | no pin over (signoff `electrical`) | R23 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.493 ns at the slow corner (typical 0.342, fast 0.227); line_clk 0.209, lan_clk 0.157, apb_clk 0.014 ns at the slow corner | R23, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.384 ns (core_clk, slow corner) | R23, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.46%, 50,081 cells of 989,325 um2 (1.4: 53.30%) | R23, `scripts/utilization.sh` |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R23, signoff goals |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R23 |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.5's synthesized copy; against the RTL, 1 of 27,776 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R23, signoff equiv and rtl |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains; the shift simulation passes through all 16 | R23, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass on 1.5's RTL | R23, `scripts/reset_xcheck.sh` |
+| Floorplan and scan targets | met | all targets met | R23, `scripts/check_floorplan.sh` |
+| Static IR drop | 2% per rail | 0.061% (0.726 mV) | R23 |
+| Power, workload run, typical | at most 34.0 mW | 33.371 mW (1.4: 33.619 mW), an estimate (typical corner, SRAM model) | R23, signoff goals |
+| Clock network power | at most 12.0 mW | 10.929 mW (1.4: 11.205 mW) | R23, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R23, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R23 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R23 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R23 |
+| The four mends of 1.4 and the mend of 1.5 | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors (R19's record), and `request_faults` fails on 1.4's RTL at its new case | R23, signoff bench and gatesim; `runs/respin_R23.rst` |
+| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R23 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules, 90% in control | R23 |
+| Hand-off views read back | every check | 26 of 26, written from R23's database | R23, `make views` |
 | CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME, with no other run on the machine but the layout picture's short one (2,254 s at acc49b7, alone); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench | `.ci/run` |
 
-Worst slack of each clock in both modes for 1.4, from R20's signoff timing tables (`python3 scripts/slack_table.py
+Worst slack of each clock in both modes for 1.5, from R23's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
-| core_clk | setup | 0.294 | 2.919 | 5.142 | 6.962 |
-| core_clk | hold | 0.158 | 0.033 | 0.158 | 0.033 |
-| core_clk | recovery | 3.710 | 6.586 | 24.048 | 26.937 |
-| core_clk | removal | 0.924 | 0.319 | 2.229 | 2.043 |
-| line_clk | setup | 5.194 | 6.114 | 7.028 | 7.628 |
-| line_clk | hold | 0.308 | 0.090 | 0.308 | 0.090 |
-| line_clk | recovery | 7.137 | 7.680 | 25.705 | 27.639 |
-| line_clk | removal | 0.831 | 0.286 | 2.597 | 2.182 |
-| lan_clk | setup | 0.593 | 2.775 | 5.589 | 7.127 |
-| lan_clk | hold | 0.386 | 0.140 | 0.386 | 0.140 |
-| lan_clk | recovery | 4.300 | 6.483 | 25.151 | 27.427 |
-| lan_clk | removal | 1.838 | 0.612 | 3.062 | 2.348 |
-| apb_clk | setup | 6.725 | 7.518 | 6.725 | 7.518 |
-| apb_clk | hold | 0.366 | 0.120 | 0.483 | 0.167 |
-| apb_clk | recovery | 7.585 | 7.838 | 27.040 | 28.110 |
-| apb_clk | removal | 0.820 | 0.285 | 2.254 | 2.067 |
-| max delay (reset inputs) | setup | 6.904 | 7.584 | none | none |
+| core_clk | setup | 0.290 | 2.697 | 4.953 | 6.906 |
+| core_clk | hold | 0.178 | 0.038 | 0.178 | 0.038 |
+| core_clk | recovery | 4.012 | 6.767 | 24.236 | 27.058 |
+| core_clk | removal | 1.177 | 0.391 | 2.696 | 2.215 |
+| line_clk | setup | 5.394 | 6.161 | 7.065 | 7.634 |
+| line_clk | hold | 0.333 | 0.099 | 0.333 | 0.099 |
+| line_clk | recovery | 7.197 | 7.702 | 26.142 | 27.781 |
+| line_clk | removal | 0.731 | 0.255 | 2.472 | 2.134 |
+| lan_clk | setup | 0.692 | 2.816 | 5.505 | 7.079 |
+| lan_clk | hold | 0.348 | 0.127 | 0.348 | 0.127 |
+| lan_clk | recovery | 4.661 | 6.542 | 25.288 | 27.414 |
+| lan_clk | removal | 1.098 | 0.404 | 2.875 | 2.303 |
+| apb_clk | setup | 6.784 | 7.532 | 6.784 | 7.532 |
+| apb_clk | hold | 0.389 | 0.128 | 0.456 | 0.158 |
+| apb_clk | recovery | 7.546 | 7.826 | 27.070 | 28.126 |
+| apb_clk | removal | 0.784 | 0.276 | 2.297 | 2.082 |
+| max delay (reset inputs) | setup | 7.060 | 7.622 | none | none |
 
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for each configuration: R9's for 1.0, R10's for
-1.1, R12's for 1.2, R15's for 1.3 and R20's for 1.4.
+1.1, R12's for 1.2, R15's for 1.3 and R23's for the new layout (1.5; R20's rows of 1.4 are at commit b350f14).
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- A fault older than 1.4 is not mended: when a request that is too long starts a packet behind a page link, and a
-  rollback notice of the same queue waits, the queue's last page can be released in the cycle in which the mismatch
-  squashes the start, and a later packet then reuses a page that the restart still reads (row H5 of the ORIOLE-QM design
-  review). 1.4 mends only the four faults of its section. `tests/cases/respin_linked_release.patch` adds a bench run
-  that shows it, and it is not in 1.4's bench, whose runs all pass.
-- 1.4 has no spare cells, so a later change in metal alone needs spare cells placed first.
-- The admission window of 1.4 is longer than 1.3's in normal traffic: a packet that fits can be dropped by threshold
+- 1.5, like 1.4, has no spare cells, so a later change in metal alone needs spare cells placed first.
+- No `signoff run --release` was made on 1.5's database after its record rows were committed, so signoff's `record`
+  has not compared them, and 1.5's timing models were not compared with 1.4's line by line.
+- 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path
+  of the last page; why 1.5's placement did so where 1.4's did not was not traced.
+- The admission window of 1.4 and 1.5 is longer than 1.3's in normal traffic: a packet that fits can be dropped by threshold
   when its header is looked up up to the seventh `core_clk` edge after a request of its queue is accepted, where 1.3
   allowed one cycle (the interface description, Collisions). The bench's workload, throughput and stop and restart runs
   give the same figures as on 1.3.
-- ID is 1.3's (0x0A510003), so software cannot tell 1.4 from 1.3 by ID.
-- 1.4's bench patch is not in the lock.
+- ID is 1.3's (0x0A510003), so software cannot tell 1.5 or 1.4 from 1.3 by ID.
+- The bench patches of 1.4 and 1.5 are not in the lock.
 - The new runs check the window of admission only as a bound at the ports, and the case of a packet that starts behind
-  a page link is read from the RTL and a review simulation, not from the bench.
+  a page link is read from the RTL and a directed simulation, not from the bench.
 - The held-access load enable of the APB bridge is logic on flip-flops that the APB reset clears, so an assertion of
   `apb_rst_n` within a gate delay of an `apb_clk` edge could glitch it. Such an assertion is not timed anywhere.
-- The shared crossing entries (`signoff/oriole_qm_design.toml`) and the crossing constraints now describe 1.4's
-  held-access load, although the configurations of 1.0 to 1.3 include them as well. Run those releases at commit
+- The shared crossing entries (`signoff/oriole_qm_design.toml`) and the crossing constraints now describe the
+  held-access load of 1.4 and 1.5, although the configurations of 1.0 to 1.3 include them as well. Run those releases at commit
   a446238.
-- The crossing entry of the held APB response lists `response_data` but not `response_error`, while the crossing
-  constraints bound both.
-- The comment above the APB bridge's port registers still says that they are held from the setup phase to the
-  response, which is true of the held access in 1.3 and of neither in 1.4.
+- The bench's case for the mend of 1.5 puts a rollback notice in the squash cycle of a mismatch behind a page link. A
+  reader's drain notice of the same queue in that cycle meets the same hold, but no bench case was seen to put one
+  there: a directed simulation with the notice of the packet before the mismatched one, at 25 request delays, passed
+  on 1.4's RTL as on 1.5's, and it is not in the bench.
 - Five mutants survive the bench in 1.0 to 1.3 (90% caught over all modules and in control), the same five in each.
   Four are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing, which the
   specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1).
-  1.4 keeps the same five (R19, R20). No test kills them, and the design is not changed for them.
+  1.4 keeps the same five (R19, R20), and so does 1.5 (R23). No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
   CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
   bench that must stay near 40 seconds. The six core counts use one expression in the RTL, which was read for these
   three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
   holds at 0xFFFF.
-- The bench's twelve runs take close to the 40 s that signoff asks for: 37.1 s together on the RTL in R20 and 39.4 s in
-  R19, while an earlier `make respin-bench` read 42 s and signoff noted that over 40 s makes gate simulation and
+- The bench's twelve runs take close to the 40 s that signoff asks for: 37.3 s together on the RTL in R23 (1.5, whose
+  new case adds about 1 s to `request_faults`), 37.1 s in R20 and 39.4 s in R19, while an earlier `make respin-bench` read 42 s and signoff noted that over 40 s makes gate simulation and
   mutants slower.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
   Resets; the integration notes).
 - The ECO stage of the flow times the flow's extraction scaled per corner, not signoff's own SPEF.
-- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's, which 1.4's bench keeps, leaves
+- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's, which the bench of 1.4 and 1.5 keeps, leaves
   about half of its stops high. Neither stops apb_clk or applies a reset during the run.
 - The timing models of the hand-off are read with ideal clocks, so their input slack reads better than flat timing
   against the mean clock arrival; the fast SRAM view is the kit's -55 C one against -40 C cells. Typical power and the
@@ -442,11 +473,13 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 - The scan port budgets (2 to 10 ns in and 10 ns out on the 40 ns shift clock, 1 ns in `func`) are the project's own;
   the specification gives none.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
-  stays in every release, since 1.4 mends only its four faults (the specification, Header check).
+  stays in every release, since 1.4 and 1.5 mend only their own faults (the specification, Header check).
 - CI takes 25 to 38 minutes with 1.4's bench (1,519 s at de977dd, 2,254 s at acc49b7, neither beside another build),
+  and was not run on this machine for 1.5 before it landed;
   against an aim of about 20, because each of its three bench builds takes 20 to 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
-- 1.4 sizes only the clock buffers, as 1.2 does, with its leaves to clock gates one size larger (`sg13g2_buf_8`), which
-  costs 0.38 mW of clock power (R19 against R20) and leaves `core_clk`'s skew 0.1 ns under its limit. Gating the clocks
+- 1.4 and 1.5 size only the clock buffers, as 1.2 does, with their leaves to clock gates one size larger
+  (`sg13g2_buf_8`), which cost 0.38 mW of clock power in 1.4 (R19 against R20) and leave `core_clk`'s skew about 0.1 ns
+  under its limit (0.493 ns in R23). Gating the clocks
   of the registers that load under an enable (about 4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made,
   and logic on paths with slack was not downsized.
 - `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet
@@ -470,13 +503,13 @@ specification, Size.
 | `doc/` | specification, interface description, integration notes and review table (reStructuredText) |
 | `flow/` | constraints for the modes `func` and `shift`, OpenROAD-flow-scripts settings, Yosys script, hooks and pin order |
 | `eco/` | release 1.1: the RTL and bench patches, the copy's design description, the ECO stage and its make rules, and the notes on its surviving mutants |
-| `lowpower/` | release 1.2: the clock power ECO stage, which 1.4's flow runs as well, and its make rules |
+| `lowpower/` | release 1.2: the clock power ECO stage, which the flow of 1.4 and 1.5 runs as well, and its make rules |
 | `metalfix/` | release 1.3: the RTL and bench patches, the copy's design description, the metal-only ECO stage with its routing scripts, and its make rules |
-| `respin/` | release 1.4: the RTL and bench patches, the copy's design description and the make rules of its layout |
-| `signoff/` | sign-off configurations of 1.0 to 1.4, the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
+| `respin/` | releases 1.4 and 1.5: the RTL and bench patches of each, the copy's design description and the make rules of the layout, which build 1.5 (1.4 at commit b350f14) |
+| `signoff/` | sign-off configurations of 1.0 to 1.3 and of the new layout (1.5), the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, the layout pictures, the clock network picture of 1.2 and the pictures of 1.3's wired spares |
-| `tests/cases/` | bad inputs that the project's checks must reject, the planted faults of 1.3's new logic that the bench must catch, and the bench patch that shows the open fault of row H5 of the design review |
+| `tests/cases/` | bad inputs that the project's checks must reject, the planted faults of 1.3's new logic that the bench must catch, and a bench patch for 1.4's copy with the runs `rv_linked` (the fault of row H5 of the design review, mended in 1.5) and `rv_flush` (row H6) |
 
 ## Tools
 
@@ -488,20 +521,21 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 
 ## Building and signing off
 
-`make signoff` is the run from a clean checkout. It builds release 1.4 to GDS (`make respin-flow`: synthesis, floorplan,
+`make signoff` is the run from a clean checkout. It builds release 1.5 to GDS (`make respin-flow`: synthesis, floorplan,
 placement, clock trees, routing, the ECO stage and the clock buffer stage, about two hours on 8 threads), signs it off
 with `signoff run` whole on 12 threads, runs the project's own checks on its database (utilization, clock tree, scan
 shift, the four-state reset check and the floorplan and scan targets), writes the hand-off views and reads them back.
 It ends with a table of these steps and fails if the sign-off did not end in SIGNOFF PASS or any step failed. Every
 step runs even when an earlier one fails, unless it needs that one's result. You pass flags to the sign-off in
 `RESPIN_SIGNOFF_FLAGS`, for example `make signoff RESPIN_SIGNOFF_FLAGS=--record`, and `make signoff-respin` signs off
-1.4 alone, building it first if needed. A stage reruns when the content of one of its inputs changes, not its date.
+1.5 alone, building it first if needed. A stage reruns when the content of one of its inputs changes, not its date.
 Note that `make -n signoff` runs the flow for real, because each level clears MAKEFLAGS.
 
 Releases 1.0 to 1.3 are built on one another: 1.1 on 1.0's final database, 1.2 on 1.1's and 1.3 on 1.2's. Their stages,
 patches and configurations stay in the tree, outside `make signoff` and CI, and their last `make signoff` runs were at
 commit a446238 (1.0 to 1.3, run R16) and 7978b6a (1.0 to 1.2, run R14). To build one of them and sign it off alone,
-use its targets from this table.
+use its targets from this table. Release 1.4 is built and signed off by the same targets as 1.5 at commit b350f14
+(its `make signoff` run R20 was at de977dd); from a6ce603 on they build 1.5.
 
 | Release | Configuration | Build to GDS | Build and sign off | Steps and logs |
 |---|---|---|---|---|
@@ -509,7 +543,7 @@ use its targets from this table.
 | 1.1 | `signoff/oriole_qm_counters.toml` | `make eco-flow` | `make signoff-counters` | `build/signoff/counters_steps` |
 | 1.2 | `signoff/oriole_qm_lowpower.toml` | `make lowpower-flow` | `make signoff-lowpower` | `build/signoff/lowpower_steps` |
 | 1.3 | `signoff/oriole_qm_metalfix.toml` | `make metalfix-flow` | `make signoff-metalfix` | `build/signoff/metalfix_steps` |
-| 1.4 | `signoff/oriole_qm_respin.toml` | `make respin-flow` | `make signoff-respin` | `build/signoff/respin_steps` |
+| 1.5 (1.4 at b350f14) | `signoff/oriole_qm_respin.toml` | `make respin-flow` | `make signoff-respin` | `build/signoff/respin_steps` |
 
 The `signoff-*` targets of 1.0 to 1.3 run `signoff run` with `SIGNOFF_THREADS` (5) threads and then the project's own
 checks; you pass flags in `SIGNOFF_FLAGS`, `COUNTERS_SIGNOFF_FLAGS`, `LOWPOWER_SIGNOFF_FLAGS` or `METALFIX_SIGNOFF_FLAGS`.
@@ -542,13 +576,13 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.4 through signoff, 1.4's flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database, and the four-state reset check on 1.4's RTL with its self-test; at most five steps run at once, and each step's log is in `build/ci` |
-| `make signoff` | release 1.4 to GDS from a clean checkout, `signoff run` whole on it, the project's own checks on its database, and its views written and read back |
-| `make respin-src`, `respin-synth`, `respin-floorplan`, `respin-place`, `respin-cts`, `respin-route`, `respin-eco`, `respin-flow` | 1.4: the patched copy, then one flow stage each up to the ECO stage and the clock buffer stage with the final reports and GDS |
-| `make respin-bench`, `respin-coverage`, `respin-mutants`, `respin-design` | 1.4's twelve bench runs, coverage, mutants, and lock and design description, through signoff |
-| `make respin-check`, `respin-early` | the floorplan and scan check and `signoff run --early` on 1.4's placed database |
-| `make signoff-respin` | 1.4 built if needed and signed off with its own checks and views |
-| `make respin-picture` | the layout picture of 1.4's routed design in `runs/` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.5 through signoff, 1.5's flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database, and the four-state reset check on 1.5's RTL with its self-test; at most five steps run at once, and each step's log is in `build/ci` |
+| `make signoff` | release 1.5 to GDS from a clean checkout, `signoff run` whole on it, the project's own checks on its database, and its views written and read back |
+| `make respin-src`, `respin-synth`, `respin-floorplan`, `respin-place`, `respin-cts`, `respin-route`, `respin-eco`, `respin-flow` | 1.5: the patched copy, then one flow stage each up to the ECO stage and the clock buffer stage with the final reports and GDS |
+| `make respin-bench`, `respin-coverage`, `respin-mutants`, `respin-design` | 1.5's twelve bench runs, coverage, mutants, and lock and design description, through signoff |
+| `make respin-check`, `respin-early` | the floorplan and scan check and `signoff run --early` on 1.5's placed database |
+| `make signoff-respin` | 1.5 built if needed and signed off with its own checks and views |
+| `make respin-picture` | the layout picture of 1.5's routed design in `runs/` |
 | `make lint` | Verilator lint of 1.0's RTL |
 | `make bench` | 1.0's nine bench runs on its RTL through signoff |
 | `make mutants` | bench, coverage and mutants of 1.0 through signoff |
@@ -566,7 +600,7 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 | `make checksums-selftest` | the checksum comparison on a changed byte and on a missing database, both of which must differ |
 | `make signoff-scripts` | the project's own checks on the last routed run: utilization, clock tree, scan shift, four-state reset, floorplan and scan targets |
 | `make signoff-selftest` | the utilization and clock tree scripts on bad inputs that must fail, and the clock tree script on a tied spare flop that it must pass over |
-| `make views` | the hand-off views of 1.4 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
+| `make views` | the hand-off views of 1.5 (GDS, LEF, netlist, Liberty and SPEF per corner, standalone SDC per mode, pin order) in `build/views`, read back by `scripts/views_readback.sh` |
 | `make eco-src`, `eco-synth`, `eco-cones`, `eco-flow` | 1.1: the patched copy, its synthesis, the list of changed cones, and the ECO on 1.0's final database with its reports and GDS |
 | `make eco-design` | lock and design description of 1.1 through signoff |
 | `make eco-bench`, `eco-mutants` | 1.1's ten bench runs, and bench, coverage and mutants, on the patched RTL through signoff |
