@@ -68,16 +68,17 @@ drives clock gates becomes an `sg13g2_buf_8` rather than 1.2's `sg13g2_buf_4`, s
 1.1's spare cells were placed by 1.1's ECO script, which 1.4 does not run, so 1.4 has no spare cells.
 `signoff/oriole_qm_respin.toml` signs it off with 1.2's limits.
 
-Status: release 1.4 is **signed off**, at commit b350f14 (from a6ce603 on, the same make rules build 1.5). Run R20, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
-commit de977dd with an empty build folder, built 1.4 to GDS in 1 h 31 min, ended in SIGNOFF PASS (29 passed; `frozen`,
-`rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), passed
-all of the project's own checks on its database (utilization 53.30%, `core_clk` skew 0.500 ns at the slow corner, 16 scan
-chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26 checks
-passing: `signoff: PASS, all 8 steps passed` in 2 h 52 min (`runs/respin_R20.rst`). Run R21, `signoff run
---release` on R20's database at commit f645f1d, which adds R20's rows, passed too (30 passed, record 23 of 23). Run R19
-at commit 46d8f77 had missed the skew limit with 0.615 ns, with 1.2's `sg13g2_buf_4` on the leaves to clock gates. The
-commits after de977dd change no input of the build or of signoff but 1.4's record rows in `runs/signoff.csv`, which
-R20 wrote: they add the run records, the layout picture and documents.
+Status: release 1.4 is **signed off**, at commit b350f14 (from a6ce603 on, the same make rules build 1.5). Run R20,
+`make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit de977dd with an empty build folder, built 1.4 to
+GDS in 1 h 31 min, ended in SIGNOFF PASS (29 passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not
+applicable, `--record` writing 1.4's rows in `runs/signoff.csv`), passed all of the project's own checks on its database
+(utilization 53.30%, `core_clk` skew 0.500 ns at the slow corner, 16 scan chains shifted, 41 reset checks, floorplan and
+scan targets), and wrote the views and read them back, 26 of 26 checks passing: `signoff: PASS, all 8 steps passed` in
+2 h 52 min (`runs/respin_R20.rst`). Run R21, `signoff run --release` on R20's database at commit f645f1d, which adds
+R20's rows, passed too (30 passed, record 23 of 23). Run R19 at commit 46d8f77 had missed the skew limit with 0.615 ns,
+with 1.2's `sg13g2_buf_4` on the leaves to clock gates. The commits after de977dd change no input of the build or of
+signoff but 1.4's record rows in `runs/signoff.csv`, which R20 wrote: they add the run records, the layout picture and
+documents.
 
 ## Release 1.3
 
@@ -114,9 +115,9 @@ TopMetal2, so the layers that 1.3 changes are the ones that it leaves out.
 | Nets rerouted | recorded | 910 | 26 |
 | Layers changed | the fewest | not recorded | Metal1, Via1, Metal2, Via2, Metal3 |
 | Spare cells used and left | recorded | none used | 10 used; 365 logic spares and 75 flip-flops left |
-| Power, workload run, typical | at most 34.0 mW | 33.371 mW (1.4: 33.619 mW), an estimate (typical corner, SRAM model) | R23, signoff goals |
-| Clock network power | at most 12.0 mW | 10.929 mW (1.4: 11.205 mW) | R23, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R23, signoff goals |
+| Power, workload run, typical | at most 34.0 mW | 32.503 mW | 32.504 mW |
+| Clock network power | at most 12.0 mW | 10.236 mW | 10.237 mW |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
 | Setup, worst (func, slow) | at least 0 | +0.256 ns | +0.256 ns |
 | Hold, worst (func, fast) | at least 0 | +0.053 ns | +0.053 ns |
 | Setup at `apb_pslverr` and `cfg_rdata[0]` (func, slow) | at least 0 | +17.070, +0.706 ns | +16.397, +0.693 ns |
@@ -174,30 +175,30 @@ the project's own scripts, which R15 did not run.
 | Coverage of lines and branches | at least 90% | 98.6%, 97.8% | R15 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules (27 of 30), 90% in control, the same five survivors as 1.1 and 1.2 | R15 |
 | Hand-off views read back | every check | 26 of 26, written from 1.3's database in R16 (commit 4b728fb) | R16, `make views` |
-| CI | about 20 minutes | **missed** with 1.4: 9 of 9 steps in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME (2,254 s at acc49b7); not measured on this machine for 1.5, whose bench adds about 1 s of simulation | `.ci/run` |
+| CI | about 20 minutes | 999 s (16.7 minutes) at commit 091044d in a fresh clone, at low priority beside two sign-offs; 857 s at ab7f16a alone, with 1.1's bench in its slot | `.ci/run` |
 
 Worst slack of each clock in both modes for 1.3, from R15's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/metalfix`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
-| core_clk | setup | 0.270 | 2.933 | 5.142 | 6.962 |
-| core_clk | hold | 0.174 | 0.033 | 0.174 | 0.033 |
-| core_clk | recovery | 3.650 | 6.569 | 24.032 | 26.933 |
-| core_clk | removal | 0.924 | 0.319 | 2.190 | 2.030 |
-| line_clk | setup | 5.107 | 6.146 | 7.021 | 7.628 |
-| line_clk | hold | 0.307 | 0.097 | 0.307 | 0.097 |
-| line_clk | recovery | 7.137 | 7.680 | 25.806 | 27.671 |
-| line_clk | removal | 0.831 | 0.286 | 2.505 | 2.153 |
-| lan_clk | setup | 0.593 | 2.775 | 5.589 | 7.127 |
-| lan_clk | hold | 0.386 | 0.140 | 0.386 | 0.140 |
-| lan_clk | recovery | 4.300 | 6.483 | 25.151 | 27.427 |
-| lan_clk | removal | 1.838 | 0.612 | 3.062 | 2.348 |
-| apb_clk | setup | 6.725 | 7.518 | 6.725 | 7.518 |
-| apb_clk | hold | 0.366 | 0.120 | 0.483 | 0.167 |
-| apb_clk | recovery | 7.585 | 7.838 | 27.040 | 28.110 |
-| apb_clk | removal | 0.820 | 0.285 | 2.254 | 2.067 |
-| max delay (reset inputs) | setup | 6.904 | 7.584 | none | none |
+| core_clk | setup | 0.256 | 2.664 | 5.381 | 7.080 |
+| core_clk | hold | 0.237 | 0.053 | 0.237 | 0.053 |
+| core_clk | recovery | 3.934 | 6.683 | 24.234 | 27.052 |
+| core_clk | removal | 0.865 | 0.303 | 2.216 | 2.026 |
+| line_clk | setup | 5.144 | 6.065 | 7.065 | 7.639 |
+| line_clk | hold | 0.243 | 0.067 | 0.243 | 0.067 |
+| line_clk | recovery | 7.294 | 7.727 | 25.066 | 27.360 |
+| line_clk | removal | 0.961 | 0.325 | 2.624 | 2.221 |
+| lan_clk | setup | 0.603 | 2.787 | 5.590 | 7.120 |
+| lan_clk | hold | 0.393 | 0.144 | 0.393 | 0.144 |
+| lan_clk | recovery | 4.297 | 6.450 | 25.044 | 27.331 |
+| lan_clk | removal | 1.625 | 0.547 | 3.024 | 2.366 |
+| apb_clk | setup | 6.606 | 7.476 | 6.606 | 7.476 |
+| apb_clk | hold | 0.397 | 0.130 | 0.468 | 0.162 |
+| apb_clk | recovery | 7.571 | 7.834 | 27.014 | 28.100 |
+| apb_clk | removal | 0.983 | 0.351 | 2.277 | 2.075 |
+| max delay (reset inputs) | setup | 6.948 | 7.568 | none | none |
 
 ## Release 1.2
 
@@ -215,9 +216,9 @@ drive nothing are removed. Branches behind clock gates keep their sizes, and no 
 
 | Target (run R12, commit 278866c) | Limit | 1.1 (R11) | 1.2 (R12) |
 |---|---|---|---|
-| Power, workload run, typical | at most 34.0 mW | 33.371 mW (1.4: 33.619 mW), an estimate (typical corner, SRAM model) | R23, signoff goals |
-| Clock network power | at most 12.0 mW | 10.929 mW (1.4: 11.205 mW) | R23, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R23, signoff goals |
+| Power, workload run, typical | at most 34.0 mW | 42.13 mW | 32.50 mW |
+| Clock network power | at most 12.0 mW | 19.75 mW | 10.24 mW |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | 149,711 ns |
 | Setup, worst (func, slow) | at least 0 | +0.278 ns | +0.256 ns |
 | Hold, worst (func, fast) | at least 0 | +0.055 ns | +0.053 ns |
 | `core_clk` skew, slow (project script) | at most 0.6 ns | 0.466 ns | 0.525 ns |
@@ -393,7 +394,7 @@ runs: 1.4's from R20 (`runs/respin_R20.rst`), 1.3's from R15, 1.2's from R12 and
 | Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R23 |
 | Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules, 90% in control | R23 |
 | Hand-off views read back | every check | 26 of 26, written from R23's database | R23, `make views` |
-| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME, with no other run on the machine but the layout picture's short one (2,254 s at acc49b7, alone); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench | `.ci/run` |
+| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,255 s (37.6 minutes) at commit 33182ba in a fresh clone with an empty HOME and an empty build folder, with no other run on the machine (1.4: 1,519 s at de977dd, 2,254 s at acc49b7); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench | `.ci/run` at 33182ba |
 
 Worst slack of each clock in both modes for 1.5, from R23's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
@@ -431,10 +432,10 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   has not compared them, and 1.5's timing models were not compared with 1.4's line by line.
 - 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path
   of the last page; why 1.5's placement did so where 1.4's did not was not traced.
-- The admission window of 1.4 and 1.5 is longer than 1.3's in normal traffic: a packet that fits can be dropped by threshold
-  when its header is looked up up to the seventh `core_clk` edge after a request of its queue is accepted, where 1.3
-  allowed one cycle (the interface description, Collisions). The bench's workload, throughput and stop and restart runs
-  give the same figures as on 1.3.
+- The admission window of 1.4 and 1.5 is longer than 1.3's in normal traffic: a packet that fits can be dropped by
+  threshold when its header is looked up up to the seventh `core_clk` edge after a request of its queue is accepted,
+  where 1.3 allowed one cycle (the interface description, Collisions). The bench's workload, throughput and stop and
+  restart runs give the same figures as on 1.3.
 - ID is 1.3's (0x0A510003), so software cannot tell 1.5 or 1.4 from 1.3 by ID.
 - The bench patches of 1.4 and 1.5 are not in the lock.
 - The new runs check the window of admission only as a bound at the ports, and the case of a packet that starts behind
@@ -442,8 +443,8 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 - The held-access load enable of the APB bridge is logic on flip-flops that the APB reset clears, so an assertion of
   `apb_rst_n` within a gate delay of an `apb_clk` edge could glitch it. Such an assertion is not timed anywhere.
 - The shared crossing entries (`signoff/oriole_qm_design.toml`) and the crossing constraints now describe the
-  held-access load of 1.4 and 1.5, although the configurations of 1.0 to 1.3 include them as well. Run those releases at commit
-  a446238.
+  held-access load of 1.4 and 1.5, although the configurations of 1.0 to 1.3 include them as well. Run those releases at
+  commit a446238.
 - The bench's case for the mend of 1.5 puts a rollback notice in the squash cycle of a mismatch behind a page link. A
   reader's drain notice of the same queue in that cycle meets the same hold, but no bench case was seen to put one
   there: a directed simulation with the notice of the packet before the mismatched one, at 25 request delays, passed
@@ -458,15 +459,15 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
   holds at 0xFFFF.
 - The bench's twelve runs take close to the 40 s that signoff asks for: 37.3 s together on the RTL in R23 (1.5, whose
-  new case adds about 1 s to `request_faults`), 37.1 s in R20 and 39.4 s in R19, while an earlier `make respin-bench` read 42 s and signoff noted that over 40 s makes gate simulation and
-  mutants slower.
+  new case adds about 1 s to `request_faults`), 37.1 s in R20 and 39.4 s in R19, while an earlier `make respin-bench`
+  read 42 s and signoff noted that over 40 s makes gate simulation and mutants slower.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
   Resets; the integration notes).
 - The ECO stage of the flow times the flow's extraction scaled per corner, not signoff's own SPEF.
-- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's, which the bench of 1.4 and 1.5 keeps, leaves
-  about half of its stops high. Neither stops apb_clk or applies a reset during the run.
+- 1.0's stop and restart run stops clocks low only (`runs/stop_restart.rst`); 1.1's, which the bench of 1.4 and 1.5
+  keeps, leaves about half of its stops high. Neither stops apb_clk or applies a reset during the run.
 - The timing models of the hand-off are read with ideal clocks, so their input slack reads better than flat timing
   against the mean clock arrival; the fast SRAM view is the kit's -55 C one against -40 C cells. Typical power and the
   SRAM figures are estimates.
@@ -474,16 +475,15 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   the specification gives none.
 - `qm_read_mux` has a header error flag (`error_pending`) that changes no port, as the reading of mutant 15 shows. It
   stays in every release, since 1.4 and 1.5 mend only their own faults (the specification, Header check).
-- CI takes 25 to 38 minutes with 1.4's bench (1,519 s at de977dd, 2,254 s at acc49b7, neither beside another build),
-  and was not run on this machine for 1.5 before it landed;
-  against an aim of about 20, because each of its three bench builds takes 20 to 30 minutes on one core. CI's times were measured on this machine, not on the CI machine.
+- CI takes 25 to 38 minutes with the bench of 1.4 or 1.5 (1.5: 2,255 s at 33182ba; 1.4: 1,519 s at de977dd, 2,254 s at
+  acc49b7; none beside another build), against an aim of about 20, because each of its three bench builds takes 20 to 30
+  minutes on one core. CI's times were measured on this machine, not on the CI machine.
 - 1.4 and 1.5 size only the clock buffers, as 1.2 does, with their leaves to clock gates one size larger
   (`sg13g2_buf_8`), which cost 0.38 mW of clock power in 1.4 (R19 against R20) and leave `core_clk`'s skew about 0.1 ns
-  under its limit (0.493 ns in R23). Gating the clocks
-  of the registers that load under an enable (about 4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made,
-  and logic on paths with slack was not downsized.
+  under its limit (0.493 ns in R23). Gating the clocks of the registers that load under an enable (about 4.8 mW,
+  estimated in `runs/power_analysis_1_1.rst`) was not made, and logic on paths with slack was not downsized.
 - `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet
-  and leave out length mismatches, so they cover none of the four mends.
+  and leave out length mismatches, so they cover none of the mends of 1.4 and 1.5.
 
 ### RTL freeze
 
@@ -621,15 +621,17 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 | `make reset-xcheck` | the four-state reset check in Icarus; `make reset-xcheck-selftest` runs it on a bad input that must fail |
 | `python3 scripts/scan_shift.py NETLIST CHAINS --work DIR` | the scan shift simulation through every chain of a netlist |
 
-CI (`.ci/run`) installs any missing packages and runs `make ci`. It runs at most five steps at once: 1.4's flow through
+CI (`.ci/run`) installs any missing packages and runs `make ci`. It runs at most five steps at once: 1.5's flow through
 placement with its 8 threads, the mutants with 4, and the bench and coverage with 1 each, so that together they book the
 15 cores. Once the flow is placed, the floorplan and scan check and `signoff run --early` run in its place. The bench,
-coverage and mutants are three signoff runs side by side, because each bench build spends 12 to 18 minutes compiling one
-large file on one core. CI checks 1.4 only; the checks of 1.0 to 1.3 ran in CI up to commit a446238.
+coverage and mutants are three signoff runs side by side, each of which builds the bench by compiling one large file on
+one core. CI checks 1.5 only; the checks of 1.0 to 1.3 ran in CI up to commit a446238, and those of 1.4 up to b350f14.
 
-CI passed all 9 steps in 1,519 s (25.3 minutes) at commit de977dd in a fresh clone with an empty HOME, with no other
-run on the machine but the layout picture's (a few minutes on one core): the mutants step took 1,519 s, coverage 1,327 s, the bench 1,292 s and the flow through placement
-412 s. At commit acc49b7, also alone, it took 2,254 s (mutants 2,254 s, coverage 1,967 s, bench 1,934 s, placement
-530 s), and at 46d8f77, beside R19's build, 2,190 s. It misses the aim of about 20 minutes, because each of the three
-bench builds of 1.4 compiles one large file on one core for 20 to 30 minutes, against about 16 minutes for 1.3's; the
-same steps took a third less time at de977dd than at acc49b7, a spread that was not traced.
+CI passed all 9 steps in 2,255 s (37.6 minutes) at commit 33182ba in a fresh clone with an empty HOME and an empty build
+folder, with no other run on the machine: the mutants step took 2,255 s, coverage 2,044 s, the bench 1,957 s and the
+flow through placement 617 s. With 1.4's bench it took 1,519 s at commit de977dd, with only the layout picture's short
+run beside it (mutants 1,519 s, coverage 1,327 s, bench 1,292 s, placement 412 s), 2,254 s at acc49b7 alone (mutants
+2,254 s, coverage 1,967 s, bench 1,934 s, placement 530 s), and 2,190 s at 46d8f77 beside R19's build. It misses the aim
+of about 20 minutes, because each of the three bench builds compiles one large file on one core for 20 to 30 minutes,
+against about 16 minutes for 1.3's; the same steps of 1.4 took a third less time at de977dd than at acc49b7, a spread
+that was not traced.
