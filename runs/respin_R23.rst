@@ -1,5 +1,5 @@
-Release 1.5: the mend of the linked release, runs R22 and R23, trials T11 and T12
-=================================================================================
+Release 1.5: the mend of the linked release, runs R22 to R24, trials T11 and T12
+================================================================================
 
 Commit a6ce603 makes release 1.5: in the cycle in which a request of the wrong length cancels a start behind a page
 link, the sixth entry of the reader's start log holds the release check of its queue (the specification, Releasing
@@ -86,7 +86,7 @@ Run R23, the clean make signoff
 -------------------------------
 
 R23 is ``make signoff RESPIN_SIGNOFF_FLAGS=--record`` in a fresh clone of commit 5bfb05a with an empty build folder.
-It started at 23:37 and ended at 03:45 (4 h 8 min), with ``signoff: PASS, all 8 steps passed``; T11 and T12 shared the
+It started at 23:37 and ended at 03:40 (4 h 3 min; its log's last line was written at 03:40:04), with ``signoff: PASS, all 8 steps passed``; T11 and T12 shared the
 machine with it for its first half hour::
 
     step             result      time  detail
@@ -164,11 +164,23 @@ The views were written from the database and read back, 26 of 26 checks passing;
 commit 5bfb05a "with uncommitted changes", the one change being ``runs/signoff.csv``, which ``--record`` had written
 earlier in the same run.
 
+Run R24, the release bars
+-------------------------
+
+R24 is ``signoff run signoff/oriole_qm_respin.toml --release -j 12`` in a fresh clone of commit e25a9a9 (which changes
+only the README after commit 33182ba, and neither changes an input of the build), on R23's build folder, with its own
+output folder.
+It took 77 minutes, with no other run on the machine, and passed every check, ``record`` comparing the rows that R23
+wrote::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS oriole_qm_respin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` in a fresh clone of commit 33182ba with an empty HOME and an empty build folder, alone on the machine
+before R24, passed 9 of 9 steps in 2,255 s (mutants 2,255 s, coverage 2,044 s, bench 1,957 s, placement 617 s).
+
 What was not run or not checked
 -------------------------------
 
-- No ``signoff run --release`` was made on R23's database after its record rows were committed, so ``record`` has not
-  compared them.
-- ``.ci/run`` was not run on this machine for 1.5 before it landed.
 - 1.5's timing models were not compared with 1.4's or 1.3's line by line.
 - Why 1.5's placement left the weak gate on the release path while 1.4's did not was not traced beyond the path report.

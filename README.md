@@ -36,15 +36,16 @@ buffers the few nets whose transition exceeds 1.4 ns at the slow corner (`ORIOLE
 because the first run of 1.5, R22, left a weak gate driving a long wire on its worst setup path and missed setup by
 0.069 ns. 1.5 has no spare cells.
 
-Status: release 1.5 is **signed off**. Run R23, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of
-commit 5bfb05a with an empty build folder, built 1.5 to GDS in 1 h 52 min, ended in SIGNOFF PASS (29 passed; `frozen`,
+Status: release 1.5 is **signed off**. Run R23, `make signoff RESPIN_SIGNOFF_FLAGS=--record` in a fresh clone of commit
+5bfb05a with an empty build folder, built 1.5 to GDS in 1 h 52 min, ended in SIGNOFF PASS (29 passed; `frozen`,
 `rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing 1.5's rows in `runs/signoff.csv`), passed
-all of the project's own checks on its database (utilization 53.46%, `core_clk` skew 0.493 ns at the slow corner, 16 scan
-chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26 checks
-passing: `signoff: PASS, all 8 steps passed` in 4 h 2 min (`runs/respin_R23.rst`). The bench's `request_faults`, with
-the new case, passed on the RTL and on both netlists (signoff `bench` and `gatesim`). The commits after 5bfb05a change
-no input of the build or of signoff but 1.5's record rows in `runs/signoff.csv`, which R23 wrote; no `signoff run
---release` was made on R23's database.
+all of the project's own checks on its database (utilization 53.46%, `core_clk` skew 0.493 ns at the slow corner, 16
+scan chains shifted, 41 reset checks, floorplan and scan targets), and wrote the views and read them back, 26 of 26
+checks passing: `signoff: PASS, all 8 steps passed` in 4 h 3 min (`runs/respin_R23.rst`). The bench's `request_faults`,
+with the new case, passed on the RTL and on both netlists (signoff `bench` and `gatesim`). Run R24, `signoff run
+--release` on R23's database in a fresh clone of commit e25a9a9, after R23's rows were committed, passed too (30 passed,
+record 23 of 23). The commits after 5bfb05a change no input of the build or of signoff but 1.5's record rows in
+`runs/signoff.csv`, which R23 wrote: they add the run records, the layout picture and documents.
 
 ## Release 1.4
 
@@ -428,8 +429,7 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 ## Open items and known weaknesses
 
 - 1.5, like 1.4, has no spare cells, so a later change in metal alone needs spare cells placed first.
-- No `signoff run --release` was made on 1.5's database after its record rows were committed, so signoff's `record`
-  has not compared them, and 1.5's timing models were not compared with 1.4's line by line.
+- 1.5's timing models were not compared with 1.4's line by line.
 - 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path
   of the last page; why 1.5's placement did so where 1.4's did not was not traced.
 - The admission window of 1.4 and 1.5 is longer than 1.3's in normal traffic: a packet that fits can be dropped by
