@@ -62,6 +62,36 @@ RESPIN_SIGNOFF_THREADS ?= 12
 signoff-respin: $(RESPIN_FINAL_RESULTS)/6_final.gds
 	$(call release_signoff,$(RESPIN_SIGNOFF_FLAGS) $(RESPIN_CONFIG),$(RESPIN_SIGNOFF_OUT),$(RESPIN_STEPS),$(RESPIN_FINAL_RESULTS),$(RESPIN_DESIGN),$(RESPIN_REPORTS))
 	$(call signoff_step,views,$(views_command),$(RESPIN_STEPS))
+	$(call signoff_step,antenna_strict,$(antenna_strict_command),$(RESPIN_STEPS))
+
+# Strict antenna check of release 1.5's GDS, with the metal and gates inside
+# the SRAMs, which signoff's antenna check does not read
+# (scripts/antenna_strict.py; over half an hour on 4 threads).
+ANTENNA_THREADS ?= 4
+antenna_strict_command = python3 scripts/antenna_strict.py --gds $(RESPIN_FINAL_RESULTS)/6_final.gds --top oriole_qm \
+    --work $(RESPIN_STEPS)/antenna_strict --threads $(ANTENNA_THREADS)
+.PHONY: antenna-strict antenna-strict-selftest
+antenna-strict: $(RESPIN_FINAL_RESULTS)/6_final.gds
+	$(antenna_strict_command)
+
+# The check on two generated layouts: a gate with a long Metal1 wire must
+# fail, and the same with a diode on the wire must pass.
+ANTENNA_SELFTEST = build/antenna_selftest
+antenna-strict-selftest:
+	@rm -rf $(ANTENNA_SELFTEST); mkdir -p $(ANTENNA_SELFTEST)
+	$(PYTHON_EXE) tests/cases/antenna_case.py $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ANTENNA_SELFTEST)
+	@set -o pipefail; \
+	if python3 scripts/antenna_strict.py --gds $(ANTENNA_SELFTEST)/bare.gds --top antenna_case \
+	    --work $(ANTENNA_SELFTEST)/bare --threads 2 | tee $(ANTENNA_SELFTEST)/bare.log; then \
+	    echo "antenna_strict: the gate without a diode was not caught"; exit 1; \
+	elif ! grep -q "^antenna_strict: FAIL, 2 gates over the deck's limits" $(ANTENNA_SELFTEST)/bare.log; then \
+	    echo "antenna_strict: the layout without a diode failed, but not on its two gates"; exit 1; \
+	else \
+	    echo "antenna_strict: the gate without a diode was caught, as it must be"; \
+	fi
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_SELFTEST)/diode.gds --top antenna_case \
+	    --work $(ANTENNA_SELFTEST)/diode --threads 2
+	@echo "antenna_strict: the gate with a diode passed, as it must"
 
 # Build release 1.5 to GDS from the checkout, sign it off, run the own
 # checks and write the views
@@ -79,7 +109,7 @@ signoff:
 	else \
 	    echo "signoff: 1.5 is not signed off, because it was not built"; \
 	fi
-	@python3 scripts/signoff_summary.py --title "release 1.5, $(RESPIN_CONFIG)" $(RESPIN_STEPS) build signoff views $(SIGNOFF_SCRIPTS)
+	@python3 scripts/signoff_summary.py --title "release 1.5, $(RESPIN_CONFIG)" $(RESPIN_STEPS) build signoff views $(SIGNOFF_SCRIPTS) antenna_strict
 
 # Sign off each release of 1.0 to 1.3 alone, building it first if needed
 .PHONY: signoff-base signoff-counters signoff-lowpower signoff-metalfix

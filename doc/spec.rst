@@ -1809,6 +1809,10 @@ The layout and sign-off
 1.5 is built by the flow variants and stages that built 1.4 (section Release 1.4, The layout), from synthesis, so every mask is new, and it has no spare cells either.
 Its ECO stage also buffers every net whose transition exceeds 1.4 ns at the slow corner, a limit that holds for that stage's own repair only (``ORIOLE_ECO_MAX_SLEW``).
 Without it, placement left an ``sg13g2_a221oi_1`` driving a long wire on the worst setup path, from the request register's queue through the release check to the free stack's map, at a 1.66 ns transition, and setup missed by 0.069 ns at the slow corner (run R22).
+Before global routing, and again in the clock stage for the cells that stage adds, a diode (``sg13g2_antennanp``) stands beside each SRAM input and beside each gate that an SRAM output drives (``flow/hooks/macro_diodes.tcl``).
+The SRAM's abstract gives the router's antenna check no metal or gate inside the macro, and the macro's own wire takes up to 41% of the ratio limit on an input, so antenna repair alone does not protect those nets.
+A diode of the net within 20 um of the pin counts as beside it.
+The project's strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.py``) reads the GDS with the metal and gates inside the macros, and counts a driver or diode only from the metal that joins it to the gate; signoff's ``antenna`` check does not read inside the macros.
 ``signoff/oriole_qm_respin.toml`` signs it off with 1.2's limits, as it did 1.4, and names 1.5's design description.
 The qualified crossing of the held APB response names ``u_apb_bridge.response_*``, as the crossing constraints do, which covers ``response_data`` and ``response_error``; the netlist holds ``response_data`` alone, because synthesis removes ``response_error`` while the register file ties its error input low.
 

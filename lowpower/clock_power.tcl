@@ -249,6 +249,18 @@ if {[sta::worst_slack -min -corner fast] < $::env(ORIOLE_ECO_HOLD_MARGIN) ||
     slack_report repaired
 }
 
+# Diodes at the macro pins, where the stage is asked for them
+# Hold repair can put a buffer between a diode and its macro pin, so the
+# diodes that are missing are added again (hooks/macro_diodes.tcl), with
+# every other cell in its place.
+if {[info exists ::env(ORIOLE_MACRO_DIODES)]} {
+    source [file join $::env(ORIOLE_FLOW_DIR) hooks macro_diodes.tcl]
+    set diodes [macro_diodes_add]
+    macro_diodes_place $diodes
+    check_placement
+    macro_diodes_report "clock stage" $diodes
+}
+
 # Unroute every net whose pins changed
 # Nets that hold repair added or split hold a cell that 1.1 did not have.
 set rerouted 0
@@ -288,6 +300,9 @@ foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
 puts "ECO: [expr {[llength [$block getInsts]] - $start_cells}] cells added, antenna diodes and hold buffers included"
+if {[info exists ::env(ORIOLE_MACRO_DIODES)]} {
+    macro_diodes_report "clock stage, routed" {}
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -14,11 +14,13 @@ RESPIN_STEPS = build/signoff/respin_steps
 RESPIN_PARASITICS = $(RESPIN_SIGNOFF_OUT)/parasitics
 
 # Flow runs of the patched copy
-# Each variant takes 1.0's flow settings and hooks with the patched RTL.
+# Each variant takes 1.0's flow settings and hooks with the patched RTL, and
+# puts antenna diodes at the macro pins (flow/hooks/macro_diodes.tcl): before
+# global routing, and again in the clock stage for the cells that it adds.
 # MAKEFLAGS is cleared, so that the flow's own make never inherits the -j of
 # make signoff.
 respin_make = MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=8 \
+    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(1) NUM_CORES=8 ORIOLE_MACRO_DIODES=1 \
     VERILOG_FILES="$(addprefix $(CURDIR)/,$(sort $(wildcard $(RESPIN_SRC)/rtl/*.sv)))"
 
 .PHONY: respin-src respin-synth respin-floorplan respin-place respin-cts respin-route respin-eco respin-flow \
@@ -37,7 +39,10 @@ respin-flow: $(RESPIN_FINAL_RESULTS)/6_final.gds
 # The patched RTL has a stamp of its own, so that a change of the bench alone
 # leaves the layout as it is.
 RESPIN_SOURCES = $(ECO_SOURCES) $(ECO_PATCHES) $(METALFIX_PATCHES) $(RESPIN_PATCHES)
+RESPIN_DIODE_INPUTS = flow/hooks/macro_hold_diodes.tcl flow/hooks/macro_diodes.tcl
 $(FLOW_STAMPS)/respin_src: respin-stamps
+	@:
+$(FLOW_STAMPS)/respin_route: respin-stamps
 	@:
 $(FLOW_STAMPS)/respin_eco: respin-stamps
 	@:
@@ -45,8 +50,9 @@ $(FLOW_STAMPS)/respin_clock: respin-stamps
 	@:
 respin-stamps:
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_src $(RESPIN_SOURCES)
+	@scripts/stamp.sh $(FLOW_STAMPS)/respin_route $(RESPIN_DIODE_INPUTS) respin/respin.mk
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_eco $(ECO_INPUTS) respin/respin.mk
-	@scripts/stamp.sh $(FLOW_STAMPS)/respin_clock $(LOWPOWER_INPUTS) respin/respin.mk
+	@scripts/stamp.sh $(FLOW_STAMPS)/respin_clock $(LOWPOWER_INPUTS) $(RESPIN_DIODE_INPUTS) respin/respin.mk
 
 # Copy the 1.0 RTL and bench, and apply 1.1's, 1.3's, 1.4's and 1.5's patches
 $(RESPIN_SRC)/applied: $(FLOW_STAMPS)/respin_src
@@ -75,8 +81,9 @@ $(RESPIN_RESULTS)/3_place.odb: $(RESPIN_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/
 $(RESPIN_RESULTS)/4_cts.odb: $(RESPIN_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts
 	$(call respin_make,respin) do-cts
 
-$(RESPIN_RESULTS)/5_route.odb: $(RESPIN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route
-	$(call respin_make,respin) do-route
+# The hook before global routing is 1.0's hold hook followed by the diodes.
+$(RESPIN_RESULTS)/5_route.odb: $(RESPIN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/route $(FLOW_STAMPS)/respin_route
+	$(call respin_make,respin) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/hooks/macro_hold_diodes.tcl
 
 $(RESPIN_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/5_route.odb $(FLOW_STAMPS)/final
 	$(call respin_make,respin) do-finish do-gds
