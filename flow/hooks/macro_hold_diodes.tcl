@@ -7,7 +7,7 @@
 source [file join $::env(ORIOLE_FLOW_DIR) hooks macro_hold.tcl]
 source [file join $::env(ORIOLE_FLOW_DIR) hooks macro_diodes.tcl]
 set diodes {}
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
     set new [macro_diodes_add]
     if {![llength $new]} {
         break
