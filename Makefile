@@ -34,6 +34,7 @@ help:
 	@echo "make signoff-respin  sign off 1.5 alone (RESPIN_SIGNOFF_FLAGS=--record or --release)"
 	@echo "make signoff-scripts  the project's own checks on the last routed run"
 	@echo "make views      the hand-off views of 1.5 in build/views"
+	@echo "make antenna-strict the strict antenna check of 1.5's GDS, with the metal inside the SRAMs (antenna-strict-selftest: a bad layout must fail)"
 	@echo "make model      the Murphi models (rumur, outside CI)"
 	@echo "make ci         what CI runs"
 	@echo "Releases 1.0 to 1.3, of which each after 1.0 is an ECO on the one before (not part of make signoff or CI):"
@@ -105,7 +106,7 @@ lowpower-design: LOWPOWER_CONFIG := -j $(DESIGN_THREADS) $(LOWPOWER_CONFIG)
 # Once the flow is placed, the short steps take its place. Each step clears
 # MAKEFLAGS, so that the flow's own make never inherits -j or -k.
 CI_STEPS = respin-src respin-bench respin-coverage respin-mutants respin-place respin-check respin-early \
-    reset-xcheck reset-xcheck-selftest
+    reset-xcheck reset-xcheck-selftest antenna-strict-selftest
 CI_LOGS = build/ci
 CI_JOBS = 5
 CI_MUTANTS_THREADS = 4
@@ -162,6 +163,9 @@ ci-reset-xcheck: ci-respin-src
 
 ci-reset-xcheck-selftest: ci-respin-src
 	$(call ci_step,reset-xcheck-selftest,reset-xcheck-selftest RESET_XCHECK_DESIGN=$(RESPIN_DESIGN))
+
+ci-antenna-strict-selftest:
+	$(call ci_step,antenna-strict-selftest,antenna-strict-selftest)
 
 ci-respin-place: ci-respin-src
 	$(call ci_step,respin-place,-o $(RESPIN_SRC)/applied respin-place)

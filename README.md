@@ -509,13 +509,14 @@ specification, Size.
 | `signoff/` | sign-off configurations of 1.0 to 1.3 and of the new layout (1.5), the entries that they share, the specification's limits of 1.0 and 1.2, and the checksums of the sign-off inputs of 1.0 to 1.2 (generated); `signoff/pending` lists every open item with its figure |
 | `scripts/` | the project's own checks, the hand-off views and their readback, and the layout picture |
 | `runs/` | table of runs, a record of each run that decided something, the layout pictures, the clock network picture of 1.2 and the pictures of 1.3's wired spares |
-| `tests/cases/` | bad inputs that the project's checks must reject, the planted faults of 1.3's new logic that the bench must catch, and a bench patch for 1.4's copy with the runs `rv_linked` (the fault of row H5 of the design review, mended in 1.5) and `rv_flush` (row H6) |
+| `tests/cases/` | bad inputs that the project's checks must reject (and the generator of the strict antenna check's two layouts), the planted faults of 1.3's new logic that the bench must catch, and a bench patch for 1.4's copy with the runs `rv_linked` (the fault of row H5 of the design review, mended in 1.5) and `rv_flush` (row H6) |
 
 ## Tools
 
 You need the machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS signs the design off. The flow
 uses OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with its built-in `read_slang`, Verilator, KLayout's Python module
-(`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` needs rumur (Debian package `rumur`).
+(`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`. The strict antenna check runs the `klayout` command on the kit's
+antenna deck. `make model` needs rumur (Debian package `rumur`).
 
 Make `build/` a link to a folder outside the checkout if you want results to survive a fresh checkout; otherwise it is created.
 
@@ -524,7 +525,8 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 `make signoff` is the run from a clean checkout. It builds release 1.5 to GDS (`make respin-flow`: synthesis, floorplan,
 placement, clock trees, routing, the ECO stage and the clock buffer stage, about two hours on 8 threads), signs it off
 with `signoff run` whole on 12 threads, runs the project's own checks on its database (utilization, clock tree, scan
-shift, the four-state reset check and the floorplan and scan targets), writes the hand-off views and reads them back.
+shift, the four-state reset check and the floorplan and scan targets), writes the hand-off views and reads them back,
+and runs the strict antenna check on its GDS.
 It ends with a table of these steps and fails if the sign-off did not end in SIGNOFF PASS or any step failed. Every
 step runs even when an earlier one fails, unless it needs that one's result. You pass flags to the sign-off in
 `RESPIN_SIGNOFF_FLAGS`, for example `make signoff RESPIN_SIGNOFF_FLAGS=--record`, and `make signoff-respin` signs off
@@ -583,6 +585,8 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 | `make respin-check`, `respin-early` | the floorplan and scan check and `signoff run --early` on 1.5's placed database |
 | `make signoff-respin` | 1.5 built if needed and signed off with its own checks and views |
 | `make respin-picture` | the layout picture of 1.5's routed design in `runs/` |
+| `make antenna-strict` | the strict antenna check of 1.5's GDS (`scripts/antenna_strict.py`): the kit's antenna deck, copied at run time so that a driver or diode protects a gate only from the metal that joins it, on the GDS with the metal and gates inside the SRAMs; about half an hour or more on 4 threads |
+| `make antenna-strict-selftest` | the strict antenna check on two generated layouts (`tests/cases/antenna_case.py`): an inverter with a 300 um Metal1 wire on its input must fail, and the same with a diode on the wire must pass |
 | `make lint` | Verilator lint of 1.0's RTL |
 | `make bench` | 1.0's nine bench runs on its RTL through signoff |
 | `make mutants` | bench, coverage and mutants of 1.0 through signoff |
