@@ -1811,7 +1811,8 @@ Its ECO stage also buffers every net whose transition exceeds 1.4 ns at the slow
 Without it, placement left an ``sg13g2_a221oi_1`` driving a long wire on the worst setup path, from the request register's queue through the release check to the free stack's map, at a 1.66 ns transition, and setup missed by 0.069 ns at the slow corner (run R22).
 Before global routing, and again in the clock stage for the cells that stage adds, a diode (``sg13g2_antennanp``) stands beside each SRAM input and beside each gate that an SRAM output drives (``flow/hooks/macro_diodes.tcl``).
 The SRAM's abstract gives the router's antenna check no metal or gate inside the macro, and the macro's own wire takes up to 41% of the ratio limit on an input, so antenna repair alone does not protect those nets.
-A diode of the net within 20 um of the pin counts as beside it.
+No row lies under a macro's 20 um halo, so an input's diode stands in the nearest row outside the macro edge, about 22 um from the pin, and a diode of the net within 30 um of that place counts as beside it.
+A diode beside the pin protects the net only where the router joins it to the pin on Metal1 or Metal2; where the router joins it through Metal3, the Metal2 on the pin is unprotected (one net in run R25, over the limit).
 The project's strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.py``) reads the GDS with the metal and gates inside the macros, and counts a driver or diode only from the metal that joins it to the gate; signoff's ``antenna`` check does not read inside the macros.
 ``signoff/oriole_qm_respin.toml`` signs it off with 1.2's limits, as it did 1.4, and names 1.5's design description.
 The qualified crossing of the held APB response names ``u_apb_bridge.response_*``, as the crossing constraints do, which covers ``response_data`` and ``response_error``; the netlist holds ``response_data`` alone, because synthesis removes ``response_error`` while the register file ties its error input low.

@@ -143,6 +143,7 @@ foreach blockage [$block getBlockages] {
 verdict [expr {$hard >= 4}] "$hard hard blockages between the macros of a row"
 
 # Check that each macro's read data is captured beside its pins
+# Antenna diodes on those nets carry no data and are not loads here.
 set far {}
 foreach macro $macros {
     set box [$macro getBBox]
@@ -152,7 +153,7 @@ foreach macro $macros {
             continue
         }
         foreach load [[$iterm getNet] getITerms] {
-            if {$load eq $iterm} {
+            if {$load eq $iterm || [[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
                 continue
             }
             set cell [[$load getInst] getBBox]
