@@ -8,7 +8,8 @@ RESPIN_DESIGN = respin/design.json
 RESPIN_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/respin
 RESPIN_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/oriole_qm/respin
 RESPIN_ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/respin_eco
-RESPIN_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/respin_clock
+RESPIN_CLOCK_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/respin_clock
+RESPIN_FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/oriole_qm/respin_antenna
 RESPIN_SIGNOFF_OUT = build/signoff/respin
 RESPIN_STEPS = build/signoff/respin_steps
 RESPIN_PARASITICS = $(RESPIN_SIGNOFF_OUT)/parasitics
@@ -17,6 +18,8 @@ RESPIN_PARASITICS = $(RESPIN_SIGNOFF_OUT)/parasitics
 # Each variant takes 1.0's flow settings and hooks with the patched RTL, and
 # puts antenna diodes at the macro pins (flow/hooks/macro_diodes.tcl): before
 # global routing, and again in the clock stage for the cells that it adds.
+# The last stage adds a diode under the wires of each SRAM input whose
+# estimated antenna ratio is over the aim (flow/hooks/macro_antenna.tcl).
 # MAKEFLAGS is cleared, so that the flow's own make never inherits the -j of
 # make signoff.
 respin_make = MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -24,7 +27,7 @@ respin_make = MAKEFLAGS= $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/co
     VERILOG_FILES="$(addprefix $(CURDIR)/,$(sort $(wildcard $(RESPIN_SRC)/rtl/*.sv)))"
 
 .PHONY: respin-src respin-synth respin-floorplan respin-place respin-cts respin-route respin-eco respin-flow \
-    respin-check respin-early respin-design respin-bench respin-coverage respin-mutants respin-stamps
+    respin-clock respin-check respin-early respin-design respin-bench respin-coverage respin-mutants respin-stamps
 
 respin-src: $(RESPIN_SRC)/applied
 respin-synth: $(RESPIN_RESULTS)/1_synth.odb
@@ -33,6 +36,7 @@ respin-place: $(RESPIN_RESULTS)/3_place.odb
 respin-cts: $(RESPIN_RESULTS)/4_cts.odb
 respin-route: $(RESPIN_RESULTS)/5_route.odb
 respin-eco: $(RESPIN_ECO_RESULTS)/6_final.gds
+respin-clock: $(RESPIN_CLOCK_RESULTS)/6_final.gds
 respin-flow: $(RESPIN_FINAL_RESULTS)/6_final.gds
 
 # Stamp the copy's sources and the stages' own inputs by content
@@ -40,6 +44,7 @@ respin-flow: $(RESPIN_FINAL_RESULTS)/6_final.gds
 # leaves the layout as it is.
 RESPIN_SOURCES = $(ECO_SOURCES) $(ECO_PATCHES) $(METALFIX_PATCHES) $(RESPIN_PATCHES)
 RESPIN_DIODE_INPUTS = flow/hooks/macro_hold_diodes.tcl flow/hooks/macro_diodes.tcl
+RESPIN_ANTENNA_INPUTS = flow/antenna_eco.tcl flow/hooks/macro_antenna.tcl
 $(FLOW_STAMPS)/respin_src: respin-stamps
 	@:
 $(FLOW_STAMPS)/respin_route: respin-stamps
@@ -48,11 +53,14 @@ $(FLOW_STAMPS)/respin_eco: respin-stamps
 	@:
 $(FLOW_STAMPS)/respin_clock: respin-stamps
 	@:
+$(FLOW_STAMPS)/respin_antenna: respin-stamps
+	@:
 respin-stamps:
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_src $(RESPIN_SOURCES)
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_route $(RESPIN_DIODE_INPUTS) respin/respin.mk
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_eco $(ECO_INPUTS) respin/respin.mk
 	@scripts/stamp.sh $(FLOW_STAMPS)/respin_clock $(LOWPOWER_INPUTS) $(RESPIN_DIODE_INPUTS) respin/respin.mk
+	@scripts/stamp.sh $(FLOW_STAMPS)/respin_antenna $(RESPIN_ANTENNA_INPUTS) respin/respin.mk
 
 # Copy the 1.0 RTL and bench, and apply 1.1's, 1.3's, 1.4's and 1.5's patches
 $(RESPIN_SRC)/applied: $(FLOW_STAMPS)/respin_src
@@ -109,16 +117,31 @@ $(RESPIN_ECO_RESULTS)/6_final.gds: $(RESPIN_RESULTS)/6_final.gds $(FLOW_STAMPS)/
 # sg13g2_buf_4: with sg13g2_buf_4 the registers behind the row clock gates of
 # the threshold table were clocked 0.615 ns after the earliest register at the
 # slow corner, over the specification's skew limit of 0.6 ns.
-$(RESPIN_FINAL_RESULTS)/6_final.gds: $(RESPIN_ECO_RESULTS)/6_final.gds $(FLOW_STAMPS)/respin_clock
-	rm -rf $(RESPIN_FINAL_RESULTS)
-	mkdir -p $(RESPIN_FINAL_RESULTS)
-	cp $(RESPIN_ECO_RESULTS)/6_final.odb $(RESPIN_FINAL_RESULTS)/6_0_start.odb
-	cp $(RESPIN_ECO_RESULTS)/6_final.sdc $(RESPIN_FINAL_RESULTS)/6_0_start.sdc
-	cp $(RESPIN_ECO_RESULTS)/5_route.sdc $(RESPIN_FINAL_RESULTS)/
+$(RESPIN_CLOCK_RESULTS)/6_final.gds: $(RESPIN_ECO_RESULTS)/6_final.gds $(FLOW_STAMPS)/respin_clock
+	rm -rf $(RESPIN_CLOCK_RESULTS)
+	mkdir -p $(RESPIN_CLOCK_RESULTS)
+	cp $(RESPIN_ECO_RESULTS)/6_final.odb $(RESPIN_CLOCK_RESULTS)/6_0_start.odb
+	cp $(RESPIN_ECO_RESULTS)/6_final.sdc $(RESPIN_CLOCK_RESULTS)/6_0_start.sdc
+	cp $(RESPIN_ECO_RESULTS)/5_route.sdc $(RESPIN_CLOCK_RESULTS)/
 	$(call respin_make,respin_clock) run RUN_SCRIPT=$(CURDIR)/lowpower/clock_power.tcl RUN_LOG_NAME_STEM=6_0_lowpower \
 	    ORIOLE_ECO_SPEF=$(RESPIN_ECO_RESULTS)/6_final.spef ORIOLE_ECO_HOLD_MARGIN=0.03 \
 	    ORIOLE_GATE_LEAF_MASTER=sg13g2_buf_8
 	$(call respin_make,respin_clock) do-6_final.sdc do-6_report do-gds
+
+# Join a diode on the pin's own layer to each SRAM input whose estimated
+# antenna ratio is over the aim
+# The kit's deck counts a diode only from the metal that joins it, and the
+# router can join a diode beside an SRAM pin through a higher metal, which
+# leaves the pin's lower wire unprotected. The stage starts from a copy of
+# the clock stage's database, which stays as it is.
+$(RESPIN_FINAL_RESULTS)/6_final.gds: $(RESPIN_CLOCK_RESULTS)/6_final.gds $(FLOW_STAMPS)/respin_antenna
+	rm -rf $(RESPIN_FINAL_RESULTS)
+	mkdir -p $(RESPIN_FINAL_RESULTS)
+	cp $(RESPIN_CLOCK_RESULTS)/6_final.odb $(RESPIN_FINAL_RESULTS)/6_0_start.odb
+	cp $(RESPIN_CLOCK_RESULTS)/6_final.sdc $(RESPIN_FINAL_RESULTS)/6_0_start.sdc
+	cp $(RESPIN_CLOCK_RESULTS)/5_route.sdc $(RESPIN_FINAL_RESULTS)/
+	$(call respin_make,respin_antenna) run RUN_SCRIPT=$(CURDIR)/flow/antenna_eco.tcl RUN_LOG_NAME_STEM=6_0_antenna
+	$(call respin_make,respin_antenna) do-6_final.sdc do-6_report do-gds
 
 # Check the placed design against the floorplan and scan targets
 respin-check: $(RESPIN_RESULTS)/3_place.odb

@@ -4,5 +4,5 @@ design = "respin/design.json"
 # Release 1.5 is a new layout of the mended RTL, with 1.2's limits
 [files]
 synth = "build/flow/results/ihp-sg13g2/oriole_qm/respin/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oriole_qm/respin_clock/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oriole_qm/respin_clock/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/oriole_qm/respin_antenna/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oriole_qm/respin_antenna/6_final.gds"
