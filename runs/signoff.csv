@@ -90,16 +90,16 @@ oriole_qm_respin,bench_lan_clock_restarts,22
 oriole_qm_respin,bench_line_clock_restarts,22
 oriole_qm_respin,bench_saturated_counters,4
 oriole_qm_respin,bench_stop_restart_cycles,17887
-oriole_qm_respin,cell_area_um2,1.00101e+06
+oriole_qm_respin,cell_area_um2,1.00102e+06
 oriole_qm_respin,core_area_um2,4.10461e+06
 oriole_qm_respin,die_area_um2,4.22597e+06
 oriole_qm_respin,excepted_endpoints,992
 oriole_qm_respin,exceptions,25
-oriole_qm_respin,hold_slack_ns,0.034488
+oriole_qm_respin,hold_slack_ns,0.029031
 oriole_qm_respin,max_delays_ns,8
 oriole_qm_respin,period_ns,8.695
-oriole_qm_respin,power_mw,33.4359
-oriole_qm_respin,setup_slack_ns,0.03017
+oriole_qm_respin,power_mw,33.4375
+oriole_qm_respin,setup_slack_ns,0.030105
 oriole_qm_respin,synth_cells,46087
 oriole_qm_respin,timed_endpoints,48122
-oriole_qm_respin,wire_length_um,3.90847e+06
+oriole_qm_respin,wire_length_um,3.90836e+06
