@@ -28,7 +28,7 @@ include signoff.mk
 
 help:
 	@echo "make signoff    release 1.5 to GDS from the checkout, signoff whole, the own checks and the views"
-	@echo "make respin-flow release 1.5: the new layout of the mended RTL (respin-src, respin-synth ... respin-route, respin-eco first)"
+	@echo "make respin-flow release 1.5: the new layout of the mended RTL (respin-src, respin-synth ... respin-route, respin-eco, respin-clock first)"
 	@echo "make respin-bench, respin-coverage, respin-mutants, respin-design  bench, coverage, mutants, lock and design of 1.5, through signoff"
 	@echo "make respin-check, respin-early  floorplan and scan targets, and signoff --early, on 1.5's placed design"
 	@echo "make signoff-respin  sign off 1.5 alone (RESPIN_SIGNOFF_FLAGS=--record or --release)"

@@ -1812,7 +1812,9 @@ Without it, placement left an ``sg13g2_a221oi_1`` driving a long wire on the wor
 Before global routing, and again in the clock stage for the cells that stage adds, a diode (``sg13g2_antennanp``) stands beside each SRAM input and beside each gate that an SRAM output drives (``flow/hooks/macro_diodes.tcl``).
 The SRAM's abstract gives the router's antenna check no metal or gate inside the macro, and the macro's own wire takes up to 41% of the ratio limit on an input, so antenna repair alone does not protect those nets.
 No row lies under a macro's 20 um halo, so an input's diode stands in the nearest row outside the macro edge, about 22 um from the pin, and a diode of the net within 30 um of that place counts as beside it.
-A diode beside the pin protects the net only where the router joins it to the pin on Metal1 or Metal2; where the router joins it through Metal3, the Metal2 on the pin is unprotected (one net in run R25, over the limit).
+A diode beside the pin protects the net only where the router joins it to the pin on Metal1 or Metal2; where the router joins it through Metal3, the Metal2 on the pin is unprotected.
+The last stage (flow variant ``respin_antenna``, ``flow/antenna_eco.tcl``) therefore estimates each SRAM input's ratio from the routed wires as the kit's deck counts it (``flow/hooks/macro_antenna.tcl``): on each layer below the first whose piece joins a diode or an output, the SRAM inputs' partial metal and gate areas from the SRAM's LEF and the piece's wire area.
+For each input over an aim of 180 it puts a diode under the piece's lowest wire, nearest the pin, routes the nets on macro pins and ports again and estimates again, in up to three rounds; every other cell stays in its place.
 The project's strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.py``) reads the GDS with the metal and gates inside the macros, and counts a driver or diode only from the metal that joins it to the gate; signoff's ``antenna`` check does not read inside the macros.
 ``signoff/oriole_qm_respin.toml`` signs it off with 1.2's limits, as it did 1.4, and names 1.5's design description.
 The qualified crossing of the held APB response names ``u_apb_bridge.response_*``, as the crossing constraints do, which covers ``response_data`` and ``response_error``; the netlist holds ``response_data`` alone, because synthesis removes ``response_error`` while the register file ties its error input low.

@@ -4,10 +4,10 @@
 # from the metal that joins it: at each metal layer, the wires that join a
 # gate on that layer and those below it must reach a diode or a driver, or
 # their area, summed over those layers, over the gate area must stay within
-# the limit. OpenROAD's check_antennas leaves out the SRAM's own wire to its
-# gates (its ANTENNAPARTIALMETALAREA), which takes up to a third of the
-# limit, so an SRAM input whose diode the router joined only through a
-# higher metal can break the rule with check_antennas passing.
+# the limit. The SRAM's own wire to its gates (its ANTENNAPARTIALMETALAREA)
+# takes up to 42% of the limit (A_ADDR[3]), and an SRAM input whose diode
+# the router joins only through a higher metal can break the rule while
+# OpenROAD's check_antennas passes it.
 #
 # macro_antenna_estimate walks each SRAM input's routed wire, layer by
 # layer from the pin's own, and estimates that ratio as the kit's deck does:

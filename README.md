@@ -5,9 +5,9 @@ ORIOLE-QM is the downstream per-flow queue manager of a GPON home-gateway chip. 
 to the LAN switch as a 32-bit valid/ready stream when the switch's scheduler requests them. It is built in IHP SG13G2 with a
 115 MHz core clock and eight 2-port 512x32 SRAM macros as four 64-bit banks, and is hardened as one flat level, `oriole_qm`.
 
-![oriole_qm routed, release 1.5, run R25](runs/oriole_qm_respin_routed.png)
+![oriole_qm routed, release 1.5, run R26](runs/oriole_qm_respin_routed.png)
 
-The picture is the routed and filled design of release 1.5 (run R25): the four banks in two rows of macros, the logic
+The picture is the routed and filled design of release 1.5 (run R26): the four banks in two rows of macros, the logic
 band between them, and the control logic in the centre. Releases 1.0 to 1.3 were one layout, made for 1.0 (run R9,
 `runs/oriole_qm_routed.png`) and changed by ECOs: 1.1 added 747 cells in free sites (`runs/oriole_qm_counters_eco.png`,
 run R10), 1.2 resized its clock buffers in place (`runs/oriole_qm_lowpower_routed.png` and the clock network in
@@ -38,26 +38,24 @@ because the first run of 1.5, R22, left a weak gate driving a long wire on its w
 
 1.5's layout puts an antenna diode (`sg13g2_antennanp`) beside each SRAM input and beside each gate that an SRAM output
 drives: the hook before global routing places them (`flow/hooks/macro_diodes.tcl`), and the clock stage adds those that
-its own cells leave missing (2,015 in R25). The SRAM's abstract gives OpenROAD's antenna check and signoff's `antenna`
-check no metal or gate inside the macro, so a net into an SRAM can break the kit's antenna rule in the GDS while both
-pass. The project's strict antenna check (`make antenna-strict`, `scripts/antenna_strict.py`) reads the GDS with the
-macros' own layout and counts a driver or diode only from the metal that joins it to the gate. On R25's GDS it fails on
-one net, `B_ADDR[5]` of bank 3's `u_high` macro, at a ratio of 222.2 on Metal2 against the limit of 200: the router
-joined that net's diode and driver through Metal3 and left 155 um of Metal2 on the pin. A trial (T13) that put a second
-diode under that net's Metal2 and routed the macro nets again passed the check, but it is not in the make rules and was
-not signed off (`runs/respin_R25.rst`).
+its own cells leave missing (2,015 in R25 and R26). The SRAM's abstract gives OpenROAD's antenna check and signoff's
+`antenna` check no metal or gate inside the macro, so a net into an SRAM can break the kit's antenna rule in the GDS
+while both pass. A diode beside the pin protects it only where the router joins the two on the pin's own layer, so the
+last stage (`flow/antenna_eco.tcl`, flow variant `respin_antenna`) estimates each SRAM input's ratio from the routed
+wires as the kit's deck counts it (`flow/hooks/macro_antenna.tcl`), puts a diode under the wire of each input over an
+aim of 180 and routes the nets on macro pins again. In R26 it added two diodes; the worst estimate is then 130.0. The
+project's strict antenna check (`make antenna-strict`, `scripts/antenna_strict.py`) reads the GDS with the macros' own
+layout and counts a driver or diode only from the metal that joins it to the gate; it passes on R26's GDS
+(`runs/respin_R26.rst`).
 
-Status: release 1.5's layout with diodes has **SIGNOFF PASS but fails the project's strict antenna check on one net**,
-so it is not ready to hand off. Run R25, `make signoff RESPIN_SIGNOFF_FLAGS=--record` at commit 510ff96 in one checkout,
-on a build folder that had started empty and that `make respin-cts` (commit 98b0540) and `make respin-flow` (commit
-52723c1) had built earlier the same day, ended in SIGNOFF PASS (29 passed; `frozen`, `rebuilt`, `levels`, `faults` and
-`record` not applicable, `--record` writing R25's rows in `runs/signoff.csv`) with setup +0.030 ns and hold +0.034 ns.
-Utilization (53.75%), the clock trees (`core_clk` skew 0.442 ns at the slow corner), the scan shift through 16 chains,
-the 41 reset checks and the views (26 of 26 read back) passed; `make signoff` ended in `signoff: FAIL, 2 of 9 steps
-failed`: the strict antenna check, and the floorplan check, whose count of read-data loads took the diodes for loads.
-The floorplan check now passes over antenna cells, and it passes on R25's database (`runs/respin_R25.rst`). No `signoff
-run --release` ran on R25's database. The earlier layout of 1.5, signed off in runs R23 and R24 at commit 5bfb05a, had
-no diodes at the SRAM pins and was not read by the strict antenna check here; R25 replaces it.
+Status: release 1.5 has **SIGNOFF PASS, and the project's strict antenna check passes on its GDS** (run R26). R26, `make
+signoff RESPIN_SIGNOFF_FLAGS=--record` at commit 4b366eb in R25's checkout and build folder, ended in SIGNOFF PASS (29
+passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not applicable, `--record` writing R26's rows in
+`runs/signoff.csv`) with setup +0.030 ns and hold +0.029 ns, and `make signoff` ended in `signoff: PASS, all 9 steps
+passed`, the strict antenna check among them. Its stages up to the clock stage are R25's (`make respin-cts` at 98b0540,
+`make respin-flow` at 52723c1, from an empty build folder): 4b366eb changed `respin/respin.mk`, a stamp input of those
+stages, only to add the last stage, so their results were marked current by hand and not built again. R26 is not a run
+from a fresh clone. Run R27, `signoff run --release` on R26's database, had not ended at this commit.
 
 ## Release 1.4
 
@@ -376,90 +374,92 @@ bench stops clocks low only; the random-level stops are in 1.1's bench.
 
 ## Targets and results
 
-Every figure is release 1.5's from run R25 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` at commit 510ff96, on the build
-folder that `make respin-cts` and `make respin-flow` had built from empty) unless the row says otherwise; R23's layout
-of 1.5, without diodes at the SRAM pins, is given in brackets. Timing is signoff's, with its extraction at the slow
-(capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases stand in their own sections or
-runs: R23's in `runs/respin_R23.rst`, 1.4's from R20 (`runs/respin_R20.rst`), 1.3's from R15, 1.2's from R12 and R14 and
-1.1's from R10.
+Every figure is release 1.5's from run R26 (`make signoff RESPIN_SIGNOFF_FLAGS=--record` at commit 4b366eb, on R25's
+build folder with the antenna stage added; see Release 1.5) unless the row says otherwise; R25's figures, before the
+antenna stage, and R23's, of 1.5's layout without diodes at the SRAM pins, are given in brackets. Timing is signoff's,
+with its extraction at the slow (capacitance x1.12) and fast (x0.88) corners and 5% OCV. The figures of earlier releases
+stand in their own sections or runs: R25's in `runs/respin_R25.rst`, R23's in `runs/respin_R23.rst`, 1.4's from R20
+(`runs/respin_R20.rst`), 1.3's from R15, 1.2's from R12 and R14 and 1.1's from R10.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, every clock, both modes, slow corner | met | +0.030 ns (core_clk, `func`; R23: +0.290) | R25 |
-| Hold, every clock, both modes, every corner | met | +0.034 ns (core_clk, fast; R23: +0.038) | R25 |
-| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +4.049 ns, removal +0.254 ns (worst of both modes) | R25 |
-| Slew, capacitance, fanout | within limits | no pin over (signoff `electrical`) | R25 |
-| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.442 ns at the slow corner (typical 0.305, fast 0.202; R23: 0.493 slow); line_clk 0.210, lan_clk 0.168, apb_clk 0.013 ns at the slow corner | R25, `scripts/clock_tree.sh` |
-| Insertion delay per domain | at most 2.7 ns | at most 2.376 ns (core_clk, slow corner; R23: 2.384) | R25, `scripts/clock_tree.sh` |
-| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.75%, 52,095 cells of 1,001,006 um2 (R23: 53.46%) | R25, `scripts/utilization.sh` |
-| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R25, signoff goals |
-| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R25 |
-| Antenna ratio in the GDS with the metal and gates inside the SRAMs (strict antenna check) | at most 200 on every gate | **missed** on one net: 222.2 on Metal2 at both gates of `B_ADDR[5]` of bank 3's `u_high` macro; every other gate within the limit (T13, with a second diode on that net and the macro nets routed again, passes; not signed off) | R25, `make antenna-strict` |
-| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.5's synthesized copy; against the RTL, 1 of 27,780 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R25, signoff equiv and rtl |
-| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains; the shift simulation passes through all 16 | R25, `scripts/scan_shift.py` |
-| Four-state reset: no control output unknown | pass | 41 checks pass on 1.5's RTL | R25, `scripts/reset_xcheck.sh` |
-| Floorplan and scan targets | met | all targets met | R25, `scripts/check_floorplan.sh` |
-| Static IR drop | 2% per rail | 0.062% (0.743 mV) | R25 |
-| Power, workload run, typical | at most 34.0 mW | 33.436 mW (R23: 33.371 mW), an estimate (typical corner, SRAM model) | R25, signoff goals |
-| Clock network power | at most 12.0 mW | 10.973 mW (R23: 10.929 mW) | R25, signoff goals |
-| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R25, signoff goals |
-| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R25 |
-| First word in the egress FIFO after a request | at most 7 cycles | 7 | R25 |
-| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R25 |
-| The four mends of 1.4 and the mend of 1.5 | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors (R19's record), and `request_faults` fails on 1.4's RTL at its new case | R25, signoff bench and gatesim; `runs/respin_R23.rst` |
-| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R25 |
-| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules, 90% in control | R25 |
-| Hand-off views read back | every check | 26 of 26, written from R25's database | R25, `make signoff` (views step) |
-| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,255 s (37.6 minutes) at commit 33182ba in a fresh clone with an empty HOME and an empty build folder, with no other run on the machine (1.4: 1,519 s at de977dd, 2,254 s at acc49b7); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench. CI's tenth step, the strict antenna check's self-test (about 10 s alone), came later, and `.ci/run` was not run here on the commits of R25 | `.ci/run` at 33182ba |
+| Setup, every clock, both modes, slow corner | met | +0.030 ns (core_clk, `func`; R25: +0.030, R23: +0.290) | R26 |
+| Hold, every clock, both modes, every corner | met | +0.029 ns (core_clk, fast; R25: +0.034, R23: +0.038) | R26 |
+| Recovery and removal, every reset endpoint, both modes, slow and fast | met | recovery +4.047 ns, removal +0.253 ns (worst of both modes) | R26 |
+| Slew, capacitance, fanout | within limits | no pin over (signoff `electrical`) | R26 |
+| Clock skew per domain, every corner and mode, macros included | at most 0.6 ns | core_clk 0.443 ns at the slow corner (typical 0.305, fast 0.202; R25: 0.442, R23: 0.493 slow); line_clk 0.207, lan_clk 0.167, apb_clk 0.013 ns at the slow corner | R26, `scripts/clock_tree.sh` |
+| Insertion delay per domain | at most 2.7 ns | at most 2.376 ns (core_clk, slow corner; R25: 2.376, R23: 2.384) | R26, `scripts/clock_tree.sh` |
+| Utilization of the routed design (cells without fill, plus macros, over the core) | 53% | 53.75%, 52,097 cells of 1,001,017 um2 (R25: 53.75%, 52,095 cells; R23: 53.46%) | R26, `scripts/utilization.sh` |
+| Die area (frozen outline) | at most 4,226,000 um2 | 4,225,970 um2, 4,544.64 x 929.88 um die, 4,524.48 x 907.20 um core (4.99:1) | R26, signoff goals |
+| Global route overflow, detailed route, DRC, LVS, antenna | none | no overflow, 0 router violations, signoff drc 0, lvs, antenna and routing pass | R26 |
+| Antenna ratio in the GDS with the metal and gates inside the SRAMs (strict antenna check) | at most 200 on every gate | met: no gate over the deck's limits (R25: 222.2 on Metal2 at both gates of `B_ADDR[5]` of bank 3's `u_high` macro) | R26, `make antenna-strict` |
+| Equivalence with the patched RTL and its synthesis | proved | every register, output and macro input of the routed netlist proved equal to 1.5's synthesized copy; against the RTL, 1 of 27,780 points rests on random runs (`u_dequeue.current_queue[6]`, as in every release) | R26, signoff equiv and rtl |
+| Scan chains | one domain each, at most 800 flops, shift through every chain | 16 chains; the shift simulation passes through all 16 | R26, `scripts/scan_shift.py` |
+| Four-state reset: no control output unknown | pass | 41 checks pass on 1.5's RTL | R26, `scripts/reset_xcheck.sh` |
+| Floorplan and scan targets | met | all targets met | R26, `scripts/check_floorplan.sh` |
+| Static IR drop | 2% per rail | 0.062% (0.743 mV) | R26 |
+| Power, workload run, typical | at most 34.0 mW | 33.438 mW (R25: 33.436 mW, R23: 33.371 mW), an estimate (typical corner, SRAM model) | R26, signoff goals |
+| Clock network power | at most 12.0 mW | 10.974 mW (R25: 10.973 mW, R23: 10.929 mW) | R26, signoff goals |
+| Workload run length | 149,560 to 149,860 ns | 149,711 ns | R26, signoff goals |
+| Enqueue and dequeue words per 1,000 core cycles | at least 990 | 996 and 1,000 | R26 |
+| First word in the egress FIFO after a request | at most 7 cycles | 7 | R26 |
+| Clock restarts under traffic (line, LAN, core) | at least 20 each | 22, 22, 22 in 17,887 lan_clk cycles (under 50,000) | R26 |
+| The four mends of 1.4 and the mend of 1.5 | bench passes | `apb_reset_access` and `request_faults` pass on the RTL and both netlists; on 1.3's RTL they fail with 30 and 99 errors (R19's record), and `request_faults` fails on 1.4's RTL at its new case | R26, signoff bench and gatesim; `runs/respin_R23.rst` |
+| Coverage of lines and branches | at least 90% | 99.6%, 98.8% | R26 |
+| Mutants caught, over all modules and in control | 85% and 70% | 90% over all modules, 90% in control | R26 |
+| Hand-off views read back | every check | 26 of 26, written from R26's database | R26, `make signoff` (views step) |
+| CI | about 20 minutes | **missed**: 9 of 9 steps pass, in 2,255 s (37.6 minutes) at commit 33182ba in a fresh clone with an empty HOME and an empty build folder, with no other run on the machine (1.4: 1,519 s at de977dd, 2,254 s at acc49b7); the bench, coverage and mutants steps each spend about 20 to 30 minutes building the bench. With its tenth step, the strict antenna check's self-test (about 10 s alone), the project's CI passed at commit b3db3e5 in 3,124 s (52 minutes); `.ci/run` was not run here on the commits of R25 and R26 | `.ci/run` at 33182ba, CI at b3db3e5 |
 
-Worst slack of each clock in both modes for 1.5, from R25's signoff timing tables (`python3 scripts/slack_table.py
+Worst slack of each clock in both modes for 1.5, from R26's signoff timing tables (`python3 scripts/slack_table.py
 build/signoff/respin`, which generates this table; ns):
 
 | Clock | Check | func slow | func fast | shift slow | shift fast |
 |---|---|---|---|---|---|
 | core_clk | setup | 0.030 | 2.727 | 4.988 | 6.917 |
-| core_clk | hold | 0.143 | 0.034 | 0.143 | 0.034 |
-| core_clk | recovery | 4.049 | 6.774 | 24.396 | 27.103 |
-| core_clk | removal | 1.166 | 0.384 | 2.565 | 2.177 |
-| line_clk | setup | 5.391 | 6.158 | 7.002 | 7.615 |
+| core_clk | hold | 0.131 | 0.029 | 0.131 | 0.029 |
+| core_clk | recovery | 4.047 | 6.773 | 24.394 | 27.102 |
+| core_clk | removal | 1.166 | 0.384 | 2.567 | 2.177 |
+| line_clk | setup | 5.392 | 6.159 | 7.002 | 7.615 |
 | line_clk | hold | 0.320 | 0.098 | 0.320 | 0.098 |
-| line_clk | recovery | 6.989 | 7.629 | 25.886 | 27.692 |
-| line_clk | removal | 0.727 | 0.254 | 2.660 | 2.201 |
-| lan_clk | setup | 0.650 | 2.801 | 5.400 | 7.046 |
+| line_clk | recovery | 6.988 | 7.629 | 25.886 | 27.693 |
+| line_clk | removal | 0.724 | 0.253 | 2.660 | 2.201 |
+| lan_clk | setup | 0.651 | 2.802 | 5.400 | 7.046 |
 | lan_clk | hold | 0.335 | 0.123 | 0.335 | 0.123 |
-| lan_clk | recovery | 4.631 | 6.531 | 25.213 | 27.391 |
-| lan_clk | removal | 1.109 | 0.410 | 2.934 | 2.316 |
-| apb_clk | setup | 6.808 | 7.540 | 6.808 | 7.540 |
-| apb_clk | hold | 0.386 | 0.127 | 0.454 | 0.157 |
+| lan_clk | recovery | 4.631 | 6.531 | 25.214 | 27.392 |
+| lan_clk | removal | 1.109 | 0.410 | 2.933 | 2.315 |
+| apb_clk | setup | 6.804 | 7.539 | 6.804 | 7.539 |
+| apb_clk | hold | 0.387 | 0.127 | 0.454 | 0.156 |
 | apb_clk | recovery | 7.546 | 7.826 | 27.069 | 28.126 |
 | apb_clk | removal | 0.775 | 0.274 | 2.296 | 2.080 |
 | max delay (reset inputs) | setup | 7.025 | 7.615 | none | none |
 
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote for each configuration: R9's for 1.0, R10's for
-1.1, R12's for 1.2, R15's for 1.3 and R25's for the new layout (1.5; R23's rows of 1.5 without diodes are at commit
-98b0540, R20's of 1.4 at b350f14).
+1.1, R12's for 1.2, R15's for 1.3 and R26's for the new layout (1.5; R25's rows of 1.5 before the antenna stage are at
+commit b3db3e5, R23's of 1.5 without diodes at 98b0540, R20's of 1.4 at b350f14).
 
 The block is hardened as one flat level, so flat timing across a hierarchy does not apply: there is no partition, timing
 view or abstract inside it, and signoff's `levels` check is not applicable.
 
 ## Open items and known weaknesses
 
-- **Missed**: the strict antenna check fails on 1.5's GDS (R25) on one net, `B_ADDR[5]` of bank 3's `u_high` macro
-  (`net23809`), at a ratio of 222.2 on Metal2 against the limit of 200 (both gates of that input, inside the macro). Its
-  diode stands 22 um from the pin, but the router joined the diode and the driver through Metal3 and left 155 um of
-  Metal2 on the pin. Trial T13, a second diode under that Metal2 and the 1,183 nets on macro pins routed again, passed
-  the check on a copy of R25's database; it is not in the make rules, not timed and not signed off
-  (`runs/respin_R25.rst`). `make signoff` fails on this step until the fault is mended.
 - signoff's `antenna` check, like OpenROAD's `check_antennas`, reads the SRAM as its abstract, with no metal or gate
   inside it, so it passes nets that break the kit's antenna rule in the GDS. The project's strict antenna check stands
   in, outside signoff. `signoff/pending` has no row for it, because the check passes: a trial run with a `tool:` row on
   `antenna` passed the check and noted that a row under which nothing fails must be removed.
-- The strict antenna check was run on 1.5's GDS only (R25 and T13); the layouts of 1.0 to 1.4 were not checked with it.
+- The strict antenna check was run on 1.5's GDS only (R25, T13 and R26); the layouts of 1.0 to 1.4 were not checked
+  with it.
+- The antenna stage's estimate leaves out vias and standard-cell gates, and was compared with the deck on two databases
+  only (R25's clock stage and T13): it came within 0.6 of the deck's 222.2 and flagged one net, at 181.8, that the deck
+  passes. The stage leaves an input over its aim of 180 where it finds no free site near the wire, and says so in its
+  log; in R26 none was left.
+- R26 is not a run from a fresh clone or an empty build folder: its stages up to the clock stage are R25's, marked
+  current by hand (`touch`) after 4b366eb changed `respin/respin.mk`, one of their stamp inputs, only to add the last
+  stage.
 - 22 of the 2,752 SRAM pins and gates that need a diode have none within 30 um of its place (the farthest 48.1 um), all
   at the east end of bank 1's `u_high` macro, where the rows outside the halo are full; the strict check passes them.
-- 1.5's setup slack is +0.030 ns at the slow corner in R25, against +0.290 ns in R23: the ECO stage left -0.141 ns by
-  its estimate, against +0.057 ns in R23, on the same release path of the last page. Why it repaired less was not
-  traced. No `signoff run --release` ran on R25's database.
+- 1.5's setup slack is +0.030 ns at the slow corner in R25 and R26, against +0.290 ns in R23: the ECO stage left
+  -0.141 ns by its estimate, against +0.057 ns in R23, on the same release path of the last page. Why it repaired less
+  was not traced. No `signoff run --release` has ended on R26's database (R27 was running at this commit).
 - 1.5, like 1.4, has no spare cells, so a later change in metal alone needs spare cells placed first.
 - 1.5's timing models were not compared with 1.4's line by line.
 - 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path of
@@ -484,16 +484,16 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
 - Five mutants survive the bench in 1.0 to 1.3 (90% caught over all modules and in control), the same five in each. Four
   are equivalent at the ports and the fifth only moves the cycle of a reader step that reads nothing, which the
   specification leaves free; the reading of each is in `tb/mutants.rst` (1.0) and `eco/mutants.rst` (1.1). 1.4 keeps the
-  same five (R19, R20), and so does 1.5 (R23, R25). No test kills them, and the design is not changed for them.
+  same five (R19, R20), and so does 1.5 (R23, R25, R26). No test kills them, and the design is not changed for them.
 - The saturation run drives DROP_MALFORMED, EMPTY_REQUESTS, DROP_THRESHOLD and DROP_LINE_FULL to 0xFFFF. DROP_PAGES,
   CUT_PACKETS and LENGTH_ERRORS are not driven there, because each would need at least 65,536 more core cycles in a
   bench that must stay near 40 seconds. The six core counts use one expression in the RTL, which was read for these
   three but not simulated to 0xFFFF, and `equiv` proves the netlist equal to that RTL. It does not prove that the RTL
   holds at 0xFFFF.
-- The bench's twelve runs take close to the 40 s that signoff asks for (53.3 s in R25, with the machine loaded by other
-  checks): 37.3 s together on the RTL in R23 (1.5, whose new case adds about 1 s to `request_faults`), 37.1 s in R20 and
-  39.4 s in R19, while an earlier `make respin-bench` read 42 s and signoff noted that over 40 s makes gate simulation
-  and mutants slower.
+- The bench's twelve runs take close to the 40 s that signoff asks for (58.1 s in R26 and 53.3 s in R25, with the
+  machine loaded by other checks): 37.3 s together on the RTL in R23 (1.5, whose new case adds about 1 s to
+  `request_faults`), 37.1 s in R20 and 39.4 s in R19, while an earlier `make respin-bench` read 42 s and signoff noted
+  that over 40 s makes gate simulation and mutants slower.
 - Requests accepted within five cycles behind a request whose length disagrees with the stored header lose the 7-cycle
   latency bound, because they are cancelled and replayed (the specification, Read path).
 - The scheduler is not told of a core reset by any port, so it must be reset with the core (the interface description,
@@ -513,7 +513,7 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   minutes on one core. CI's times were measured on this machine, not on the CI machine.
 - 1.4 and 1.5 size only the clock buffers, as 1.2 does, with their leaves to clock gates one size larger
   (`sg13g2_buf_8`), which cost 0.38 mW of clock power in 1.4 (R19 against R20) and leave `core_clk`'s skew about 0.1 ns
-  under its limit (0.493 ns in R23, 0.442 ns in R25). Gating the clocks of the registers that load under an enable
+  under its limit (0.493 ns in R23, 0.443 ns in R26). Gating the clocks of the registers that load under an enable
   (about 4.8 mW, estimated in `runs/power_analysis_1_1.rst`) was not made, and logic on paths with slack was not
   downsized.
 - `make model` needs rumur and runs outside CI. The Murphi models issue requests only for queues that hold a packet and
@@ -557,14 +557,15 @@ Make `build/` a link to a folder outside the checkout if you want results to sur
 ## Building and signing off
 
 `make signoff` is the run from a clean checkout. It builds release 1.5 to GDS (`make respin-flow`: synthesis, floorplan,
-placement, clock trees, routing, the ECO stage and the clock buffer stage, about two hours on 8 threads), signs it off
-with `signoff run` whole on 12 threads, runs the project's own checks on its database (utilization, clock tree, scan
-shift, the four-state reset check and the floorplan and scan targets), writes the hand-off views and reads them back,
-and runs the strict antenna check on its GDS. It ends with a table of these steps and fails if the sign-off did not end
-in SIGNOFF PASS or any step failed. Every step runs even when an earlier one fails, unless it needs that one's result.
-You pass flags to the sign-off in `RESPIN_SIGNOFF_FLAGS`, for example `make signoff RESPIN_SIGNOFF_FLAGS=--record`, and
-`make signoff-respin` signs off 1.5 alone, building it first if needed. A stage reruns when the content of one of its
-inputs changes, not its date. Note that `make -n signoff` runs the flow for real, because each level clears MAKEFLAGS.
+placement, clock trees, routing, the ECO stage, the clock buffer stage and the antenna stage, about three hours on 8
+threads), signs it off with `signoff run` whole on 12 threads, runs the project's own checks on its database
+(utilization, clock tree, scan shift, the four-state reset check and the floorplan and scan targets), writes the
+hand-off views and reads them back, and runs the strict antenna check on its GDS. It ends with a table of these steps
+and fails if the sign-off did not end in SIGNOFF PASS or any step failed. Every step runs even when an earlier one
+fails, unless it needs that one's result. You pass flags to the sign-off in `RESPIN_SIGNOFF_FLAGS`, for example `make
+signoff RESPIN_SIGNOFF_FLAGS=--record`, and `make signoff-respin` signs off 1.5 alone, building it first if needed. A
+stage reruns when the content of one of its inputs changes, not its date. Note that `make -n signoff` runs the flow for
+real, because each level clears MAKEFLAGS.
 
 Releases 1.0 to 1.3 are built on one another: 1.1 on 1.0's final database, 1.2 on 1.1's and 1.3 on 1.2's. Their stages,
 patches and configurations stay in the tree, outside `make signoff` and CI, and their last `make signoff` runs were at
@@ -613,7 +614,7 @@ list from that run's build folder with `make release-checksums CHECKSUMS_RUN=<ru
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants of 1.5 through signoff, 1.5's flow through placement, then the floorplan and scan check and `signoff run --early` on the placed database, and the four-state reset check on 1.5's RTL with its self-test; at most five steps run at once, and each step's log is in `build/ci` |
 | `make signoff` | release 1.5 to GDS from a clean checkout, `signoff run` whole on it, the project's own checks on its database, and its views written and read back |
-| `make respin-src`, `respin-synth`, `respin-floorplan`, `respin-place`, `respin-cts`, `respin-route`, `respin-eco`, `respin-flow` | 1.5: the patched copy, then one flow stage each up to the ECO stage and the clock buffer stage with the final reports and GDS |
+| `make respin-src`, `respin-synth`, `respin-floorplan`, `respin-place`, `respin-cts`, `respin-route`, `respin-eco`, `respin-clock`, `respin-flow` | 1.5: the patched copy, then one flow stage each up to the ECO stage, the clock buffer stage and the antenna stage, each of the last three with its final reports and GDS |
 | `make respin-bench`, `respin-coverage`, `respin-mutants`, `respin-design` | 1.5's twelve bench runs, coverage, mutants, and lock and design description, through signoff |
 | `make respin-check`, `respin-early` | the floorplan and scan check and `signoff run --early` on 1.5's placed database |
 | `make signoff-respin` | 1.5 built if needed and signed off with its own checks and views |
