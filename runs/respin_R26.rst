@@ -140,7 +140,12 @@ Run R27
 
 R27 is ``signoff run -j 8 signoff/oriole_qm_respin.toml --release --out build/signoff/respin_release`` on R26's
 database at commit bdeb677, which holds R26's rows; it began when R26's sign-off had ended, beside ``make signoff``'s
-own checks. It had not ended at the commit that adds this record.
+own checks.
+It was stopped unfinished after 1 h 52 min, so that the session's work could land with nothing running: by then 18
+checks had passed (lock, design, size, structure, placement, antenna, crossings, equiv, grid, parasitics, electrical,
+corners, slack, lvs, constrained, clocks, sdc, exceptions) and none had failed, while the bench, gate simulation,
+mutants, power, DRC and the release bars had not ended.
+R27 gives no verdict, and no ``signoff run --release`` has ended on R26's database.
 
 What was not run or not checked
 -------------------------------

@@ -9,7 +9,7 @@ placed database. From R4 on each run takes the flow from synthesis (R7 from the 
 the timing of R4 and R6 to R10 is signoff's reading, that of R5 OpenROAD's on nominal parasitics. R8 and R9 start from an
 empty build folder in a fresh clone. T3, R10 and R11 are release 1.1, an ECO on R9's routed database, and their cells include the
 ECO's added cells; trials T1, T2 and T4 are described in their record. R12 is release 1.2, an ECO on R10's routed database
-that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. R16 is ``make signoff`` of all four releases from an empty build folder, and R17 is 1.3's release run. R18 and R19 are release 1.4, a new layout from synthesis: R18 on 1.3's RTL, stopped in the clock stage, and R19 ``make signoff`` of 1.4 from an empty build folder. T10 runs 1.4's clock stage of commit de977dd, which sizes leaves to clock gates ``sg13g2_buf_8``, on R19's repaired database, and R20 is ``make signoff`` of 1.4 at that commit from an empty build folder. R21 is 1.4's ``signoff run --release`` on R20's database. R22 to R24 are release 1.5, a new layout of 1.4's RTL with one more mend: R22 ``make signoff`` stopped in the clock stage on a setup miss, T11 and T12 the ECO stage with a transition limit on R22's routed database, R23 ``make signoff`` of 1.5 from an empty build folder, and R24 1.5's ``signoff run --release`` on R23's database. R25 is 1.5's layout with antenna diodes at the SRAM pins, built in one checkout from an empty build folder and signed off with ``make signoff``, and T13 a trial ECO on a copy of its database that adds one diode. R26 is 1.5 with the antenna stage added on R25's clock-stage database, signed off with ``make signoff``, and R27 its ``signoff run --release``, which had not ended at the commit of R26's record. A commit of "this record"
+that resizes clock buffers. R13 and R14 are ``make signoff`` from an empty build folder, which rebuilds and signs off all three releases, and their figures are 1.2's. R15 is release 1.3, a metal-only ECO on R14's 1.2 database that rewires spare cells and adds or moves no cell. R16 is ``make signoff`` of all four releases from an empty build folder, and R17 is 1.3's release run. R18 and R19 are release 1.4, a new layout from synthesis: R18 on 1.3's RTL, stopped in the clock stage, and R19 ``make signoff`` of 1.4 from an empty build folder. T10 runs 1.4's clock stage of commit de977dd, which sizes leaves to clock gates ``sg13g2_buf_8``, on R19's repaired database, and R20 is ``make signoff`` of 1.4 at that commit from an empty build folder. R21 is 1.4's ``signoff run --release`` on R20's database. R22 to R24 are release 1.5, a new layout of 1.4's RTL with one more mend: R22 ``make signoff`` stopped in the clock stage on a setup miss, T11 and T12 the ECO stage with a transition limit on R22's routed database, R23 ``make signoff`` of 1.5 from an empty build folder, and R24 1.5's ``signoff run --release`` on R23's database. R25 is 1.5's layout with antenna diodes at the SRAM pins, built in one checkout from an empty build folder and signed off with ``make signoff``, and T13 a trial ECO on a copy of its database that adds one diode. R26 is 1.5 with the antenna stage added on R25's clock-stage database, signed off with ``make signoff``, and R27 its ``signoff run --release``, stopped unfinished with 18 checks passed and none failed. A commit of "this record"
 is the commit that adds the row.
 
 .. list-table::

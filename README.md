@@ -55,7 +55,8 @@ passed; `frozen`, `rebuilt`, `levels`, `faults` and `record` not applicable, `--
 passed`, the strict antenna check among them. Its stages up to the clock stage are R25's (`make respin-cts` at 98b0540,
 `make respin-flow` at 52723c1, from an empty build folder): 4b366eb changed `respin/respin.mk`, a stamp input of those
 stages, only to add the last stage, so their results were marked current by hand and not built again. R26 is not a run
-from a fresh clone. Run R27, `signoff run --release` on R26's database, had not ended at this commit.
+from a fresh clone. Run R27, `signoff run --release` on R26's database, was stopped unfinished after 1 h 52 min with 18
+checks passed and none failed, so no release run has ended on R26's database (`runs/respin_R26.rst`).
 
 ## Release 1.4
 
@@ -459,7 +460,8 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   at the east end of bank 1's `u_high` macro, where the rows outside the halo are full; the strict check passes them.
 - 1.5's setup slack is +0.030 ns at the slow corner in R25 and R26, against +0.290 ns in R23: the ECO stage left
   -0.141 ns by its estimate, against +0.057 ns in R23, on the same release path of the last page. Why it repaired less
-  was not traced. No `signoff run --release` has ended on R26's database (R27 was running at this commit).
+  was not traced. No `signoff run --release` has ended on R26's database: R27 was stopped unfinished, with 18 checks passed and none
+  failed.
 - 1.5, like 1.4, has no spare cells, so a later change in metal alone needs spare cells placed first.
 - 1.5's timing models were not compared with 1.4's line by line.
 - 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path of
