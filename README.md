@@ -458,10 +458,10 @@ view or abstract inside it, and signoff's `levels` check is not applicable.
   stage.
 - 22 of the 2,752 SRAM pins and gates that need a diode have none within 30 um of its place (the farthest 48.1 um), all
   at the east end of bank 1's `u_high` macro, where the rows outside the halo are full; the strict check passes them.
-- 1.5's setup slack is +0.030 ns at the slow corner in R25 and R26, against +0.290 ns in R23: the ECO stage left
-  -0.141 ns by its estimate, against +0.057 ns in R23, on the same release path of the last page. Why it repaired less
-  was not traced. No `signoff run --release` has ended on R26's database: R27 was stopped unfinished, with 18 checks passed and none
-  failed.
+- 1.5's setup slack is +0.030 ns at the slow corner in R25 and R26, against +0.290 ns in R23: the ECO stage left
+  -0.141 ns by its estimate, against +0.057 ns in R23, on the same release path of the last page. Why it repaired less
+  was not traced. No `signoff run --release` has ended on R26's database: R27 was stopped unfinished, with 18 checks
+  passed and none failed.
 - 1.5, like 1.4, has no spare cells, so a later change in metal alone needs spare cells placed first.
 - 1.5's timing models were not compared with 1.4's line by line.
 - 1.5's ECO stage buffers nets over 1.4 ns of transition because R22's placement left a weak gate on the release path of
